@@ -1,0 +1,142 @@
+Alkanet-LECC design review
+==========================
+
+The plan was reviewed before design work against the requirements, and a
+second review of the plan followed. Rows DR-1 to DR-10 come from the first and
+rows SR-1 to SR-6 from the second. Each failing case is stated against the plan
+as it stood, and each fix is the one now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Under full-rate writes at L = 128, the burst 64 places younger rewrote
+       a slot before the older burst's flag was decided, so a replay could
+       send the wrong data and a read could be granted too early.
+     - serious
+     - An entry retires only after its flag decision at L + P. The entry is
+       the retry slot, so its rows are rewritten only after it retires, and
+       eight extra entries keep full-rate writes from waiting.
+     - pipeline model, test=replay (largest L under full-rate writes, at
+       depth 64 and 32)
+   * - DR-2
+     - A read of the address of a write accepted one cycle earlier was
+       accepted before the compare finished, and no port stopped the
+       controller from issuing it.
+     - serious
+     - Reads are accepted at once and released by a registered read grant in
+       request order.
+     - test=raw, test=workload
+   * - DR-3
+     - A replayed burst reached the DFI with no write command, because the
+       controller issues every command.
+     - serious
+     - A replay request channel per channel. The data follows at the normal
+       write latency, after the accepted writes have departed.
+     - test=replay, message model
+   * - DR-4
+     - A clk_dfi reset alone held the phase counter, so the divided clocks
+       stopped or ran fast under live traffic, and after release the phase
+       could be one clk_dfi cycle off the controller's.
+     - serious
+     - The phase counter is never held and is loaded only at the timed
+       release of a full reset. A reset of one domain keeps the phase, and a
+       full reset follows scan shift.
+     - test=resets, test=scan
+   * - DR-5
+     - About 400 retry nets per partition came down into the 8 um channels,
+       beyond their free tracks, and side pins on M4 could not be reached
+       from M7.
+     - serious
+     - Both retry buses are on the partition's north edge on M3, under its
+       own SRAM group.
+     - top global route
+   * - DR-6
+     - The top's SRAM and sequencer clocks arrived about 155 ps before the
+       partition registers that share the retry buses with them, against the
+       100 ps skew limit.
+     - serious
+     - The top's sinks are balanced to the partitions' mean register arrival,
+       from their timing views, within 50 ps.
+     - flat timing script
+   * - DR-7
+     - A clean burst from a device that uses the standard's check matrix
+       gives a non-zero syndrome under any other matrix, so good data is
+       altered or called uncorrectable.
+     - serious
+     - One generated table is read by the RTL, the reference model and the
+       testbench. The specification states it and lists it as open, and the
+       integration notes say so.
+     - test=ecc, open item
+   * - DR-8
+     - The controller pins of a partition did not fit the two-track places
+       of M5 on its north edge, nor the die's 4,865 north pins the 4,166
+       places of M5.
+     - minor
+     - Partition controller pins at one-track pitch, retry pins on M3, and
+       die pins on M5 and M7.
+     - floorplan check in CI
+   * - DR-9
+     - The kit's SRAM view draws about 5.9 mW at full rate, four times the
+       1.5 mW that the IR budget assumes.
+     - minor
+     - A run-time copy of the view scaled to 1.5 mW at full rate. Power and
+       IR figures that rest on it are marked as estimates.
+     - top signoff power
+   * - DR-10
+     - A corrected read error reached the log with no address, because the
+       read path carries none.
+     - minor
+     - A FIFO of outstanding read addresses in the partition, popped in DFI
+       return order.
+     - test=ecc, test=regs
+   * - SR-1
+     - With about 68 live entries for 64 slots, writes drained after a flag
+       overwrote the flagged burst's slot before its replay.
+     - serious
+     - Rows are held per tracker entry, the eight extra entries in partition
+       flops, so an entry's rows are reused only after it retires.
+     - pipeline model, test=replay
+   * - SR-2
+     - A younger unflagged write to the flagged address retired while its
+       replay waited for the controller, so a held read returned the older
+       value that the round had just written again.
+     - serious
+     - Every entry of a round waits for its replay and its new flag decision
+       before it retires.
+     - pipeline model, message model, test=replay (replay acceptance
+       delayed)
+   * - SR-3
+     - For W1(A), R(A), W2(A), the held read was either released onto W2's
+       unchecked data or held indefinitely by repeated writes to A.
+     - serious
+     - Reads are compared with older writes only. The controller holds W2
+       until R is granted and issues R first.
+     - message model, test=raw
+   * - SR-4
+     - An asynchronously asserted reset reached synchronous-reset flops at
+       different edges beside a live domain that reads them.
+     - serious
+     - Each reset is asserted and released through its synchroniser, and the
+       internal reset is timed to every flop.
+     - test=resets, flat timing script
+   * - SR-5
+     - A channel's closed clock gates kept the synchronous reset from its
+       flops when the channel was idle or powered up looking idle.
+     - serious
+     - The reset inputs force both partition gates open, through an enable
+       that uses no gated flop.
+     - test=resets
+   * - SR-6
+     - A register reset alone returned L to its reset value under open
+       writes, so flags were checked at the wrong departure and lost.
+     - serious
+     - WLAT is cleared only by a full reset and changes only while every
+       tracker is empty and every sequencer idle.
+     - test=resets, test=regs

@@ -1,0 +1,956 @@
+Alkanet-LECC specification
+==========================
+
+Alkanet-LECC is the link-ECC and write-retry data path of an eight-channel
+LPDDR5X-8533 memory controller for an automotive ADAS SoC, built in ASAP7 at
+1066.7 MHz. The SoC holds one instance. Its eight x16 channels together form
+the chip's 128-bit memory interface.
+
+Each channel is one hardened partition, ``lecc_chan``, placed eight times as
+``u_chan0`` to ``u_chan7``. A partition encodes write bursts with a CRC-8 and a
+link-ECC code per byte lane, checks and corrects read bursts, and tracks every
+write that is still inside the device's error-report window. The top level,
+``lecc_top``, holds the retry sequencers, the 24 retry SRAMs, the clock root
+with its dividers, the reset synchronisers and the register port with the error
+log. Every channel moves one 256-bit burst, read or write, every two clk_dfi
+cycles.
+
+The ports, their handshakes and the registers are given in the interface
+specification. This document gives the structure and the cycle accounting
+behind them.
+
+Parameters
+----------
+
+The parameters are fixed in the package ``lecc_pkg`` and are never overridden
+at instantiation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``CHANNELS``
+     - 8
+     - channel partitions
+   * - ``WINDOW_DEPTH``
+     - 64
+     - tracker entries whose rows are held in the retry SRAMs (32 to 64 allowed)
+   * - ``EXTRA_ENTRIES``
+     - 8
+     - further tracker entries, with rows held in partition flops
+   * - ``ENTRIES``
+     - 72
+     - tracker ring size, ``WINDOW_DEPTH + EXTRA_ENTRIES``
+   * - ``ADDR_W``
+     - 28
+     - burst address width
+   * - ``FLAG_P``
+     - 2
+     - clk_dfi edges from sampling a write-error flag to its decision (P)
+   * - ``WLAT_RESET``
+     - 128
+     - reset value of the flag latency L, ``2*WINDOW_DEPTH``
+   * - ``WLAT_MIN``
+     - 8
+     - smallest accepted L
+   * - ``READ_QUEUE``
+     - 4
+     - accepted reads waiting for their grant
+   * - ``READ_OUTSTANDING``
+     - 32
+     - granted reads whose data has not returned, at most
+   * - ``LOG_DEPTH``
+     - 16
+     - error log entries
+   * - ``CHAINS_CHAN``, ``CHAINS_TOP``
+     - 4, 4
+     - scan chains per partition and of the top itself
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Unit
+     - Level
+     - Function
+   * - Write path
+     - ``lecc_chan``
+     - request register, CRC-8 and ECC per lane, 2:1 gearbox into the DFI
+       output register, retry rows
+   * - Read path
+     - ``lecc_chan``
+     - syndromes, single-bit correction, error class and counters, 1:2
+       gearbox into the controller clock
+   * - Write-window tracker
+     - ``lecc_chan``
+     - ring of entries, write-error flag check, retirement, read compare and
+       grants, outstanding-read address FIFO, rows of the extra entries
+   * - Retry sequencer (``lecc_seq``)
+     - ``lecc_top``, one per channel
+     - go-back-N replay rounds and the replay request channel
+   * - Retry buffer (``lecc_rb_ram``)
+     - ``lecc_top``, three per channel
+     - rows of the first ``WINDOW_DEPTH`` entries of the channel
+   * - Clock root
+     - ``lecc_top``
+     - scan clock mux, phase counter and the three root clock gates
+   * - Reset synchronisers
+     - ``lecc_top``
+     - one per reset, in its own clock domain
+   * - Register block and error log
+     - ``lecc_top``
+     - register port, WLAT, status, the 16-entry error log
+
+The SRAM, clock gate, clock mux and synchroniser cells sit behind the wrappers
+``lecc_rb_ram``, ``lecc_clk_gate``, ``lecc_clk_mux`` and ``lecc_sync``.
+
+Burst format and link codes
+---------------------------
+
+A burst is BL16 on x16, 256 bits, carried on the DFI as two 128-bit words in
+consecutive clk_dfi cycles. DQ[7:0] is byte lane 0 and DQ[15:8] is lane 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Bit mapping
+   * - DFI word w (0 first)
+     - carries beats 8w to 8w+7, and bit 16b+q is DQ bit q of beat 8w+b
+   * - Controller data bit i
+     - DFI word i/128, bit i mod 128
+   * - Lane l vector, bit 8*beat+k
+     - DQ bit 8l+k of that beat (beat 0 to 15, k 0 to 7)
+   * - Write mask bit 2*beat+l
+     - byte of lane l in that beat, 1 when written
+   * - Lane l mask bit beat
+     - ``wmask[2*beat + l]``
+   * - Write sideband, word 0
+     - [15:0] ``wmask[15:0]``, [23:16] ECC check bits of lane 0, [31:24] ECC
+       check bits of lane 1
+   * - Write sideband, word 1
+     - [15:0] ``wmask[31:16]``, [23:16] CRC of lane 0, [31:24] CRC of lane 1
+   * - Read check bits
+     - 16 bits with word 0, [7:0] lane 0 and [15:8] lane 1
+
+The read sideband carries only the 16 check bits, because the read path uses
+nothing else.
+
+The link ECC is a (136,128) single-error-correcting code per lane. The check
+bits are the XOR of the check-matrix columns of the set data bits. The
+syndrome of a read lane is the received check bits XOR the check bits
+recomputed over the received data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Syndrome
+     - Class
+     - Data
+   * - zero
+     - clean
+     - unchanged
+   * - equal to the column of data bit j
+     - corrected
+     - bit j inverted
+   * - weight one (a check bit)
+     - corrected
+     - unchanged
+   * - any other value
+     - uncorrectable
+     - unchanged
+
+The check matrix has 128 distinct 8-bit data columns and unit columns for the
+check bits. Column j is the j-th value of this list: all values of weight 3 in
+ascending order, then all of weight 5 in ascending order, then the lowest 16 of
+weight 4. The table is generated by ``scripts/gen_ecc_table.py`` into the
+package ``lecc_ecc_pkg``, which the RTL, the reference model and the testbench
+all read. The column values, in hexadecimal, are:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - j
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 07
+     - 0B
+     - 0D
+     - 0E
+     - 13
+     - 15
+     - 16
+     - 19
+   * - 8
+     - 1A
+     - 1C
+     - 23
+     - 25
+     - 26
+     - 29
+     - 2A
+     - 2C
+   * - 16
+     - 31
+     - 32
+     - 34
+     - 38
+     - 43
+     - 45
+     - 46
+     - 49
+   * - 24
+     - 4A
+     - 4C
+     - 51
+     - 52
+     - 54
+     - 58
+     - 61
+     - 62
+   * - 32
+     - 64
+     - 68
+     - 70
+     - 83
+     - 85
+     - 86
+     - 89
+     - 8A
+   * - 40
+     - 8C
+     - 91
+     - 92
+     - 94
+     - 98
+     - A1
+     - A2
+     - A4
+   * - 48
+     - A8
+     - B0
+     - C1
+     - C2
+     - C4
+     - C8
+     - D0
+     - E0
+   * - 56
+     - 1F
+     - 2F
+     - 37
+     - 3B
+     - 3D
+     - 3E
+     - 4F
+     - 57
+   * - 64
+     - 5B
+     - 5D
+     - 5E
+     - 67
+     - 6B
+     - 6D
+     - 6E
+     - 73
+   * - 72
+     - 75
+     - 76
+     - 79
+     - 7A
+     - 7C
+     - 8F
+     - 97
+     - 9B
+   * - 80
+     - 9D
+     - 9E
+     - A7
+     - AB
+     - AD
+     - AE
+     - B3
+     - B5
+   * - 88
+     - B6
+     - B9
+     - BA
+     - BC
+     - C7
+     - CB
+     - CD
+     - CE
+   * - 96
+     - D3
+     - D5
+     - D6
+     - D9
+     - DA
+     - DC
+     - E3
+     - E5
+   * - 104
+     - E6
+     - E9
+     - EA
+     - EC
+     - F1
+     - F2
+     - F4
+     - F8
+   * - 112
+     - 0F
+     - 17
+     - 1B
+     - 1D
+     - 1E
+     - 27
+     - 2B
+     - 2D
+   * - 120
+     - 2E
+     - 33
+     - 35
+     - 36
+     - 39
+     - 3A
+     - 3C
+     - 47
+
+This is not the device standard's matrix, whose table is not available to the
+project. A device encoding with the standard's matrix will give non-zero
+syndromes against this one, so the item stays open until the standard's table
+is typed into the generator (see Open items).
+
+The write CRC is CRC-8 with polynomial x^8+x^2+x+1 (0x07), initial value 0, no
+reflection and no final XOR. It runs over the lane's data bits 0 to 127 and
+then its mask bits 0 to 15, one bit at a time, bit 0 first.
+
+Write path
+----------
+
+Edges below are clk_dfi rising edges, counted from the clk_ctl edge c that
+accepts the write request. Every clk_ctl edge is also a clk_dfi edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Stage
+     - Work
+   * - c
+     - W0
+     - request register, tracker entry e allocated at the ring's tail with
+       the burst address
+   * - c+2
+     - W1
+     - CRC and ECC check bits of both lanes, registered with data and mask
+   * - c+3
+     - gearbox
+     - DFI output register takes word 0 with its sideband and raises
+       ``dfi_wr_valid``, the burst's departure time t = c+3 is recorded, and
+       retry row 2e is registered toward the top
+   * - c+4
+     - gearbox
+     - DFI output register takes word 1 with its sideband, retry row 2e+1 is
+       registered, and the top writes row 2e into the SRAMs
+   * - c+5
+     -
+     - the top writes row 2e+1
+
+The write latency of the block is therefore 3 clk_dfi edges from acceptance to
+word 0 in the DFI output register. Rows of entries at or above
+``WINDOW_DEPTH`` are written into partition flops instead of the SRAMs.
+
+Read path
+---------
+
+Edges are counted from the clk_dfi edge d that samples word 0 of a read burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Edge
+     - Stage
+     - Work
+   * - d
+     - R0
+     - word 0 and the 16 check bits
+   * - d+1
+     - R1
+     - word 1
+   * - d+2
+     - R2
+     - syndromes of both lanes
+   * - d+3
+     - R3
+     - corrected data, class of each lane, counter update, error event with
+       the address popped from the outstanding-read FIFO
+   * - d+4 or d+5
+     - output
+     - clk_ctl output register of the 1:2 gearbox, at the first clk_ctl edge
+       after d+3
+
+The read latency, from the edge that samples word 0 to the edge that launches
+the corrected data toward the controller, is 4 clk_dfi cycles when d is a
+clk_ctl edge and 5 otherwise, against the limit of 6. Counted from the start of
+the DFI cycle that carries word 0, it is 5 or 6. The testbench reports the
+worst case as ``FIGURE read_latency_cycles``.
+
+Write-window tracker
+--------------------
+
+The tracker is a ring of ``ENTRIES`` entries in issue order, with head, check,
+departure and tail pointers. An entry holds the burst address and its state,
+and the tracker keeps the edge of every departure for its flag check. The entry
+index is also the burst's retry slot, so the
+rows of entry e stay in the retry buffer until entry e is allocated again.
+
+Flag check
+~~~~~~~~~~
+
+The PHY reports a write-link error for the burst whose word 0 left the DFI
+output register L clk_dfi edges earlier. L is the WLAT register, from
+``WLAT_MIN`` (8) to ``2*WINDOW_DEPTH`` (128, which is 120 ns). A high
+``dfi_wr_err`` sampled at edge t+L flags the burst that departed at edge t. The
+flag is sampled by an ungated flop, and the sample at any edge that follows no
+departure by exactly L is ignored.
+
+The check pointer marks the oldest departed entry whose flag is still to come.
+Its decision is taken P = 2 edges after the sample. A clean decision advances
+the check pointer. A flagged decision sends the entry to the sequencer and
+freezes the check pointer until the sequencer starts a round. Flags for younger
+entries that arrive while checking is frozen are ignored, because those entries
+are replayed in any case.
+
+Retirement
+~~~~~~~~~~
+
+The head entry retires, one per clk_dfi cycle, once the check pointer has
+passed it. An entry therefore never retires before its flag decision. Once a
+round starts at entry F, every entry from F to the tail is awaiting replay and
+retires only after its replay has departed and its new flag decision was clean.
+This holds for the unflagged entries of the round as well, so that a held read
+of their address is not granted while the DRAM still holds the older value
+that the round has just written again.
+
+Ring size
+~~~~~~~~~
+
+Under full-rate writes an entry lives about L + 8 clk_dfi cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - clk_dfi cycles
+   * - acceptance to departure
+     - 3
+   * - departure to flag sample
+     - L
+   * - flag sample to decision
+     - P = 2
+   * - decision to retirement
+     - 1
+   * - retirement to a request seeing the free entry through the registered
+       ``ctl_req_ready``
+     - up to 2
+   * - lifetime
+     - L + 8
+
+At one write every two cycles, (L + 8)/2 entries are live, which is
+``WINDOW_DEPTH + 4`` at the largest L, or 68 at L = 128. ``ENTRIES`` is set to
+``WINDOW_DEPTH + 8`` so that full-rate writes never wait for a free entry at any
+L, with four entries of margin.
+
+Read compare and grants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A read accepted at clk_ctl edge c is compared at clk_dfi edge c+1 with every
+valid entry, which covers every older write from its acceptance until its
+retirement, including writes not yet departed and writes awaiting replay. A
+read is never compared with a younger write. The compare of one address
+against all entries resolves in one clk_dfi cycle, from the address register
+to the wait-mask register. Each matching entry sets a bit of the read's wait
+mask, and the bit clears when that entry retires.
+
+Reads are granted in request order. The oldest ungranted read is granted when
+its mask is empty, at most one per clk_ctl cycle and at the earliest at the
+clk_ctl edge after its acceptance. A held read therefore also holds every later
+read. At the grant, the read's address enters the outstanding-read FIFO, which
+the read path pops once per returned burst in DFI return order.
+
+Retry
+-----
+
+The sequencer of each channel runs go-back-N replay rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - State
+     - Action
+     - Next
+   * - IDLE
+     - none
+     - on a flag decision for entry F, to DRAIN with new requests held
+   * - DRAIN
+     - ``ctl_req_ready`` held low, accepted writes depart and their rows are
+       written
+     - when all are written, to ROUND from F, with the tail T taken
+   * - ROUND
+     - for each entry e from F to T-1 in order: stage e, request its replay,
+       and on acceptance send it with a new departure time
+     - after T-1, to DRAIN for a round at G if a flag G was recorded, else
+       to IDLE
+
+A staged entry's two rows are read from the SRAMs, or from the partition flops
+for entries at or above ``WINDOW_DEPTH``, and sent to the DFI unchanged, data
+and sideband alike. Each replay is requested on the replay request channel with
+the entry's address, and its word 0 leaves the DFI output register at the
+normal write latency after the controller accepts the request. The tracker
+re-issues the entry in place with the new departure time and checks its flag
+again.
+
+The first flag decision during a round, including one on a replayed burst, is
+recorded. The current round completes, and a new round then starts at the
+recorded entry. Because the tail is taken after the drain, a round covers every
+write that was accepted before ``ctl_req_ready`` fell. Replaying every younger
+burst in order means that a later write to the same address is never
+overtaken. The first burst of every round is entered in the error log as a
+write error.
+
+Retry buffer
+------------
+
+Each channel's retry buffer is three 128 x 64 two-clock 1R1W SRAMs
+(``fakeregfile_128x64``) side by side, forming 128 rows of 192 bits. Row 2e
+holds word 0 and row 2e+1 word 1 of entry e, for e below ``WINDOW_DEPTH``.
+The extra entries keep the same two rows in flops in the partition, 8 x 2 x
+188 bits in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Row bits
+     - Field
+     - SRAM
+   * - 63:0
+     - ``data[63:0]``
+     - first, bits 63:0
+   * - 127:64
+     - ``data[127:64]``
+     - second, bits 63:0
+   * - 159:128
+     - ``side[31:0]``
+     - third, bits 31:0
+   * - 187:160
+     - ``addr[27:0]``
+     - third, bits 59:32
+   * - 191:188
+     - written 0, never read
+     - third, bits 63:60
+
+Because an entry is allocated again only after it retires, and it retires only
+after its last replay has passed its flag decision, a replay always reads its
+own burst.
+
+Error counters and log
+----------------------
+
+Each partition counts corrected and uncorrectable lanes of read bursts, per
+lane, in four saturating 16-bit counters. A read burst with a corrected or
+uncorrectable lane raises one error event with the read's address. The top
+collects each channel's events and write errors in an event register per
+channel and moves them into the 16-entry error log, at most one per clk_reg
+cycle, round robin over the channels. The counters count every error, while the
+log records what it can take. The register view is in the interface
+specification, section Registers.
+
+Throughput
+----------
+
+A channel accepts one request per clk_ctl cycle and moves one 256-bit burst
+every two clk_dfi cycles, which is 256 bits in 1.875 ns, or 136.5 Gb/s. Full
+rate holds for writes at any L, because of the ring size, and for reads whose
+addresses match no entry. The testbench's sustained workload on all eight
+channels reports the least channel as ``FIGURE channel_gbps``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - Clock
+     - Source
+     - Frequency
+     - Relation
+   * - ``clk_dfi``
+     - PHY PLL, south pin
+     - 1066.7 MHz
+     - root
+   * - ``clk_ctl``
+     - divider in the top
+     - 533.3 MHz
+     - synchronous, edge-aligned
+   * - ``clk_reg``
+     - divider in the top
+     - 266.7 MHz
+     - synchronous, edge-aligned
+   * - ``clk_scan``
+     - test pin, west
+     - 100 MHz
+     - scan shift only
+
+The three functional clocks are timed together as synchronous clocks, and every
+path between them is timed at their own edges. Each multicycle exception has
+its reason written in the constraints, and none is a false path.
+
+Divider
+~~~~~~~
+
+The clock root sits at the centre of the north band. It has the scan clock mux
+(``scan_mode`` selects ``clk_scan``), then a 2-bit phase counter on the root
+clock and three identical clock gates. The ``clk_ctl`` gate is enabled when
+phase bit 0 is 1 and the ``clk_reg`` gate when the phase is 3. The
+``clk_dfi`` gate is always enabled, so that the three roots leave the divider
+through matched cells. ``clk_ctl`` thus rises on every clk_dfi edge at which
+the phase goes from 1 to 2 or from 3 to 0, and ``clk_reg`` where it goes from 3
+to 0. In shift mode the gates' test enable passes ``clk_scan`` to every branch.
+
+The phase counter is never held, so ``clk_ctl`` and ``clk_reg`` run through
+every reset. It is loaded with 0 only on the clk_dfi edge at which the internal
+``clk_dfi`` reset is released while the ``clk_ctl`` and ``clk_reg`` resets are
+both still asserted, which is the release of a full reset. Counting as edge 1
+the first clk_dfi edge that samples ``rst_dfi_n`` high, the phase is loaded at
+edge 3, ``clk_ctl`` first rises at edge 5 and then at every second edge, and
+``clk_reg`` first rises at edge 7 and then at every fourth edge. The load can
+only lengthen one cycle of each divided clock, never shorten one. A reset of
+one domain alone leaves the phase as it was. After scan shift a full reset is
+needed before traffic.
+
+Distribution
+~~~~~~~~~~~~
+
+``clk_dfi`` enters at the south edge in the channel between ``u_chan3`` and
+``u_chan4`` and runs up that channel to the root. Balanced trunks of the three
+clocks run east and west along the band on M7 and M6, with a tap above each
+partition. Each partition has its ``clk_dfi`` and ``clk_ctl`` pins at the
+centre of its north edge, with a clock gate on each behind the pin.
+
+A partition's gates are enabled while the channel is busy (tracker not empty,
+a read queued or outstanding, or any pipeline stage valid), while
+``ctl_req_valid`` is high, while its sequencer is not idle, and while either
+channel reset input is asserted. The enable is formed from ungated signals
+only, so a request wakes the channel at the edge that accepts it, and a reset
+reaches every flop even when the channel is idle or has powered up looking
+idle.
+
+The top's own sinks are the SRAM clocks (one gate per channel for each SRAM
+port), the sequencers and the register block. They are balanced to the
+partitions' mean register arrival, taken from the partitions' timing views,
+within 50 ps, because the 188-bit retry buses and the counter reads cross
+between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Insertion delay segment
+     - Budget (ps)
+   * - pin to root
+     - 130
+   * - root mux and gates
+     - 45
+   * - trunk along the band
+     - 150
+   * - inside a partition
+     - 200
+   * - total
+     - 525
+
+The total stays under the limits of 595 ps for ``clk_dfi`` and 714 ps for the
+divided clocks. Skew is at most 80 ps within a partition and 100 ps across the
+hierarchy, including ``clk_dfi`` against the divided clocks at crossing flops.
+
+Resets
+------
+
+Each of ``rst_dfi_n``, ``rst_ctl_n`` and ``rst_reg_n`` is an active-low pin,
+asserted and released asynchronously, and passes a two-flop synchroniser
+(``lecc_sync``, plain flops without scan) in its own domain. The ``clk_dfi``
+reset has a third clk_dfi stage, and the phase load is taken at the edge on
+which that stage releases.
+Both assertion and release are therefore synchronous, and the internal resets
+reach every flop as ordinary timed paths. Functional flops have synchronous
+reset only, because ASAP7 has no scan flop with an asynchronous reset. In scan
+mode, ``scan_mode`` bypasses the synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``rst_dfi_n`` or ``rst_ctl_n`` (channel reset, every channel)
+     - all of each partition in both clocks, including its counters, and the
+       top's sequencers, SRAM control and event registers
+     - register block, error log, WLAT, phase, SRAM contents
+   * - ``rst_reg_n`` (register reset)
+     - register block, error log, sticky status bits
+     - WLAT, channels, phase
+   * - all three together (full reset)
+     - all of the above, WLAT to ``WLAT_RESET``, and the phase load at release
+     - SRAM contents
+
+The channel reset is the OR of the synchronised ``clk_dfi`` and ``clk_ctl``
+resets and drives the flops of both clocks, so a transfer between
+``clk_ctl`` and ``clk_dfi`` is either complete before it or cleared on both
+sides. WLAT is cleared only by a full reset, because a change of L under open
+writes would lose flags. What the ports do during and after each reset is given
+in the interface specification, section Resets at the ports.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every flop in a reset's scope clears at the same edge, and the partition clock
+gates pass that edge because their enable contains the reset. One edge of the
+slowest clock in scope is therefore enough. An asynchronous pin edge can be seen
+one cycle of the synchroniser's clock late, at assertion and at release alike,
+so the internal reset can be one such cycle shorter than the pin. The minimum
+lengths keep a factor of at least four over that need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 18 20
+
+   * - Pin
+     - Slowest clock in scope
+     - Need at the pin
+     - Minimum
+     - Margin
+   * - ``rst_dfi_n``
+     - ``clk_ctl``
+     - 3 clk_dfi cycles
+     - 16 clk_dfi cycles
+     - 5.3
+   * - ``rst_ctl_n``
+     - ``clk_ctl``
+     - 4 clk_dfi cycles
+     - 16 clk_dfi cycles
+     - 4
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 8 clk_dfi cycles
+     - 32 clk_dfi cycles
+     - 4
+   * - full reset
+     - ``clk_reg``
+     - 8 clk_dfi cycles
+     - 32 clk_dfi cycles, all three
+     - 4
+
+For a full reset, ``rst_dfi_n`` is released synchronously to ``clk_dfi``, and
+``rst_ctl_n`` and ``rst_reg_n`` are released with it or later. Their own
+synchronisers then still hold the ``clk_ctl`` and ``clk_reg`` resets at edge 3,
+because a second stage takes the release at the second edge of its clock at or
+after edge 1, which is edge 3 at the earliest.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The eight partitions stand side by side along
+the south edge in channel order from west to east, each abutting the south
+core edge so that its DFI pins face the PHY byte slice below it. The channels
+between partitions are 8 um wide, against the limit of 10 um. The north band,
+38 um tall, holds the 24 SRAMs in eight groups of three, each group upright
+above its own partition with its pins toward that channel's sequencer, and
+the clock root at the centre. The register port and the error log sit at the
+west end of the band. An SRAM is 8.36 x 33.6 um, so a group is 25.1 um wide and
+the band leaves about 2 um above and below the macros.
+
+Partition and die size
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's area is its cell area from synthesis at 58% utilization. Its width
+w and height h then follow from the die, whose width 8w + 7 x 8 um and height
+h + 38 um must stand at 2:1, which gives h = 4w - 10 um before the core
+margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Planning estimate
+     - Value
+   * - partition cells
+     - 26,000
+     - set by the first synthesis
+   * - partition cell area
+     - 3,500 um2
+     - set by the first synthesis
+   * - partition outline
+     - 41 x 147 um
+     - set by the first synthesis
+   * - top cells
+     - 15,500
+     - set by the first synthesis
+   * - die outline
+     - 400 x 200 um
+     - set by the first synthesis
+   * - cells placed in all
+     - 224,000
+     - set by the first synthesis
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 56
+
+   * - Level
+     - Edge
+     - Layer
+     - Pins
+   * - ``lecc_chan``
+     - north
+     - M5
+     - controller ports, 578
+   * - ``lecc_chan``
+     - north, under its SRAM group
+     - M3
+     - retry buses, 384
+   * - ``lecc_chan``
+     - north, centre
+     -
+     - ``clk_dfi``, ``clk_ctl``
+   * - ``lecc_chan``
+     - west and east, upper part
+     - M4
+     - sequencer handshake, counters, events, WLAT, resets, scan
+   * - ``lecc_chan``
+     - south
+     - M5
+     - DFI ports and the write-error flag, 307
+   * - ``lecc_top``
+     - north
+     - M5 and M7
+     - controller ports, 4,864, and ``rst_ctl_n``
+   * - ``lecc_top``
+     - south
+     -
+     - DFI ports, ``clk_dfi``, ``rst_dfi_n``
+   * - ``lecc_top``
+     - west
+     -
+     - register port, ``rst_reg_n``, ``clk_scan``, scan ports
+
+A partition's north edge has 27.8 tracks per um on M3 (36 nm pitch) and 20.8
+on M5 (48 nm pitch), about 1,140 and 850 at a width of 41 um. The controller
+pins therefore need a pitch below two M5 tracks. The die's 4,865 north pins
+exceed the 4,166 two-track places of M5 over 400 um, so they use M5 and M7.
+The retry buses stay off the side edges, because about 400 nets per partition
+would fill the 8 um channels.
+
+Partitions route on M1 to M6 with their supply pins on M6. The top routes up to
+M7 and joins the partitions' M6 supply pins and the SRAMs from M7 straps.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% at the top and
+1.5% inside a partition, because the drops of the two levels add. Supply
+enters from the SoC grid at feed points on M7, which are given to sign-off as
+power sources.
+
+Each SRAM is counted at 1.5 mW at full rate, 36 mW for the 24. The kit's view
+gives about 5.9 mW (1.345 pJ per clock edge on two clock pins, plus leakage),
+so the flow makes a run-time copy of the view, outside the repository, with its
+internal energy scaled to 1.5 mW at full rate. Power and IR figures that rest
+on this copy, which is a single typical view, are estimates.
+
+Scan
+----
+
+The design has full scan. Every flop except the reset synchronisers' is an
+ASAP7 ``SDFH*`` scan flop. Chains are stitched by location inside each level,
+four per partition and four of the top's own, with lock-up latches where a
+chain crosses from one clock branch to another. The top connects each
+partition's chains to its own ``scan_in`` and ``scan_out`` pins, 36 in all.
+Shift runs on ``clk_scan`` at 100 MHz through the root mux and the test enable
+of every clock gate. The modes are ``func`` and ``shift``.
+
+Protocol models
+---------------
+
+The ordering and replay rules above are checked with two Rumur models, run by
+``make model`` outside CI. The message model covers write issue, flag
+decision, replay request, replay, read check, grant and retirement, at three
+entries, two addresses and two reads, where a message that a state does not
+expect is an error. The pipeline model covers the tracker and sequencer cycle
+by cycle, with their tables and only the stalls and bypasses stated here. Both
+check ownership, data (no granted read sees a flagged write's data before its
+replay has left), order and deadlock. Each counterexample becomes a testbench
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model
+     - Result
+   * - message model
+     - not yet run
+   * - pipeline model
+     - not yet run
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` sets the partition size. It is planned at 64, which covers
+L up to 128 cycles (120 ns). Any value from 32 (60 ns) to 64 is allowed, and
+the value is set after the first synthesis to come nearest 26,000 cells per
+partition.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - link-ECC check matrix
+     - the project's own table is used, because the device standard's table
+       is not available. It is replaced when the standard's table is typed
+       into the generator.
+   * - CRC bit order
+     - the polynomial is the standard's, but the bit order above has not been
+       checked against the device standard, for the same reason.
