@@ -1,0 +1,73 @@
+PYTHON ?= /usr/bin/python3
+BUILD ?= build
+
+CHAN_RESULTS = $(BUILD)/flow-chan/results/asap7/lecc_chan/base
+TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
+
+.PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
+	chan-synth chan-place chan-views top-synth top-place early early-chan early-top \
+	check-floorplan clean
+
+all: chan-views top-place
+
+# generated sources, checked against their generators
+tables:
+	$(PYTHON) scripts/gen_ecc_table.py $(BUILD)/lecc_ecc_pkg.sv
+	cmp $(BUILD)/lecc_ecc_pkg.sv rtl/lecc_ecc_pkg.sv
+
+cases:
+	$(PYTHON) scripts/gen_cases.py
+
+# reference model
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# protocol models, outside CI
+model:
+	protocol/run.sh $(BUILD)/protocol
+
+# bench on the RTL, at both levels
+bench: bench-top bench-chan
+
+bench-top:
+	signoff run signoff/lecc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench-top
+
+bench-chan:
+	signoff run signoff/lecc_chan.toml --only lock,design,bench --out $(BUILD)/signoff-bench-chan
+
+mutants:
+	signoff run signoff/lecc_top.toml --only mutants --out $(BUILD)/signoff-mutants-top
+
+# partition
+chan-synth:
+	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan synth
+
+chan-place:
+	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan place
+
+chan-views: chan-place
+	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan views
+
+# top
+top-synth:
+	flow/lecc_top/orfs.sh $(BUILD)/flow-top synth
+
+top-place: chan-views
+	flow/lecc_top/orfs.sh $(BUILD)/flow-top place
+
+# constraints before routing
+early: early-chan early-top
+
+early-chan:
+	signoff run signoff/lecc_chan.toml --early $(CHAN_RESULTS)/3_place.odb --out $(BUILD)/signoff-early-chan
+
+early-top:
+	signoff run signoff/lecc_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(BUILD)/signoff-early-top
+
+check-floorplan:
+	openroad -exit -no_splash -threads 4 flow/lecc_chan/ci_checks.tcl
+
+ci: tables test-model bench chan-place early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*

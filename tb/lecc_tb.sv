@@ -1,0 +1,932 @@
+module lecc_tb;
+
+  import lecc_pkg::*;
+  import lecc_tb_pkg::*;
+
+  localparam int C = CHANNELS;
+
+  // clocks and test pins
+  logic clk_dfi = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_dfi_n = 1'b0;
+  logic rst_ctl_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  // controller side
+  logic [C-1:0] ctl_req_valid;
+  logic [C-1:0] ctl_req_ready;
+  logic [C-1:0] ctl_req_write;
+  logic [C*ADDR_W-1:0] ctl_req_addr;
+  logic [C*256-1:0] ctl_req_wdata;
+  logic [C*32-1:0] ctl_req_wmask;
+  logic [C-1:0] ctl_rd_grant;
+  logic [C-1:0] ctl_rsp_valid;
+  logic [C*256-1:0] ctl_rsp_rdata;
+  logic [C-1:0] ctl_rsp_err;
+  logic [C-1:0] ctl_rpl_valid;
+  logic [C-1:0] ctl_rpl_ready;
+  logic [C*ADDR_W-1:0] ctl_rpl_addr;
+
+  // phy side
+  logic [C-1:0] dfi_wr_valid;
+  logic [C*128-1:0] dfi_wr_data;
+  logic [C*32-1:0] dfi_wr_side;
+  logic [C-1:0] dfi_rd_valid;
+  logic [C*128-1:0] dfi_rd_data;
+  logic [C*16-1:0] dfi_rd_check;
+  logic [C-1:0] dfi_wr_err;
+
+  // register port
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [C-1:0] return_valid;
+  logic [C*256-1:0] return_clean;
+
+  real period_ns = 0.9375;
+  string test = "workload";
+  int seed = 1;
+  bit scan_clock_on;
+
+  lecc_top dut (
+    .clk_dfi,
+    .clk_scan,
+    .rst_dfi_n,
+    .rst_ctl_n,
+    .rst_reg_n,
+    .scan_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    .ctl_req_valid,
+    .ctl_req_ready,
+    .ctl_req_write,
+    .ctl_req_addr,
+    .ctl_req_wdata,
+    .ctl_req_wmask,
+    .ctl_rd_grant,
+    .ctl_rsp_valid,
+    .ctl_rsp_rdata,
+    .ctl_rsp_err,
+    .ctl_rpl_valid,
+    .ctl_rpl_ready,
+    .ctl_rpl_addr,
+    .dfi_wr_valid,
+    .dfi_wr_data,
+    .dfi_wr_side,
+    .dfi_rd_valid,
+    .dfi_rd_data,
+    .dfi_rd_check,
+    .dfi_wr_err,
+    .reg_req,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_ack,
+    .reg_rdata
+  );
+
+  for (genvar c = 0; c < C; c++) begin : gen_channel
+    lecc_tb_ctl #(.CHANNEL(c)) controller (
+      .clk_dfi,
+      .req_valid (ctl_req_valid[c]),
+      .req_ready (ctl_req_ready[c]),
+      .req_write (ctl_req_write[c]),
+      .req_addr  (ctl_req_addr[c*ADDR_W +: ADDR_W]),
+      .req_wdata (ctl_req_wdata[c*256 +: 256]),
+      .req_wmask (ctl_req_wmask[c*32 +: 32]),
+      .rd_grant  (ctl_rd_grant[c]),
+      .rpl_ready (ctl_rpl_ready[c]),
+      .rpl_valid (ctl_rpl_valid[c]),
+      .rpl_addr  (ctl_rpl_addr[c*ADDR_W +: ADDR_W])
+    );
+
+    lecc_tb_phy #(.CHANNEL(c)) phy (
+      .clk_dfi,
+      .wr_valid     (dfi_wr_valid[c]),
+      .wr_data      (dfi_wr_data[c*128 +: 128]),
+      .wr_side      (dfi_wr_side[c*32 +: 32]),
+      .rd_valid     (dfi_rd_valid[c]),
+      .rd_data      (dfi_rd_data[c*128 +: 128]),
+      .rd_check     (dfi_rd_check[c*16 +: 16]),
+      .wr_err       (dfi_wr_err[c]),
+      .return_valid (return_valid[c]),
+      .return_clean (return_clean[c*256 +: 256])
+    );
+
+    lecc_tb_score #(.CHANNEL(c)) score (
+      .clk_dfi,
+      .req_valid    (ctl_req_valid[c]),
+      .req_ready    (ctl_req_ready[c]),
+      .req_write    (ctl_req_write[c]),
+      .req_addr     (ctl_req_addr[c*ADDR_W +: ADDR_W]),
+      .req_wdata    (ctl_req_wdata[c*256 +: 256]),
+      .req_wmask    (ctl_req_wmask[c*32 +: 32]),
+      .rd_grant     (ctl_rd_grant[c]),
+      .rsp_valid    (ctl_rsp_valid[c]),
+      .rsp_rdata    (ctl_rsp_rdata[c*256 +: 256]),
+      .rsp_err      (ctl_rsp_err[c]),
+      .rpl_valid    (ctl_rpl_valid[c]),
+      .rpl_ready    (ctl_rpl_ready[c]),
+      .rpl_addr     (ctl_rpl_addr[c*ADDR_W +: ADDR_W]),
+      .wr_valid     (dfi_wr_valid[c]),
+      .wr_data      (dfi_wr_data[c*128 +: 128]),
+      .wr_side      (dfi_wr_side[c*32 +: 32]),
+      .rd_valid     (dfi_rd_valid[c]),
+      .rd_data      (dfi_rd_data[c*128 +: 128]),
+      .rd_check     (dfi_rd_check[c*16 +: 16]),
+      .wr_err       (dfi_wr_err[c]),
+      .return_valid (return_valid[c]),
+      .return_clean (return_clean[c*256 +: 256])
+    );
+  end
+
+  lecc_tb_reg registers (
+    .clk_dfi,
+    .reg_req,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_ack,
+    .reg_rdata
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_dfi = ~clk_dfi;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5ns;
+      if (scan_clock_on)
+        clk_scan = ~clk_scan;
+      else
+        clk_scan = 1'b0;
+    end
+  end
+
+  // clk_ctl and clk_reg edges as the specification places them
+  always @(posedge clk_dfi) begin
+    cycle++;
+    ctl_edge = phase_known && cycle > phase_origin && is_ctl_edge(cycle);
+    reg_edge = phase_known && cycle > phase_origin && is_reg_edge(cycle);
+  end
+
+  // ports on the divided clocks change only at their edges
+  logic [C*(5 + 256 + ADDR_W)-1:0] ctl_outputs;
+  logic [C*(5 + 256 + ADDR_W)-1:0] ctl_outputs_before;
+  logic [32:0] reg_outputs;
+  logic [32:0] reg_outputs_before;
+
+  assign ctl_outputs = {ctl_req_ready, ctl_rd_grant, ctl_rsp_valid, ctl_rsp_err, ctl_rpl_valid, ctl_rsp_rdata, ctl_rpl_addr};
+  assign reg_outputs = {reg_ack, reg_rdata};
+
+  always @(negedge clk_dfi) begin
+    if (checks_on && phase_known && cycle > phase_origin + 1) begin
+      if (!ctl_edge && ctl_outputs !== ctl_outputs_before)
+        fail("a controller port changed between clk_ctl edges");
+      if (!reg_edge && reg_outputs !== reg_outputs_before)
+        fail("a register port changed between clk_reg edges");
+    end
+    ctl_outputs_before = ctl_outputs;
+    reg_outputs_before = reg_outputs;
+  end
+
+  // resets
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk_dfi);
+  endtask
+
+  task automatic wait_ctl_edge();
+    do
+      @(negedge clk_dfi);
+    while (!ctl_edge);
+  endtask
+
+  task automatic full_reset(int length = FULL_RESET_MIN, bit together = 1'b0);
+    int release_cycle;
+    @(negedge clk_dfi);
+    checks_on = phase_known;
+    phase_known = 1'b0;
+    rst_dfi_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    rst_reg_n = 1'b0;
+    channel_reset_pin = 1'b1;
+    channel_reset_at = cycle;
+    wait_cycles(length);
+    rst_dfi_n = 1'b1;
+    release_cycle = cycle;
+    if (together) begin
+      rst_ctl_n = 1'b1;
+      rst_reg_n = 1'b1;
+      channel_reset_pin = 1'b0;
+      channel_release_at = cycle;
+    end
+    phase_origin = release_cycle + PHASE_LOAD_EDGE;
+    wait_cycles(PHASE_LOAD_EDGE);
+    phase_known = 1'b1;
+    checks_on = 1'b1;
+    if (!together) begin
+      wait_cycles(4);
+      rst_ctl_n = 1'b1;
+      rst_reg_n = 1'b1;
+      channel_reset_pin = 1'b0;
+      channel_release_at = cycle;
+    end
+    wlat = WLAT_RESET;
+    log_tracking = 1'b0;
+    foreach (expected_log[c])
+      expected_log[c].delete();
+    check_ready_after_release(channel_release_at);
+    wait_cycles(4 * REG_USABLE);
+  endtask
+
+  // the first request presented after a release is taken within the stated cycles
+  task automatic check_ready_after_release(int release_cycle);
+    fork
+      begin
+        wait_cycles(CTL_USABLE + 1);
+        for (int c = 0; c < C; c++)
+          if (ctl_req_ready[c] !== 1'b1)
+            fail($sformatf("channel %0d: not ready %0d cycles after its reset ended", c, CTL_USABLE));
+      end
+    join_none
+  endtask
+
+  task automatic channel_reset(bit dfi, bit ctl, int length);
+    @(negedge clk_dfi);
+    if (dfi)
+      rst_dfi_n = 1'b0;
+    if (ctl)
+      rst_ctl_n = 1'b0;
+    channel_reset_pin = 1'b1;
+    channel_reset_at = cycle;
+    wait_cycles(length);
+    rst_dfi_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    channel_reset_pin = 1'b0;
+    channel_release_at = cycle;
+  endtask
+
+  task automatic register_reset(int length);
+    @(negedge clk_dfi);
+    rst_reg_n = 1'b0;
+    wait_cycles(length);
+    rst_reg_n = 1'b1;
+    foreach (expected_log[c])
+      expected_log[c].delete();
+  endtask
+
+  // traffic control
+  task automatic stop_traffic();
+    for (int c = 0; c < C; c++) begin
+      workload[c] = 0;
+      flag_per_mille[c] = 0;
+      spurious_per_mille[c] = 0;
+      inject_per_mille[c] = 0;
+    end
+  endtask
+
+  task automatic drain(int extra = 0);
+    bit busy;
+    int start = cycle;
+    stop_traffic();
+    do begin
+      busy = 1'b0;
+      wait_cycles(16);
+      for (int c = 0; c < C; c++)
+        if (requests[c].size() > 0 || round_open[c])
+          busy = 1'b1;
+      if (busy && cycle > start + 40000) begin
+        fail("traffic does not drain");
+        busy = 1'b0;
+      end
+    end while (busy);
+    wait_cycles(wlat + FLAG_P + 200 + extra);
+  endtask
+
+  task automatic program_wlat(int value);
+    registers.write(16'h0004, value);
+    registers.expect_read(16'h0004, value, 32'hff);
+    wlat = value;
+  endtask
+
+  function automatic request_t write_request(logic [ADDR_W-1:0] addr, logic [255:0] data, int gap = 0);
+    return '{write: 1'b1, addr: addr, data: data, mask: '1, gap: gap};
+  endfunction
+
+  function automatic request_t read_request(logic [ADDR_W-1:0] addr, int gap = 0);
+    return '{write: 1'b0, addr: addr, data: '0, mask: '0, gap: gap};
+  endfunction
+
+  task automatic start_workload(int mode, int reads, int masks = 20);
+    for (int c = 0; c < C; c++) begin
+      workload[c] = mode;
+      read_percent[c] = reads;
+      mask_percent[c] = masks;
+    end
+  endtask
+
+  task automatic wait_rounds(int channel, int count, int limit = 20000);
+    int start = cycle;
+    while (rounds[channel] < count && cycle < start + limit)
+      wait_cycles(1);
+    if (rounds[channel] < count)
+      fail($sformatf("channel %0d: replay round %0d never started", channel, count));
+  endtask
+
+  // the error log, in per-channel order
+  task automatic check_log(int expected_count = -1);
+    logic [31:0] count;
+    logic [31:0] info;
+    logic [31:0] addr;
+    registers.read(16'h000C, count);
+    if (expected_count >= 0 && count != expected_count)
+      fail($sformatf("log holds %0d entries, expected %0d", count, expected_count));
+    for (int i = 0; i < count; i++) begin
+      int channel;
+      registers.read(16'h0010, info);
+      registers.read(16'h0014, addr);
+      registers.write(16'h0018, 32'h0);
+      channel = info[18:16];
+      if (!info[31]) begin
+        fail("log entry not valid");
+      end else if (expected_log[channel].size() == 0) begin
+        fail($sformatf("log entry %h %h from channel %0d not expected", info, addr, channel));
+      end else begin
+        log_t entry = expected_log[channel].pop_front();
+        if (info[25:24] != entry.kind || info[6:0] != entry.entry || addr[ADDR_W-1:0] != entry.addr)
+          fail($sformatf("log entry %h address %h, expected class %0d entry %0d address %h",
+                         info, addr, entry.kind, entry.entry, entry.addr));
+      end
+    end
+    registers.expect_read(16'h000C, 0, 32'h1f);
+    registers.expect_read(16'h0010, 0, 32'h8000_0000);
+    for (int c = 0; c < C; c++)
+      if (expected_log[c].size() > 0)
+        fail($sformatf("channel %0d: %0d expected log entries missing", c, expected_log[c].size()));
+  endtask
+
+  task automatic check_counters();
+    for (int c = 0; c < C; c++) begin
+      registers.expect_read(16'(16'h0100 + 8*c), {16'(corrected_count[c][1]), 16'(corrected_count[c][0])});
+      registers.expect_read(16'(16'h0104 + 8*c), {16'(uncorrectable_count[c][1]), 16'(uncorrectable_count[c][0])});
+    end
+  endtask
+
+  task automatic empty_log();
+    logic [31:0] count;
+    registers.read(16'h000C, count);
+    repeat (count)
+      registers.write(16'h0018, 32'h0);
+    registers.write(16'h0008, 32'h3);
+  endtask
+
+  // sustained full-rate traffic on every channel
+  task automatic run_workload();
+    localparam int WINDOW = 4000;
+    int start_count [C];
+    real least = 1.0e9;
+    start_workload(1, 40);
+    for (int c = 0; c < C; c++)
+      inject_per_mille[c] = 4;
+    wait_cycles(800);
+    for (int c = 0; c < C; c++)
+      start_count[c] = accepted[c];
+    wait_cycles(WINDOW);
+    for (int c = 0; c < C; c++) begin
+      real gbps = (accepted[c] - start_count[c]) * 256.0 / (WINDOW * period_ns);
+      if (gbps < least)
+        least = gbps;
+    end
+    $display("FIGURE channel_gbps %0.2f", least);
+  endtask
+
+  // reads behind writes to the same address
+  task automatic run_read_after_write();
+    for (int c = 0; c < 4; c++) begin
+      workload[c] = 2;
+      read_percent[c] = 50;
+      mask_percent[c] = 30;
+    end
+    for (int c = 4; c < C; c++) begin
+      for (int k = 0; k < 24; k++) begin
+        logic [ADDR_W-1:0] addr = ADDR_W'({c[3:0], 8'h3c, 16'(k)});
+        requests[c].push_back(write_request(addr, random_data()));
+        requests[c].push_back(read_request(addr));
+        requests[c].push_back(write_request(addr, random_data(), k % 3));
+        if (k % 4 == 1)
+          requests[c].push_back(write_request(addr + 1, random_data()));
+        requests[c].push_back(read_request(addr, k % 5 == 0 ? 40 : 0));
+        requests[c].push_back(read_request(addr + 1));
+      end
+    end
+    wait_cycles(3000);
+  endtask
+
+  // go-back-N against the model's vectors
+  task automatic run_replay_vectors(int rotate);
+    logic [527:0] vectors [8];
+    int base [C];
+    $readmemh("tests/cases/replay.hex", vectors);
+    for (int c = 0; c < C; c++) begin
+      logic [527:0] line = vectors[(c + rotate) % 8];
+      int writes = line[527:520];
+      departures[c] = 0;
+      replay_departures[c] = 0;
+      replay_log[c].delete();
+      flag_departures[c].delete();
+      base[c] = next_serial[c];
+      for (int ordinal = 0; ordinal < 128; ordinal++)
+        if (line[384 + ordinal])
+          flag_departures[c].push_back(ordinal);
+      for (int k = 0; k < writes; k++) begin
+        logic [ADDR_W-1:0] addr = ADDR_W'({c[3:0], 8'h5a, 8'(rotate), 8'(k == 4 ? 1 : k)});
+        requests[c].push_back(write_request(addr, random_data()));
+      end
+      requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h5a, 8'(rotate), 8'd1})));
+    end
+    wait_cycles(4 * (wlat + 80) + 400);
+    for (int c = 0; c < C; c++) begin
+      logic [527:0] line = vectors[(c + rotate) % 8];
+      int length = line[519:512];
+      if (replay_log[c].size() != length)
+        fail($sformatf("channel %0d: %0d replays, the model gives %0d", c, replay_log[c].size(), length));
+      for (int i = 0; i < length && i < replay_log[c].size(); i++)
+        if (replay_log[c][i] - base[c] != int'(line[8*i +: 8]))
+          fail($sformatf("channel %0d: replay %0d is entry %0d, the model gives %0d", c, i,
+                         replay_log[c][i] - base[c], line[8*i +: 8]));
+      if (flag_departures[c].size() > 0)
+        fail($sformatf("channel %0d: %0d flagged departures never came", c, flag_departures[c].size()));
+    end
+  endtask
+
+  task automatic run_replay();
+    program_wlat(16);
+    run_replay_vectors(0);
+    program_wlat(WLAT_RESET);
+    run_replay_vectors(3);
+
+    // random flags, stray flags on the second word, replay requests taken late
+    program_wlat(40);
+    for (int c = 0; c < C; c++) begin
+      flag_per_mille[c] = 25;
+      spurious_per_mille[c] = 60;
+      replay_delay_spread[c] = 12;
+    end
+    start_workload(1, 30);
+    workload[6] = 2;
+    workload[7] = 2;
+    wait_cycles(4000);
+  endtask
+
+  // a flag at the largest latency under full-rate writes
+  task automatic run_replay_full();
+    int count_before [C];
+    int first_flag [C] = '{0, 63, 64, 65, 70, 71, 100, 127};
+    for (int c = 0; c < C; c++) begin
+      departures[c] = 0;
+      replay_departures[c] = 0;
+      flag_departures[c].push_back(first_flag[c]);
+      count_before[c] = accepted[c];
+    end
+    flag_replays[1].push_back(0);
+    flag_replays[3].push_back(5);
+    flag_replays[5].push_back(66);
+    flag_replays[7].push_back(1);
+    start_workload(1, 0, 0);
+    wait_cycles(1400);
+    drain(400);
+    for (int c = 0; c < C; c++) begin
+      int count = accepted[c] - count_before[c];
+      if (rounds[c] < 1)
+        fail($sformatf("channel %0d: no replay round", c));
+      for (int k = (count > 160 ? count - 160 : 0); k < count; k++)
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 4'h1, 20'h0}) + ADDR_W'(k % 4096)));
+    end
+    wait_cycles(800);
+  endtask
+
+  // an unflagged younger write to the same address, replay taken late
+  task automatic run_replay_late();
+    logic [ADDR_W-1:0] a;
+    program_wlat(40);
+    for (int c = 0; c < 4; c++) begin
+      a = ADDR_W'({c[3:0], 24'h77aa00});
+      departures[c] = 0;
+      replay_departures[c] = 0;
+      replay_delay[c] = 150;
+      requests[c].push_back(write_request(a, random_data()));
+      if (c == 1)
+        requests[c].push_back(write_request(a + 1, random_data()));
+      requests[c].push_back(write_request(a, random_data()));
+      requests[c].push_back(read_request(a));
+      requests[c].push_back(read_request(a + 1));
+      requests[c].push_back(read_request(a, 30));
+    end
+    flag_departures[0].push_back(0);
+    flag_departures[1].push_back(0);
+    flag_departures[2].push_back(1);
+    flag_departures[3].push_back(0);
+    flag_replays[3].push_back(0);
+    for (int c = 4; c < C; c++) begin
+      flag_per_mille[c] = 20;
+      replay_delay_spread[c] = 40;
+      workload[c] = (c >= 6) ? 2 : 1;
+      read_percent[c] = 40;
+    end
+    wait_cycles(2600);
+    for (int c = 0; c < 4; c++)
+      replay_delay[c] = 0;
+  endtask
+
+  // each reset alone, in traffic and in a replay round
+  task automatic run_reset_alone();
+    logic [31:0] value;
+    bit acked;
+    program_wlat(64);
+    garbage_in_reset = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      start_workload(1, 40);
+      for (int c = 0; c < C; c++)
+        flag_per_mille[c] = 10;
+      wait_cycles(500 + $urandom_range(7));
+      channel_reset(kind == 0, kind == 1, DFI_RESET_MIN + $urandom_range(6));
+      check_ready_after_release(channel_release_at);
+      wait_cycles(500);
+
+      // in a round whose requests are taken slowly
+      stop_traffic();
+      for (int c = 0; c < C; c++) begin
+        replay_delay[c] = 30;
+        flag_departures[c].delete();
+        flag_departures[c].push_back(departures[c] + 2);
+        for (int k = 0; k < 6; k++)
+          requests[c].push_back(write_request(ADDR_W'({c[3:0], 8'h99, 8'(kind), 8'(k)}), random_data()));
+      end
+      wait_rounds(0, rounds[0] + 1);
+      wait_cycles(40 + 8 * kind);
+      channel_reset(kind == 1, kind == 0, DFI_RESET_MIN);
+      for (int c = 0; c < C; c++) begin
+        replay_delay[c] = 0;
+        flag_departures[c].delete();
+      end
+      start_workload(1, 40);
+      wait_cycles(300);
+    end
+
+    // the register domain alone, with L programmed and writes open; flags pause around
+    // the reset so that the log is empty when it is read, and resume at the same L
+    for (int c = 0; c < C; c++)
+      flag_per_mille[c] = 15;
+    wait_cycles(300);
+    for (int c = 0; c < C; c++)
+      flag_per_mille[c] = 0;
+    wait_cycles(wlat + 100);
+    register_reset(REG_RESET_MIN);
+    registers.access(1'b0, 16'h0004, 32'h0, value, acked, 1'b1);
+    if (acked)
+      fail("register read acknowledged while its domain was in reset");
+    registers.expect_read(16'h0004, 64, 32'hff);
+    registers.expect_read(16'h000C, 0, 32'h1f);
+    registers.expect_read(16'h0008, 0, 32'h3);
+    for (int c = 0; c < C; c++)
+      flag_per_mille[c] = 15;
+    wait_cycles(400);
+
+    // the register domain in a replay round
+    stop_traffic();
+    wait_cycles(200);
+    for (int c = 0; c < C; c++) begin
+      replay_delay[c] = 20;
+      flag_departures[c].delete();
+      flag_departures[c].push_back(departures[c] + 1);
+      for (int k = 0; k < 5; k++)
+        requests[c].push_back(write_request(ADDR_W'({c[3:0], 8'h9a, 8'h0, 8'(k)}), random_data()));
+    end
+    wait_rounds(2, rounds[2] + 1);
+    register_reset(REG_RESET_MIN);
+    wait_cycles(4 * REG_USABLE);
+    registers.expect_read(16'h0004, 64, 32'hff);
+    wait_cycles(600);
+    for (int c = 0; c < C; c++)
+      replay_delay[c] = 0;
+    garbage_in_reset = 1'b0;
+  endtask
+
+  // minimum lengths, in each cycle of a transfer between clk_ctl and clk_dfi
+  task automatic run_reset_min();
+    for (int k = 0; k < 8; k++) begin
+      start_workload(1, 40);
+      wait_cycles(120 + $urandom_range(60));
+      wait_ctl_edge();
+      wait_cycles(k / 2);
+      channel_reset(k % 2 == 0, k % 2 == 1, DFI_RESET_MIN);
+      check_ready_after_release(channel_release_at);
+      wait_cycles(150);
+    end
+    channel_reset(1'b1, 1'b1, DFI_RESET_MIN);
+    wait_cycles(150);
+    register_reset(REG_RESET_MIN);
+    wait_cycles(4 * REG_USABLE);
+    registers.expect_read(16'h0000, 32'h4c454343);
+    wait_cycles(100);
+    full_reset(FULL_RESET_MIN, 1'b1);
+    start_workload(1, 40);
+    wait_cycles(300);
+    registers.expect_read(16'h0004, WLAT_RESET, 32'hff);
+    full_reset(FULL_RESET_MIN, 1'b0);
+    start_workload(1, 40);
+    wait_cycles(300);
+  endtask
+
+  // read errors on idle channels, leaving their counters set
+  task automatic make_counts(int first, int last);
+    for (int c = first; c <= last; c++)
+      for (int k = 0; k < 3; k++) begin
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h44, 16'(k)})));
+        injections[c].push_back('{data_flip: single_flip(k % 2), check_flip: '0});
+      end
+    wait_cycles(200);
+  endtask
+
+  // scan shift, then a full reset; idle channels with closed gates are reset
+  task automatic run_shift();
+    start_workload(1, 40);
+    wait_cycles(300);
+    drain();
+    make_counts(4, 7);
+    check_counters();
+
+    checks_on = 1'b0;
+    phase_known = 1'b0;
+    wait_cycles(3);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (120) begin
+      @(negedge clk_scan);
+      scan_in = {2{$urandom}};
+    end
+    scan_en = 1'b0;
+    repeat (2)
+      @(negedge clk_scan);
+    scan_clock_on = 1'b0;
+    #20ns;
+    scan_mode = 1'b0;
+    full_reset();
+    check_counters();
+    start_workload(1, 40);
+    wait_cycles(400);
+    registers.expect_read(16'h0000, 32'h4c454343);
+    drain();
+
+    // closed gates: counters on idle channels must clear in a reset
+    make_counts(4, 7);
+    check_counters();
+    wait_cycles(300);
+    channel_reset(1'b1, 1'b0, DFI_RESET_MIN);
+    wait_cycles(40);
+    check_counters();
+    make_counts(0, 7);
+    wait_cycles(300);
+    channel_reset(1'b0, 1'b1, DFI_RESET_MIN);
+    wait_cycles(40);
+    check_counters();
+    start_workload(1, 40);
+    wait_cycles(300);
+  endtask
+
+  // every correctable position, check bits, uncorrectable bursts, counters and log
+  task automatic run_ecc();
+    logic [383:0] bursts [48];
+    logic [799:0] cases [312];
+    logic [31:0] side0;
+    logic [31:0] side1;
+    $readmemh("tests/cases/bursts.hex", bursts);
+    $readmemh("tests/cases/read_errors.hex", cases);
+
+    // encoder against the model
+    foreach (bursts[i]) begin
+      encode(bursts[i][319:64], bursts[i][351:320], side0, side1);
+      if (side0 !== bursts[i][63:32] || side1 !== bursts[i][31:0])
+        fail($sformatf("bench encoder differs from the model on burst %0d", i));
+      requests[i % C].push_back('{write: 1'b1, addr: bursts[i][352 +: ADDR_W], data: bursts[i][319:64],
+                                  mask: bursts[i][351:320], gap: 0});
+    end
+
+    // read decode against the model
+    foreach (cases[i]) begin
+      logic [255:0] corrected;
+      bit err;
+      int class0;
+      int class1;
+      logic [255:0] data = cases[i][799:544];
+      logic [15:0] check = read_check(data) ^ cases[i][287:272];
+      decode(data ^ cases[i][543:288], check, corrected, err, class0, class1);
+      if (corrected !== cases[i][271:16] || err !== cases[i][16'd0] || class0 != cases[i][5:4] || class1 != cases[i][9:8])
+        fail($sformatf("bench decoder differs from the model on case %0d", i));
+      requests[i % C].push_back(write_request(ADDR_W'({4'(i % C), 8'hec, 16'(i)}), data));
+    end
+    wait_cycles(600);
+    foreach (cases[i]) begin
+      requests[i % C].push_back(read_request(ADDR_W'({4'(i % C), 8'hec, 16'(i)})));
+      injections[i % C].push_back('{data_flip: cases[i][543:288], check_flip: cases[i][287:272]});
+      file_responses[i % C].push_back('{data: cases[i][271:16], err: cases[i][0]});
+    end
+    wait_cycles(400);
+    for (int c = 0; c < C; c++)
+      if (file_responses[c].size() > 0)
+        fail($sformatf("channel %0d: %0d read cases never answered", c, file_responses[c].size()));
+    check_counters();
+
+    // counter clear, by either register of a channel
+    for (int c = 0; c < C; c += 2) begin
+      registers.write(16'(16'h0100 + 8*c + 4*(c/2 % 2)), 32'h0);
+      clear_counters(c);
+    end
+    check_counters();
+
+    // the log: read errors with their addresses and one write flag
+    empty_log();
+    log_tracking = 1'b1;
+    for (int c = 0; c < C; c++) begin
+      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hec, 16'(c)}), 8 * c));
+      injections[c].push_back('{data_flip: single_flip(c % 2), check_flip: '0});
+      if (c < 4) begin
+        requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hec, 16'(c + 8)}), 60));
+        injections[c].push_back('{data_flip: '0, check_flip: 16'h0300});
+      end
+    end
+    wait_cycles(400);
+    departures[3] = 0;
+    flag_departures[3].push_back(1);
+    requests[3].push_back(write_request(ADDR_W'(28'h3e0_0001), random_data()));
+    requests[3].push_back(write_request(ADDR_W'(28'h3e0_0002), random_data()));
+    drain();
+    check_log(C + 5);
+    log_tracking = 1'b0;
+    check_counters();
+  endtask
+
+  // counters stop at their largest value
+  task automatic run_saturate();
+    for (int c = 0; c < 2; c++) begin
+      workload[c] = 1;
+      read_percent[c] = 100;
+      check_flip_always[c] = (c == 0) ? 16'h0101 : 16'h0303;
+    end
+    while (accepted[0] < (1 << COUNT_W) + 8 || accepted[1] < (1 << COUNT_W) + 8)
+      wait_cycles(256);
+    drain();
+    for (int c = 0; c < C; c++)
+      check_flip_always[c] = '0;
+    check_counters();
+    for (int c = 0; c < C; c++) begin
+      registers.write(16'(16'h0100 + 8*c + 4*(c % 2)), 32'h0);
+      clear_counters(c);
+    end
+    check_counters();
+  endtask
+
+  // register map, WLAT rules, log overflow
+  task automatic run_registers();
+    logic [31:0] value;
+    registers.expect_read(16'h0000, 32'h4c454343);
+    registers.expect_read(16'h0020, 0);
+    registers.expect_read(16'h00fc, 0);
+    registers.expect_read(16'h0140, 0);
+    registers.expect_read(16'hfffc, 0);
+    registers.write(16'h0020, 32'hffff_ffff);
+    registers.expect_read(16'h0020, 0);
+    registers.write(16'h0000, 32'h0);
+    registers.expect_read(16'h0000, 32'h4c454343);
+
+    // WLAT range
+    registers.expect_read(16'h0004, WLAT_RESET, 32'hff);
+    registers.write(16'h0004, WLAT_MIN - 1);
+    registers.expect_read(16'h0008, 32'h1, 32'h3);
+    registers.expect_read(16'h0004, WLAT_RESET, 32'hff);
+    registers.write(16'h0008, 32'h1);
+    registers.expect_read(16'h0008, 32'h0, 32'hffff);
+    registers.write(16'h0004, 2 * WINDOW_DEPTH + 1);
+    registers.expect_read(16'h0008, 32'h1, 32'h3);
+    registers.write(16'h0008, 32'h1);
+    program_wlat(WLAT_MIN);
+    program_wlat(2 * WINDOW_DEPTH);
+    program_wlat(100);
+
+    // refused while a channel is busy
+    workload[2] = 1;
+    read_percent[2] = 0;
+    workload[5] = 1;
+    read_percent[5] = 0;
+    wait_cycles(60);
+    registers.expect_read(16'h0008, 32'h0000_2400, 32'hff00);
+    registers.write(16'h0004, 50);
+    registers.expect_read(16'h0004, 100, 32'hff);
+    registers.expect_read(16'h0008, 32'h1, 32'h3);
+    drain();
+    registers.expect_read(16'h0008, 32'h1, 32'hffff);
+    registers.write(16'h0008, 32'h1);
+    registers.expect_read(16'h0008, 32'h0, 32'hffff);
+
+    // log overflow and pop on an empty log
+    empty_log();
+    log_tracking = 1'b1;
+    for (int i = 0; i < LOG_DEPTH + 4; i++) begin
+      requests[i % C].push_back(read_request(ADDR_W'({4'(i % C), 8'h10, 16'(i)})));
+      injections[i % C].push_back('{data_flip: single_flip(i % 2), check_flip: '0});
+      wait_cycles(40);
+    end
+    wait_cycles(100);
+    registers.expect_read(16'h0008, 32'h2, 32'h3);
+    for (int c = 0; c < 4; c++)
+      void'(expected_log[c].pop_back());
+    check_log(LOG_DEPTH);
+    registers.write(16'h0018, 32'h0);
+    registers.expect_read(16'h000C, 0, 32'h1f);
+    registers.write(16'h0008, 32'h2);
+    registers.expect_read(16'h0008, 32'h0, 32'h3);
+
+    // the register reset empties the log
+    for (int c = 0; c < 2; c++) begin
+      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h11, 16'h0})));
+      injections[c].push_back('{data_flip: '0, check_flip: 16'h0003});
+    end
+    wait_cycles(100);
+    registers.expect_read(16'h000C, 2, 32'h1f);
+    register_reset(REG_RESET_MIN);
+    wait_cycles(20);
+    registers.expect_read(16'h000C, 0, 32'h1f);
+    registers.expect_read(16'h0004, 100, 32'hff);
+    log_tracking = 1'b0;
+    check_counters();
+  endtask
+
+  // watchdog
+  initial begin
+    #(400us);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int c = 0; c < C; c++) begin
+      read_latency[c] = 6 + c;
+      mask_percent[c] = 20;
+    end
+    full_reset();
+    wait_cycles(CTL_USABLE + 4);
+    $display("run %s, period %0.4f ns, seed %0d", test, period_ns, seed);
+    case (test)
+      "workload": run_workload();
+      "raw": run_read_after_write();
+      "replay": run_replay();
+      "replay_full": run_replay_full();
+      "replay_late": run_replay_late();
+      "reset_alone": run_reset_alone();
+      "reset_min": run_reset_min();
+      "shift": run_shift();
+      "ecc": run_ecc();
+      "saturate": run_saturate();
+      "registers": run_registers();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    drain();
+    for (int c = 0; c < C; c++)
+      if (ctl_rpl_valid[c] !== 1'b0 || ctl_req_ready[c] !== 1'b1)
+        fail($sformatf("channel %0d: not idle at the end", c));
+    end_check = 1'b1;
+    wait_cycles(1);
+    end_check = 1'b0;
+    for (int c = 0; c < C; c++)
+      $display("channel %0d: %0d requests, %0d read responses, %0d DFI write bursts, %0d replay rounds",
+               c, accepted[c], responses[c], departures[c], rounds[c]);
+    if (read_latency_worst > 0)
+      $display("FIGURE read_latency_cycles %0d", read_latency_worst);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
