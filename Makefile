@@ -39,21 +39,26 @@ mutants:
 	signoff run signoff/lecc_top.toml --only mutants --out $(BUILD)/signoff-mutants-top
 
 # partition
+CHAN = flow/orfs.sh lecc_chan $(abspath $(BUILD))/flow-chan
+TOP = flow/orfs.sh lecc_top $(abspath $(BUILD))/flow-top
+
 chan-synth:
-	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan synth
+	$(CHAN) synth
 
 chan-place:
-	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan place
+	$(CHAN) place
 
+# one corner in each session, so the fast view keeps its own clock-to-output
 chan-views: chan-place
-	flow/lecc_chan/orfs.sh $(BUILD)/flow-chan views
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=slow
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=fast
 
 # top
 top-synth:
-	flow/lecc_top/orfs.sh $(BUILD)/flow-top synth
+	$(TOP) synth
 
 top-place: chan-views
-	flow/lecc_top/orfs.sh $(BUILD)/flow-top place
+	$(TOP) place
 
 # constraints before routing
 early: early-chan early-top
@@ -62,7 +67,7 @@ early-chan:
 	signoff run signoff/lecc_chan.toml --early $(CHAN_RESULTS)/3_place.odb --out $(BUILD)/signoff-early-chan
 
 early-top:
-	signoff run signoff/lecc_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(BUILD)/signoff-early-top
+	signoff run signoff/lecc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff-early-top
 
 check-floorplan:
 	openroad -exit -no_splash -threads 4 flow/lecc_chan/ci_checks.tcl

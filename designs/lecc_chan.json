@@ -74,6 +74,7 @@
    "+test=replay",
    "+test=replay_full",
    "+test=replay_late",
+   "+test=flags",
    "+test=reset_alone",
    "+test=reset_min",
    "+test=shift",

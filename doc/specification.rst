@@ -402,8 +402,11 @@ Edges are counted from the clk_dfi edge d that samples word 0 of a read burst.
      - syndromes of both lanes
    * - d+3
      - R3
-     - corrected data, class of each lane, counter update, error event with
-       the address popped from the outstanding-read FIFO
+     - corrected data and the class of each lane
+   * - d+4
+     - counters
+     - counter update from the R3 class, and the error event with the address
+       popped from the outstanding-read FIFO
    * - d+4 or d+5
      - output
      - clk_ctl output register of the 1:2 gearbox, at the first clk_ctl edge

@@ -2,7 +2,7 @@ include = "signoff/lecc_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow-top/results/asap7/lecc_top/base/1_synth.v"
+synth = "build/flow-top/results/asap7/lecc_top/base/1_2_yosys.v"
 odb = "build/flow-top/results/asap7/lecc_top/base/6_final.odb"
 gds = "build/flow-top/results/asap7/lecc_top/base/6_final.gds"
 

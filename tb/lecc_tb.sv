@@ -255,14 +255,19 @@ module lecc_tb;
     wait_cycles(4 * REG_USABLE);
   endtask
 
-  // the first request presented after a release is taken within the stated cycles
+  // ready from the fourth clk_ctl edge after a channel reset ends
   task automatic check_ready_after_release(int release_cycle);
     fork
       begin
-        wait_cycles(CTL_USABLE + 1);
+        int edges = 0;
+        while (edges < 4) begin
+          @(negedge clk_dfi);
+          if (ctl_edge && cycle > release_cycle)
+            edges++;
+        end
         for (int c = 0; c < C; c++)
           if (ctl_req_ready[c] !== 1'b1)
-            fail($sformatf("channel %0d: not ready %0d cycles after its reset ended", c, CTL_USABLE));
+            fail($sformatf("channel %0d: not ready at the fourth clk_ctl edge after its reset ended", c));
       end
     join_none
   endtask
@@ -414,6 +419,58 @@ module lecc_tb;
         least = gbps;
     end
     $display("FIGURE channel_gbps %0.2f", least);
+  endtask
+
+  // every channel idle with its window empty, so that WLAT can be written
+  task automatic wait_quiet();
+    bit busy;
+    int start = cycle;
+    do begin
+      busy = 1'b0;
+      wait_cycles(4);
+      for (int c = 0; c < C; c++)
+        if (requests[c].size() > 0 || round_open[c] || !window_empty[c])
+          busy = 1'b1;
+      if (busy && cycle > start + 20000) begin
+        fail("channels do not become idle");
+        busy = 1'b0;
+      end
+    end while (busy);
+    wait_cycles(4);
+  endtask
+
+  // every L, with full-rate writes offered until after the flag decision; one burst per
+  // channel is flagged, every other burst gets stray flags one edge early and one late
+  task automatic run_flags();
+    for (int latency = WLAT_MIN; latency <= 2 * WINDOW_DEPTH; latency++) begin
+      wait_quiet();
+      program_wlat(latency);
+      for (int c = 0; c < C; c++) begin
+        int flagged = (latency + c) % 3;
+        int writes = flagged + (latency + FLAG_P + WRITE_LATENCY) / 2 + 4;
+        departures[c] = 0;
+        replay_departures[c] = 0;
+        flag_departures[c].delete();
+        flag_departures[c].push_back(flagged);
+        spurious_both[c] = 1'b1;
+        for (int k = 0; k < writes; k++)
+          requests[c].push_back(write_request(ADDR_W'({c[3:0], 8'hf1, 16'(k)}), random_data()));
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'hf1, 16'(flagged)})));
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'hf2, 16'(latency)})));
+      end
+    end
+    wait_quiet();
+    for (int c = 0; c < C; c++) begin
+      spurious_both[c] = 1'b0;
+      if (flag_departures[c].size() > 0)
+        fail($sformatf("channel %0d: %0d flagged departures never came", c, flag_departures[c].size()));
+      for (int parity = 0; parity < 2; parity++)
+        if (stale_accepts[c][parity] == 0)
+          fail($sformatf("channel %0d: no write taken on the ready of the edge after a flag decision (L + %0d %s)",
+                         c, FLAG_P + WRITE_LATENCY, parity ? "odd" : "even"));
+      $display("channel %0d: writes taken after a flag decision, L + %0d even %0d, odd %0d", c,
+               FLAG_P + WRITE_LATENCY, stale_accepts[c][0], stale_accepts[c][1]);
+    end
   endtask
 
   // reads behind writes to the same address
@@ -652,6 +709,44 @@ module lecc_tb;
     full_reset(FULL_RESET_MIN, 1'b0);
     start_workload(1, 40);
     wait_cycles(300);
+
+    // busy bits and counters read 0 in a channel reset, WLAT is taken right after it,
+    // and an uncorrectable response's error flag does not come back after the reset
+    for (int kind = 0; kind < 3; kind++) begin
+      stop_traffic();
+      wait_cycles(300);
+      for (int c = 0; c < C; c++) begin
+        requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h45, 16'(kind)})));
+        injections[c].push_back('{data_flip: '0, check_flip: 16'h0303});
+        for (int k = 0; k < 3; k++)
+          requests[c].push_back(write_request(ADDR_W'({4'(c), 8'h46, 16'(k)}), random_data(), k == 0 ? 10 : 0));
+      end
+      wait_cycles(36);
+      registers.expect_read(16'h0008, 32'h0000_ff00, 32'hff00);
+      fork
+        if (kind < 2)
+          channel_reset(kind == 0, kind == 1, 64);
+        else
+          full_reset(FULL_RESET_MIN, 1'b1);
+        begin
+          wait_cycles(24);
+          if (kind < 2) begin
+            registers.expect_read(16'h0008, 32'h0, 32'hff00);
+            registers.expect_read(16'(16'h0104 + 8*(kind + 2)), 32'h0);
+          end
+        end
+      join
+      if (kind == 2)
+        wait_cycles(4);
+      program_wlat(100 + kind);
+      registers.expect_read(16'h0008, 32'h0, 32'hff00);
+      for (int c = 0; c < C; c++) begin
+        requests[c].push_back(write_request(ADDR_W'({4'(c), 8'h47, 16'(kind)}), random_data(), 8));
+        requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h48, 16'(kind)}), 30));
+      end
+      wait_cycles(200);
+    end
+    program_wlat(WLAT_RESET);
   endtask
 
   // read errors on idle channels, leaving their counters set
@@ -754,6 +849,25 @@ module lecc_tb;
         fail($sformatf("channel %0d: %0d read cases never answered", c, file_responses[c].size()));
     check_counters();
 
+    // every data bit and check bit of both lanes, on every channel
+    for (int c = 0; c < C; c++)
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int position = 0; position < 136; position++) begin
+          inject_t injection = '{data_flip: '0, check_flip: '0};
+          if (position < 128)
+            injection.data_flip[16*(position / 8) + 8*lane + position % 8] = 1'b1;
+          else
+            injection.check_flip[8*lane + position - 128] = 1'b1;
+          requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hed, 16'(256*lane + position)})));
+          injections[c].push_back(injection);
+        end
+      end
+    wait_cycles(1600);
+    for (int c = 0; c < C; c++)
+      if (injections[c].size() > 0)
+        fail($sformatf("channel %0d: %0d single-bit reads never returned", c, injections[c].size()));
+    check_counters();
+
     // counter clear, by either register of a channel
     for (int c = 0; c < C; c += 2) begin
       registers.write(16'(16'h0100 + 8*c + 4*(c/2 % 2)), 32'h0);
@@ -767,18 +881,21 @@ module lecc_tb;
     for (int c = 0; c < C; c++) begin
       requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hec, 16'(c)}), 8 * c));
       injections[c].push_back('{data_flip: single_flip(c % 2), check_flip: '0});
-      if (c < 4) begin
-        requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hec, 16'(c + 8)}), 60));
-        injections[c].push_back('{data_flip: '0, check_flip: 16'h0300});
-      end
+      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hec, 16'(c + 8)}), 60));
+      injections[c].push_back('{data_flip: c % 2 ? single_flip(1) : '0, check_flip: c % 2 ? 16'h0003 : 16'h0300});
     end
     wait_cycles(400);
-    departures[3] = 0;
-    flag_departures[3].push_back(1);
-    requests[3].push_back(write_request(ADDR_W'(28'h3e0_0001), random_data()));
-    requests[3].push_back(write_request(ADDR_W'(28'h3e0_0002), random_data()));
+    check_log(2 * C);
+
+    // a write flag on every channel
+    for (int c = 0; c < C; c++) begin
+      departures[c] = 0;
+      flag_departures[c].push_back(1);
+      requests[c].push_back(write_request(ADDR_W'({4'(c), 24'he0_0001}), random_data()));
+      requests[c].push_back(write_request(ADDR_W'({4'(c), 24'he0_0002}), random_data()));
+    end
     drain();
-    check_log(C + 5);
+    check_log(C);
     log_tracking = 1'b0;
     check_counters();
   endtask
@@ -876,6 +993,66 @@ module lecc_tb;
     registers.expect_read(16'h0004, 100, 32'hff);
     log_tracking = 1'b0;
     check_counters();
+
+    // back-to-back read errors on one channel overrun its event register
+    for (int c = 0; c < C; c++) begin
+      log_t sent [$];
+      logic [31:0] count;
+      logic [31:0] info;
+      logic [31:0] addr;
+      int next = 0;
+      empty_log();
+      registers.expect_read(16'h0008, 32'h0, 32'h3);
+      for (int k = 0; k < 6; k++) begin
+        logic [ADDR_W-1:0] read_addr = ADDR_W'({4'(c), 8'h12, 16'(k)});
+        requests[c].push_back(read_request(read_addr));
+        if (k % 2 == 0)
+          injections[c].push_back('{data_flip: single_flip(k % 4 / 2), check_flip: '0});
+        else
+          injections[c].push_back('{data_flip: '0, check_flip: 16'h0300});
+        sent.push_back('{kind: k % 2 ? 2 : 1, entry: 0, addr: read_addr});
+      end
+      wait_cycles(120);
+      registers.expect_read(16'h0008, 32'h2, 32'h3);
+      registers.read(16'h000C, count);
+      if (count == 0 || count >= sent.size())
+        fail($sformatf("channel %0d: %0d of %0d back-to-back events logged", c, count, sent.size()));
+      for (int i = 0; i < count; i++) begin
+        registers.read(16'h0010, info);
+        registers.read(16'h0014, addr);
+        registers.write(16'h0018, 32'h0);
+        while (next < sent.size() && addr[ADDR_W-1:0] != sent[next].addr)
+          next++;
+        if (next >= sent.size() || !info[31] || info[18:16] != c || info[25:24] != sent[next].kind || info[6:0] != 0)
+          fail($sformatf("channel %0d: log entry %h address %h is not one of the events in order", c, info, addr));
+        next++;
+      end
+    end
+    check_counters();
+
+    // a counter read on the clk_reg edge of an increment and on the edges around it
+    for (int offset = -3; offset <= 2; offset++) begin
+      int c = offset + 3;
+      int sample;
+      logic [31:0] start_value;
+      logic [31:0] value;
+      registers.read(16'(16'h0100 + 8*c), start_value);
+      do
+        @(negedge clk_dfi);
+      while (!reg_edge);
+      sample = cycle + 40;
+      // word 0 is sampled at d and the counter steps at d + 3
+      return_at[c] = sample + offset - 3;
+      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h13, 16'(offset + 8)})));
+      injections[c].push_back('{data_flip: single_flip(0), check_flip: '0});
+      wait_cycles(sample - 8 - cycle);
+      registers.read(16'(16'h0100 + 8*c), value);
+      if (value !== start_value + (offset < -1 ? 1 : 0))
+        fail($sformatf("channel %0d: counter read sampled at %0d with the increment at %0d gives %h, expected %h",
+                       c, sample, sample + offset, value, start_value + (offset < -1 ? 1 : 0)));
+      registers.expect_read(16'(16'h0100 + 8*c), start_value + 1);
+    end
+    check_counters();
   endtask
 
   // watchdog
@@ -902,6 +1079,7 @@ module lecc_tb;
       "replay": run_replay();
       "replay_full": run_replay_full();
       "replay_late": run_replay_late();
+      "flags": run_flags();
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "shift": run_shift();

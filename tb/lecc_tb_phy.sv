@@ -88,6 +88,10 @@ module lecc_tb_phy
         if (pick_flag()) begin
           flag_at[(cycle + wlat) % 1024] = 1'b1;
           corrupt = 1'b1;
+        end else if (spurious_both[CHANNEL]) begin
+          // one edge early and one late: neither edge is a departure, so both are ignored
+          flag_at[(cycle - 1 + wlat) % 1024] = 1'b1;
+          flag_at[(cycle + 1 + wlat) % 1024] = 1'b1;
         end else if ($urandom_range(999) < spurious_per_mille[CHANNEL]) begin
           // the word-1 edge is never a departure, so this flag must be ignored
           flag_at[(cycle + 1 + wlat) % 1024] = 1'b1;
@@ -118,6 +122,10 @@ module lecc_tb_phy
       burst_t burst;
       addr = read_commands[CHANNEL].pop_front();
       burst.due = cycle + 1 + read_latency[CHANNEL];
+      if (return_at[CHANNEL] >= 0) begin
+        burst.due = return_at[CHANNEL];
+        return_at[CHANNEL] = -1;
+      end
       if (burst.due < next_free)
         burst.due = next_free;
       next_free = burst.due + 2;

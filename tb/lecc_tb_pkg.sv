@@ -81,6 +81,8 @@ package lecc_tb_pkg;
   int flag_replays [CHANNELS][$];
   int flag_per_mille [CHANNELS];
   int spurious_per_mille [CHANNELS];
+  bit spurious_both [CHANNELS];
+  int return_at [CHANNELS] = '{default: -1};
   inject_t injections [CHANNELS][$];
   int inject_per_mille [CHANNELS];
   int inject_both_lanes [CHANNELS];
@@ -105,6 +107,8 @@ package lecc_tb_pkg;
   int responses [CHANNELS];
   int rounds [CHANNELS];
   bit round_open [CHANNELS];
+  bit window_empty [CHANNELS];
+  int stale_accepts [CHANNELS][2];
 
   function automatic void fail(string message);
     errors++;

@@ -98,6 +98,9 @@ module lecc_tb_score
   logic [255:0] read_clean;
   bit read_clean_valid;
   logic read_head_eligible;
+  logic [255:0] rdata_before;
+  logic err_before;
+  bit hold_known;
 
   initial begin
     serial = 0;
@@ -148,6 +151,8 @@ module lecc_tb_score
       fail($sformatf("channel %0d: write accepted with %0d entries in the window", CHANNEL, live));
     if (round_state == ACTIVE)
       fail($sformatf("channel %0d: write accepted during a replay round", CHANNEL));
+    if (round_state == PENDING && cycle > round_wait_since)
+      stale_accepts[CHANNEL][(wlat + FLAG_P + WRITE_LATENCY) % 2]++;
     entry.serial = serial;
     entry.addr = req_addr;
     entry.data = req_wdata;
@@ -338,6 +343,9 @@ module lecc_tb_score
       end
     end else if (rsp_valid !== 1'b0) begin
       fail($sformatf("channel %0d: unexpected read response", CHANNEL));
+    end else if (hold_known && (rsp_rdata !== rdata_before || rsp_err !== err_before)) begin
+      fail($sformatf("channel %0d: read data or error changed between responses (err %b, was %b)", CHANNEL,
+                     rsp_err, err_before));
     end
   endfunction
 
@@ -382,6 +390,10 @@ module lecc_tb_score
         flushed = 1'b1;
         if (checks_on)
           check_in_reset();
+        // the error flag is cleared by the reset and then held until the next response
+        if (checks_on && ctl_edge && rsp_err !== 1'b0)
+          fail($sformatf("channel %0d: read error flag %b in reset", CHANNEL, rsp_err));
+        hold_known = 1'b0;
       end
     end else if (checks_on) begin
       flushed = 1'b0;
@@ -404,6 +416,9 @@ module lecc_tb_score
         else if (rd_grant !== 1'b0)
           fail($sformatf("channel %0d: read grant unknown", CHANNEL));
         check_response();
+        rdata_before = rsp_rdata;
+        err_before = rsp_err;
+        hold_known = (cycle >= channel_release_at + 2);
 
         // replay request channel
         if (rpl_valid === 1'b1) begin
@@ -457,7 +472,10 @@ module lecc_tb_score
       while (entries.size() > 0 && entries[0].passed && entries[0].pass_time + 4 < cycle)
         void'(entries.pop_front());
     end
+    if (!checks_on)
+      hold_known = 1'b0;
     round_open[CHANNEL] = (round_state != IDLE) || frozen;
+    window_empty[CHANNEL] = (entries.size() == 0) && (writes_due.size() == 0);
     ready_before = req_ready;
     replay_before = rpl_valid;
     replay_addr_before = rpl_addr;

@@ -1,0 +1,83 @@
+# clocks
+create_clock -name clk_dfi -period 937.5 [get_ports clk_dfi]
+
+# clk_ctl is clk_dfi gated on every second edge by the divider at the top, so it rises with
+# clk_dfi and stays high for one clk_dfi high phase
+create_clock -name clk_ctl -period 1875 -waveform {0 468.75} [get_ports clk_ctl]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# loads and drivers
+set_load 10 [all_outputs]
+
+# write_timing_model counts a port's driving cell into every arc, so the timing views are written without it
+if {![info exists ::env(LECC_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# test pins off in the functional mode. The implementation flow leaves them free, so that the
+# shift paths between scan flops get hold repair.
+if {![info exists ::env(LECC_TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set ctl_clock [at_mean_arrival clk_ctl]
+set dfi_clock [at_mean_arrival clk_dfi]
+
+# controller interface, north edge
+# 750 ps at the die edge and about 50 ps of band wiring (40 to 60 um and one buffer) to this edge
+set ctl_inputs [get_ports -filter "direction == input" ctl_*]
+set ctl_outputs [get_ports -filter "direction == output" ctl_*]
+set_input_delay {*}$ctl_clock -max 800 $ctl_inputs
+set_input_delay {*}$ctl_clock -min 0 $ctl_inputs
+set_output_delay {*}$ctl_clock -max 800 $ctl_outputs
+set_output_delay {*}$ctl_clock -min 0 $ctl_outputs
+
+# resets from the synchronizers at the clock root
+# about 250 ps of trunk from the root to this edge and 50 ps of skew between the root's flops and this partition
+set_input_delay -clock clk_dfi -max 300 [get_ports rst_dfi_n]
+set_input_delay -clock clk_dfi -min 0 [get_ports rst_dfi_n]
+set_input_delay -clock clk_ctl -max 300 [get_ports rst_ctl_n]
+set_input_delay -clock clk_ctl -min 0 [get_ports rst_ctl_n]
+
+# PHY interface, south edge
+# 330 ps at the die edge and 10 ps for the stub across the die's core margin, since this edge abuts the PHY slice
+set dfi_inputs [get_ports -filter "direction == input" dfi_*]
+set dfi_outputs [get_ports -filter "direction == output" dfi_*]
+set_input_delay {*}$dfi_clock -max 340 $dfi_inputs
+set_input_delay {*}$dfi_clock -min 0 $dfi_inputs
+set_output_delay {*}$dfi_clock -max 340 $dfi_outputs
+set_output_delay {*}$dfi_clock -min 0 $dfi_outputs
+
+# retry SRAMs, north edge
+# read: 218 ps SRAM clock-to-output, 50 ps SRAM clock skew against the mean register arrival, 40 ps of band wiring
+# write: 50 ps SRAM setup, 50 ps of skew and 50 ps of band wiring, since the SRAM takes rb_wr_* on the next edge
+set_input_delay {*}$dfi_clock -max 310 [get_ports rb_rd_data*]
+set_input_delay {*}$dfi_clock -min 0 [get_ports rb_rd_data*]
+set_output_delay {*}$dfi_clock -max 150 [get_ports rb_wr_*]
+set_output_delay {*}$dfi_clock -min 0 [get_ports rb_wr_*]
+
+# retry sequencer, error events and counters, west and east edges
+# both ends are registers: the top takes 250 ps for its flop, up to 75 um of channel wiring and 50 ps of skew
+set sequencer_inputs [get_ports {seq_hold seq_round seq_stage seq_entry* seq_go seq_idle wlat* cnt_clear}]
+set sequencer_outputs [get_ports {seq_flag seq_flag_entry* seq_drained seq_tail* seq_stage_addr* ev_* cnt_value* busy}]
+set_input_delay {*}$dfi_clock -max 250 $sequencer_inputs
+set_input_delay {*}$dfi_clock -min 0 $sequencer_inputs
+set_output_delay {*}$dfi_clock -max 250 $sequencer_outputs
+set_output_delay {*}$dfi_clock -min 0 $sequencer_outputs
+
+# scan ports, upper west edge
+# the chains are timed for shift in their own mode, and here with the sequencer's budget
+set_input_delay {*}$dfi_clock -max 250 [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay {*}$dfi_clock -min 0 [get_ports {scan_in* scan_en scan_mode}]
+set_output_delay {*}$dfi_clock -max 250 [get_ports scan_out*]
+set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]

@@ -1,0 +1,59 @@
+export DESIGN_NAME = lecc_chan
+export DESIGN_NICKNAME = lecc_chan
+export PLATFORM = asap7
+
+LECC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LECC_FLOW := $(LECC_ROOT)/flow/lecc_chan
+FLOORPLAN_MK ?= $(LECC_ROOT)/flow/floorplan.mk
+include $(FLOORPLAN_MK)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export LECC_CHAN_RTL ?= $(addprefix $(LECC_ROOT)/rtl/, \
+  lecc_pkg.sv lecc_ecc_pkg.sv lecc_clk_gate.sv lecc_chan.sv lecc_chan_clock.sv \
+  lecc_request.sv lecc_tracker.sv lecc_read_queue.sv lecc_rd_fifo.sv \
+  lecc_wr_path.sv lecc_rd_path.sv lecc_ecc_encode.sv lecc_ecc_decode.sv lecc_crc8.sv)
+export VERILOG_FILES = $(LECC_CHAN_RTL)
+export SDC_FILE = $(LECC_ROOT)/constraints/lecc_chan_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(LECC_FLOW)/synth.tcl
+export LECC_CLOCK_GATE_MIN_FLOPS = 4
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LECC_FUNC_SDC = $(LECC_ROOT)/constraints/lecc_chan_func.sdc
+export LECC_SHIFT_SDC = $(LECC_ROOT)/constraints/lecc_chan_shift.sdc
+
+# the flow leaves scan_en and scan_mode free, so that the shift paths get hold repair too
+export LECC_TEST_PINS_FREE = 1
+
+# the stock reports after each stage are left out, because timing.tcl and the CI checks read the database
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export DIE_AREA = 0 0 $(LECC_CHAN_WIDTH) $(LECC_CHAN_HEIGHT)
+export CORE_AREA = $(shell awk 'BEGIN { m = $(LECC_CHAN_MARGIN); \
+  printf "%.3f %.3f %.3f %.3f", m, m, $(LECC_CHAN_WIDTH) - m, $(LECC_CHAN_HEIGHT) - m }')
+export FOOTPRINT_TCL = $(LECC_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LECC_FLOW)/scan_swap.tcl
+export PDN_TCL = $(LECC_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = $(LECC_CHAN_TOP_LAYER)
+
+# power straps, um, shared by the grid and the pin placement
+export LECC_STRAP_M5 = 0.120 0.072 5.400 0.300
+export LECC_STRAP_M6 = 0.288 0.096 5.400 0.513
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.08
+export POST_GLOBAL_PLACE_TCL = $(LECC_FLOW)/scan_stitch.tcl
+export LECC_SCAN_CHAINS = 4
+export POST_DETAIL_PLACE_TCL = $(LECC_FLOW)/supplies.tcl
+
+# timing views for the top, written by views.tcl one corner at a time
+export ABSTRACT_SOURCE = 3_place

@@ -1,0 +1,75 @@
+export DESIGN_NAME = lecc_top
+export DESIGN_NICKNAME = lecc_top
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/lecc_top
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow-top
+FLOORPLAN_MK ?= $(PROJECT_DIR)/flow/floorplan.mk
+include $(FLOORPLAN_MK)
+
+# partition abstract, written by the partition flow
+export CHAN_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/flow-chan/results/asap7/lecc_chan/base
+export CHAN_LEF = $(CHAN_ABSTRACT_DIR)/lecc_chan.lef
+export CHAN_SLOW_LIB = $(CHAN_ABSTRACT_DIR)/lecc_chan_slow.lib
+export CHAN_FAST_LIB = $(CHAN_ABSTRACT_DIR)/lecc_chan_fast.lib
+export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+export SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = lecc_chan
+export SDC_FILE = $(PROJECT_DIR)/constraints/lecc_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(CHAN_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(CHAN_SLOW_LIB)
+export GDS_ALLOW_EMPTY = fake.* lecc_chan
+export LECC_TEST_PINS_FREE = 1
+
+# corners, with the clock gate's held-open arc mended in a run-time copy of the sequential views
+export CORNERS = slow fast
+export MENDED_LIB_DIR = $(WORK_HOME)/liberty
+MENDED := $(shell python3 $(TOP_FLOW_DIR)/mend_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(MENDED_LIB_DIR))
+mended = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(MENDED_LIB_DIR)/$(notdir $(file)),$(file)))
+export SLOW_LIB_FILES = $(call mended,$(WC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_SLOW_LIB)
+export FAST_LIB_FILES = $(call mended,$(BC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_FAST_LIB)
+export HOLD_SLACK_MARGIN = 15
+
+# floorplan: die and core from the partitions, the channels and the band
+export SRAM_WIDTH = 8.36
+export SRAM_HEIGHT = 33.6
+export BAND_MIN_HEIGHT = 38
+export CORE_MARGIN = 2.16
+OUTLINE = $(shell python3 $(TOP_FLOW_DIR)/outline.py $(LECC_CHAN_WIDTH) $(LECC_CHAN_HEIGHT) $(LECC_CHANNEL_WIDTH) $(BAND_MIN_HEIGHT) $(CORE_MARGIN))
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE_INSTANCES = *u_sync*
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
+export SRAM_MASTER = fakeregfile_128x64
+export CLOCK_ROOT_INSTANCES = u_clk_mux u_clk_div u_rst
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release.tcl
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+# timing-driven placement would strip the port buffers placed before it
+export GPL_TIMING_DRIVEN = 0
+
+# clock tree: port budgets follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS = 1
