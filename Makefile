@@ -6,7 +6,8 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 
 .PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
 	chan-synth chan-place chan-views top-synth top-place early early-chan early-top \
-	check-floorplan clean
+	docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
+	ci-early-chan ci-early-top chan-views-only clean
 
 all: chan-views top-place
 
@@ -36,7 +37,7 @@ bench-chan:
 	signoff run signoff/lecc_chan.toml --only lock,design,bench --out $(BUILD)/signoff-bench-chan
 
 mutants:
-	signoff run signoff/lecc_top.toml --only mutants --out $(BUILD)/signoff-mutants-top
+	signoff run signoff/lecc_top.toml --only coverage,mutants --out $(BUILD)/signoff-mutants-top
 
 # partition
 CHAN = flow/orfs.sh lecc_chan $(abspath $(BUILD))/flow-chan
@@ -50,8 +51,7 @@ chan-place:
 
 # one corner in each session, so the fast view keeps its own clock-to-output
 chan-views: chan-place
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=slow
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=fast
+	$(MAKE) chan-views-only
 
 # top
 top-synth:
@@ -69,10 +69,40 @@ early-chan:
 early-top:
 	signoff run signoff/lecc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff-early-top
 
-check-floorplan:
-	openroad -exit -no_splash -threads 4 flow/lecc_chan/ci_checks.tcl
+# documents must build without warnings
+docs:
+	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
 
-ci: tables test-model bench chan-place early check-floorplan
+# continuous integration: the checks, the benches and the flow run side by side
+ci: ci-checks ci-bench ci-flow
+
+ci-checks: tables test-model docs
+
+ci-bench: bench-top bench-chan
+	$(MAKE) -j 1 mutants
+
+# partition through global placement with its gate checks, its views, the top's
+# synthesis with them, and the early sign-off of both levels
+ci-flow: ci-early-chan ci-early-top
+
+ci-place:
+	flow/ci_place.sh $(abspath $(BUILD))/flow-chan
+
+ci-views: ci-place
+	$(MAKE) -j 1 chan-views-only
+
+ci-top-synth: ci-views
+	$(TOP) synth
+
+ci-early-chan: ci-place
+	$(MAKE) -j 1 early-chan
+
+ci-early-top: ci-top-synth
+	$(MAKE) -j 1 early-top
+
+chan-views-only:
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=slow
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=fast
 
 clean:
 	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*

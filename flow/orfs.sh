@@ -8,6 +8,9 @@ shift 2
 mkdir -p "$build"
 cd "$build"
 
+# a make above this one must not pass its job server into the flow
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 # the platform overwrites DONT_USE_CELLS, so it is set here: DFFHQx4 has no scan twin
 exec make -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
