@@ -1,6 +1,7 @@
 module lecc_log
   import lecc_pkg::*;
 (
+  input  logic                          clk_dfi,
   input  logic                          clk_reg,
   input  logic                          rst,
 
@@ -9,10 +10,12 @@ module lecc_log
   input  logic [CHANNELS*2-1:0]         event_class,
   input  logic [CHANNELS*ENTRY_W-1:0]   event_entry,
   input  logic [CHANNELS*ADDR_W-1:0]    event_addr,
+  input  logic [CHANNELS-1:0]           event_lost,
   output logic [CHANNELS-1:0]           take,
 
   input  logic                          pop,
   output logic                          dropped,
+  output logic                          channel_lost,
   output logic [$clog2(LOG_DEPTH):0]    count,
   output logic [1:0]                    head_class,
   output logic [2:0]                    head_channel,
@@ -23,6 +26,12 @@ module lecc_log
   localparam int PTR_W = $clog2(LOG_DEPTH);
   localparam int CHANNEL_W = $clog2(CHANNELS);
   localparam int RECORD_W = 2 + CHANNEL_W + ENTRY_W + ADDR_W;
+
+  logic [CHANNELS-1:0]          copy_full_q;
+  logic [CHANNELS*2-1:0]        copy_class_q;
+  logic [CHANNELS*ENTRY_W-1:0]  copy_entry_q;
+  logic [CHANNELS*ADDR_W-1:0]   copy_addr_q;
+  logic [CHANNELS-1:0]          copy_lost_q;
 
   logic [CHANNEL_W-1:0] next_q;
   logic [CHANNELS-1:0]  take_q;
@@ -40,13 +49,26 @@ module lecc_log
   logic                 pull;
   logic [RECORD_W-1:0]  head;
 
+  // copies of the channel event registers
+  // The event registers sit above their partitions, so each is copied here on
+  // clk_dfi and the selection below stays local. A take reaches the channel and
+  // comes back through this copy within three clk_dfi edges, before the next
+  // clk_reg edge, so an event is never taken twice.
+  always_ff @(posedge clk_dfi) begin
+    copy_full_q <= event_full;
+    copy_class_q <= event_class;
+    copy_entry_q <= event_entry;
+    copy_addr_q <= event_addr;
+    copy_lost_q <= event_lost;
+  end
+
   // round robin from next_q
   always_comb begin
     found = 1'b0;
     chosen = next_q;
     candidate = next_q;
     for (int step = 0; step < CHANNELS; step++) begin
-      if (!found && event_full[candidate]) begin
+      if (!found && copy_full_q[candidate]) begin
         found = 1'b1;
         chosen = candidate;
       end
@@ -54,7 +76,7 @@ module lecc_log
     end
   end
 
-  assign record = {event_class[chosen*2 +: 2], chosen, event_entry[chosen*ENTRY_W +: ENTRY_W], event_addr[chosen*ADDR_W +: ADDR_W]};
+  assign record = {copy_class_q[chosen*2 +: 2], chosen, copy_entry_q[chosen*ENTRY_W +: ENTRY_W], copy_addr_q[chosen*ADDR_W +: ADDR_W]};
   assign pull = pop & (count_q != '0);
   assign room = (count_q != (PTR_W+1)'(LOG_DEPTH)) | pull;
   assign push = found & room;
@@ -92,6 +114,7 @@ module lecc_log
 
   assign take = take_q;
   assign dropped = found & ~room;
+  assign channel_lost = |copy_lost_q;
   assign count = count_q;
   assign head_class = head[RECORD_W-1 -: 2];
   assign head_channel = head[ENTRY_W+ADDR_W +: CHANNEL_W];

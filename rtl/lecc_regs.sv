@@ -1,6 +1,7 @@
 module lecc_regs
   import lecc_pkg::*;
 (
+  input  logic                          clk_dfi,
   input  logic                          clk_reg,
   input  logic                          rst,
   input  logic                          rst_full,
@@ -15,10 +16,10 @@ module lecc_regs
   output logic                          reg_ack,
   output logic [31:0]                   reg_rdata,
 
-  // channels, clk_dfi registers
+  // channels, clk_dfi registers and the clk_reg counter words
   input  logic [CHANNELS-1:0]           chan_busy,
   input  logic [CHANNELS-1:0]           seq_idle,
-  input  logic [CHANNELS*64-1:0]        cnt_value,
+  input  logic [CHANNELS*32-1:0]        count_word,
   input  logic [CHANNELS-1:0]           event_full,
   input  logic [CHANNELS*2-1:0]         event_class,
   input  logic [CHANNELS*ENTRY_W-1:0]   event_entry,
@@ -28,6 +29,8 @@ module lecc_regs
   // to the channels
   output logic [CHANNELS-1:0]           log_take,
   output logic [CHANNELS-1:0]           clear_request,
+  output logic [CHANNELS-1:0]           count_capture,
+  output logic                          count_high,
   output logic [WLAT_W-1:0]             wlat
 );
 
@@ -46,7 +49,6 @@ module lecc_regs
   logic                      write_q;
   logic [15:0]               addr_q;
   logic [WLAT_W-1:0]         wdata_q;
-  logic [31:0]               count_q;
   logic                      ack_q;
   logic [31:0]               rdata_q;
   logic [WLAT_W-1:0]         wlat_q;
@@ -56,10 +58,10 @@ module lecc_regs
 
   logic                      pin_count;
   logic [2:0]                pin_channel;
-  logic [31:0]               pin_count_word;
   logic                      count_access;
   logic                      log_pop;
   logic                      log_dropped;
+  logic                      channel_lost;
   logic [$clog2(LOG_DEPTH):0] log_count;
   logic [1:0]                head_class;
   logic [2:0]                head_channel;
@@ -70,12 +72,20 @@ module lecc_regs
   logic                      wlat_legal;
   logic                      channels_quiet;
   logic                      status_write;
+  logic [31:0]               count_read;
   logic [31:0]               read_value;
 
-  // counter word selected from the request pins, so the count is the one at the request edge
+  // counter word captured beside its channel at the request edge, from the request pins
   assign pin_count = (reg_addr >= ADDR_COUNT_BASE) && (reg_addr < ADDR_COUNT_BASE + 16'(COUNT_SPAN)) && (reg_addr[1:0] == 2'b00);
   assign pin_channel = reg_addr[5:3];
-  assign pin_count_word = cnt_value[pin_channel*64 + (reg_addr[2] ? 32 : 0) +: 32];
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      count_capture[channel] = reg_req & ~reg_write & pin_count & (pin_channel == 3'(channel));
+    end
+  end
+
+  assign count_high = reg_addr[2];
 
   // request stage
   always_ff @(posedge clk_reg) begin
@@ -95,7 +105,6 @@ module lecc_regs
       write_q <= reg_write;
       addr_q <= reg_addr;
       wdata_q <= reg_wdata[WLAT_W-1:0];
-      count_q <= pin_count_word;
     end
   end
 
@@ -107,6 +116,7 @@ module lecc_regs
   assign wlat_legal = (wdata_q >= WLAT_W'(WLAT_MIN)) && (wdata_q <= WLAT_W'(2 * WINDOW_DEPTH));
   assign channels_quiet = ~|chan_busy & &seq_idle;
   assign status_write = req_q & write_q & (addr_q == ADDR_STATUS);
+  assign count_read = count_word[addr_q[5:3]*32 +: 32];
 
   // L survives a register-domain reset and is reloaded only by a full reset
   always_ff @(posedge clk_reg) begin
@@ -124,14 +134,14 @@ module lecc_regs
       log_lost_q <= 1'b0;
     end else begin
       wlat_refused_q <= (wlat_refused_q & ~(status_write & wdata_q[0])) | (wlat_write & ~(wlat_legal & channels_quiet));
-      log_lost_q <= (log_lost_q & ~(status_write & wdata_q[1])) | log_dropped | (|event_lost);
+      log_lost_q <= (log_lost_q & ~(status_write & wdata_q[1])) | log_dropped | channel_lost;
     end
   end
 
   always_comb begin
     read_value = '0;
     if (count_access) begin
-      read_value = count_q;
+      read_value = count_read;
     end else begin
       case (addr_q)
         ADDR_ID: read_value = ID_VALUE;
@@ -156,15 +166,18 @@ module lecc_regs
   end
 
   lecc_log u_log (
+    .clk_dfi      (clk_dfi),
     .clk_reg      (clk_reg),
     .rst          (rst),
     .event_full   (event_full),
     .event_class  (event_class),
     .event_entry  (event_entry),
     .event_addr   (event_addr),
+    .event_lost   (event_lost),
     .take         (log_take),
     .pop          (log_pop),
     .dropped      (log_dropped),
+    .channel_lost (channel_lost),
     .count        (log_count),
     .head_class   (head_class),
     .head_channel (head_channel),

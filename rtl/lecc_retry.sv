@@ -3,9 +3,17 @@ module lecc_retry
 (
   input  logic                 clk_dfi,
   input  logic                 clk_ctl,
-  input  logic                 rst,
+  input  logic                 clk_reg,
+  input  logic                 rst_dfi,
+  input  logic                 rst_ctl,
   input  logic                 scan_mode,
   input  logic [1:0]           phase,
+
+  // resets and L for the partition
+  output logic                 chan_rst_dfi_n,
+  output logic                 chan_rst_ctl_n,
+  input  logic [WLAT_W-1:0]    wlat,
+  output logic [WLAT_W-1:0]    chan_wlat,
 
   // partition
   input  logic                 seq_flag,
@@ -27,15 +35,19 @@ module lecc_retry
   input  logic                 ev_uncorrectable,
   input  logic [ADDR_W-1:0]    ev_addr,
   output logic                 cnt_clear,
+  input  logic [4*COUNT_W-1:0] cnt_value,
 
   // controller replay channel
   output logic                 ctl_rpl_valid,
   input  logic                 ctl_rpl_ready,
   output logic [ADDR_W-1:0]    ctl_rpl_addr,
 
-  // register block, clk_reg registers
+  // register block, clk_reg
   input  logic                 clear_request,
   input  logic                 log_take,
+  input  logic                 count_capture,
+  input  logic                 count_high,
+  output logic [31:0]          count_word,
 
   // event register
   output logic                 event_full,
@@ -51,6 +63,14 @@ module lecc_retry
   localparam logic [1:0] CLASS_UNCORRECTABLE = 2'd2;
   localparam logic [1:0] CLASS_WRITE = 2'd3;
 
+  logic [1:0]           phase_q;
+  logic [1:0]           local_phase;
+  logic                 rst_dfi_q;
+  logic                 rst_ctl_q;
+  logic                 rst;
+  logic [WLAT_W-1:0]    wlat_q;
+  logic [31:0]          count_word_q;
+
   logic                 rb_read_enable;
   logic [ROW_W-1:0]     rb_read_row;
   logic                 rclk;
@@ -65,7 +85,8 @@ module lecc_retry
   logic [ADDR_W-1:0]    flag_event_addr;
 
   logic                 reg_first;
-  logic                 reg_last;
+  logic                 reg_third;
+  logic                 take_q;
   logic                 take_now;
   logic                 event_free;
   logic                 any_event;
@@ -77,12 +98,55 @@ module lecc_retry
   logic                 lost_q;
   logic                 clear_q;
 
+  // local channel reset
+  // Each synchronised reset is taken again here, in its own clock, so that one
+  // flop per channel crosses the die and the fan-out stays beside the channel.
+  // The clk_dfi stage stands in for the root's third stage, so the clk_dfi
+  // reset keeps its timing and only the clk_ctl reset is one clk_ctl cycle later.
+  always_ff @(posedge clk_dfi) begin
+    rst_dfi_q <= rst_dfi;
+  end
+
+  always_ff @(posedge clk_ctl) begin
+    rst_ctl_q <= rst_ctl;
+  end
+
+  assign rst = rst_dfi_q | rst_ctl_q;
+  assign chan_rst_dfi_n = ~rst_dfi_q;
+  assign chan_rst_ctl_n = ~rst_ctl_q;
+
+  // local phase
+  // The divider's phase is copied here and advanced by one. The result differs
+  // from the divider only on the edge after a phase load, which falls inside a
+  // full reset.
+  always_ff @(posedge clk_dfi) begin
+    phase_q <= phase;
+  end
+
+  assign local_phase = phase_q + 2'd1;
+
+  // local copy of L, which changes only while the channel is idle
+  always_ff @(posedge clk_dfi) begin
+    wlat_q <= wlat;
+  end
+
+  assign chan_wlat = wlat_q;
+
+  // counter word at the clk_reg edge that samples the read request
+  always_ff @(posedge clk_reg) begin
+    if (count_capture) begin
+      count_word_q <= count_high ? cnt_value[63:32] : cnt_value[31:0];
+    end
+  end
+
+  assign count_word = count_word_q;
+
   // sequencer
   lecc_seq u_seq (
     .clk_dfi          (clk_dfi),
     .clk_ctl          (clk_ctl),
     .rst              (rst),
-    .ctl_first_half   (~phase[0]),
+    .ctl_first_half   (~local_phase[0]),
     .seq_flag         (seq_flag),
     .seq_flag_entry   (seq_flag_entry),
     .seq_drained      (seq_drained),
@@ -157,8 +221,8 @@ module lecc_retry
   );
 
   // clk_reg requests act once, in the first clk_dfi cycle of the clk_reg cycle
-  assign reg_first = (phase == 2'd0);
-  assign reg_last = (phase == 2'd3);
+  assign reg_first = (local_phase == 2'd0);
+  assign reg_third = (local_phase == 2'd2);
 
   always_ff @(posedge clk_dfi) begin
     if (rst) begin
@@ -170,8 +234,17 @@ module lecc_retry
 
   assign cnt_clear = clear_q;
 
+  // the log's take, registered here so that no logic follows the long wire
+  always_ff @(posedge clk_dfi) begin
+    if (rst) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= log_take & reg_first;
+    end
+  end
+
   // event register
-  assign take_now = log_take & reg_first;
+  assign take_now = take_q;
   assign event_free = ~full_q | take_now;
   assign any_event = flag_event | ev_valid;
   assign dropped = (flag_event & ev_valid) | (any_event & ~event_free);
@@ -189,12 +262,13 @@ module lecc_retry
     end
   end
 
-  // drops collected over one clk_reg cycle; the clk_reg edge samples them before the clear
+  // drops collected over four clk_dfi edges ending two edges before a clk_reg edge,
+  // because the log sees them through its copy register one edge later
   always_ff @(posedge clk_dfi) begin
     if (rst) begin
       lost_q <= 1'b0;
     end else begin
-      lost_q <= (lost_q & ~reg_last) | dropped;
+      lost_q <= (lost_q & ~reg_third) | dropped;
     end
   end
 

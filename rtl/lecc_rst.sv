@@ -17,6 +17,7 @@ module lecc_rst (
   logic ctl_released;
   logic reg_released;
   logic dfi_reset_q;
+  logic dfi_reset;
   logic ctl_pin_released;
   logic reg_pin_released;
   logic others_reset_q;
@@ -62,10 +63,13 @@ module lecc_rst (
   assign phase_load = dfi_reset_q & dfi_released & others_reset_q;
 
   // scan bypass
-  assign rst_dfi = scan_mode ? ~rst_dfi_n : dfi_reset_q;
+  // rst_dfi leaves before the third stage, because every channel takes it
+  // through a stage of its own that lines up with dfi_reset_q.
+  assign dfi_reset = scan_mode ? ~rst_dfi_n : dfi_reset_q;
+  assign rst_dfi = scan_mode ? ~rst_dfi_n : ~dfi_released;
   assign rst_ctl = scan_mode ? ~rst_ctl_n : ~ctl_released;
   assign rst_reg = scan_mode ? ~rst_reg_n : ~reg_released;
 
-  assign rst_full = rst_dfi & rst_ctl & rst_reg;
+  assign rst_full = dfi_reset & rst_ctl & rst_reg;
 
 endmodule
