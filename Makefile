@@ -6,7 +6,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 
 .PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
 	chan-synth chan-place chan-views top-synth top-place early early-chan early-top \
-	depth32 docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
+	depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean
 
 all: chan-views top-place
@@ -36,9 +36,10 @@ bench-top:
 bench-chan:
 	signoff run signoff/lecc_chan.toml --only lock,design,bench --out $(BUILD)/signoff-bench-chan
 
-# the full-rate replay at the smallest allowed window
-depth32:
-	BUILD=$(BUILD) tests/depth32.sh
+# the full-rate replay at the smallest and the largest allowed window
+depths:
+	BUILD=$(BUILD) tests/depth.sh 32
+	BUILD=$(BUILD) tests/depth.sh 64
 
 mutants:
 	signoff run signoff/lecc_top.toml --only coverage,mutants --out $(BUILD)/signoff-mutants-top
@@ -82,7 +83,7 @@ ci: ci-checks ci-bench ci-flow
 
 ci-checks: tables test-model docs
 
-ci-bench: bench-top bench-chan depth32
+ci-bench: bench-top bench-chan depths
 	$(MAKE) -j 1 mutants
 
 # partition through global placement with its gate checks, its views, the top's

@@ -3,8 +3,10 @@ Alkanet-LECC design review
 
 The plan was reviewed before design work against the requirements, and a
 second review of the plan followed. Rows DR-1 to DR-10 come from the first and
-rows SR-1 to SR-6 from the second. Each failing case is stated against the plan
-as it stood, and each fix is the one now in the specification.
+rows SR-1 to SR-6 from the second. Row PM-1 is a hazard that the pipeline
+model found in the design. Each failing case is stated against the plan or the
+design as it stood, and each fix is the one now in the specification. Checks
+marked not yet run are planned and have no result.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,8 @@ as it stood, and each fix is the one now in the specification.
      - An entry retires only after its flag decision at L + P. The entry is
        the retry slot, so its rows are rewritten only after it retires, and
        eight extra entries keep full-rate writes from waiting.
-     - pipeline model, test=replay (largest L under full-rate writes, at
-       depth 64 and 32)
+     - pipeline model, test=replay_full (largest L under full-rate writes),
+       make depth32 (the same at depth 32)
    * - DR-2
      - A read of the address of a write accepted one cycle earlier was
        accepted before the compare finished, and no port stopped the
@@ -48,7 +50,7 @@ as it stood, and each fix is the one now in the specification.
      - The phase counter is never held and is loaded only at the timed
        release of a full reset. A reset of one domain keeps the phase, and a
        full reset follows scan shift.
-     - test=resets, test=scan
+     - test=reset_alone, test=reset_min, test=shift
    * - DR-5
      - About 400 retry nets per partition came down into the 8 um channels,
        beyond their free tracks, and side pins on M4 could not be reached
@@ -56,7 +58,7 @@ as it stood, and each fix is the one now in the specification.
      - serious
      - Both retry buses are on the partition's north edge on M3, under its
        own SRAM group.
-     - top global route
+     - top global route, not yet run
    * - DR-6
      - The top's SRAM and sequencer clocks arrived about 155 ps before the
        partition registers that share the retry buses with them, against the
@@ -64,7 +66,7 @@ as it stood, and each fix is the one now in the specification.
      - serious
      - The top's sinks are balanced to the partitions' mean register arrival,
        from their timing views, within 50 ps.
-     - flat timing script
+     - top timing across the hierarchy, not yet run
    * - DR-7
      - A clean burst from a device that uses the standard's check matrix
        gives a non-zero syndrome under any other matrix, so good data is
@@ -88,21 +90,21 @@ as it stood, and each fix is the one now in the specification.
      - minor
      - A run-time copy of the view scaled to 1.5 mW at full rate. Power and
        IR figures that rest on it are marked as estimates.
-     - top signoff power
+     - top sign-off power, not yet run
    * - DR-10
      - A corrected read error reached the log with no address, because the
        read path carries none.
      - minor
      - A FIFO of outstanding read addresses in the partition, popped in DFI
        return order.
-     - test=ecc, test=regs
+     - test=ecc, test=registers
    * - SR-1
      - With about 68 live entries for 64 slots, writes drained after a flag
        overwrote the flagged burst's slot before its replay.
      - serious
      - Rows are held per tracker entry, the eight extra entries in partition
        flops, so an entry's rows are reused only after it retires.
-     - pipeline model, test=replay
+     - pipeline model, test=replay_full, make depth32
    * - SR-2
      - A younger unflagged write to the flagged address retired while its
        replay waited for the controller, so a held read returned the older
@@ -110,8 +112,7 @@ as it stood, and each fix is the one now in the specification.
      - serious
      - Every entry of a round waits for its replay and its new flag decision
        before it retires.
-     - pipeline model, message model, test=replay (replay acceptance
-       delayed)
+     - pipeline model, message model, test=replay_late
    * - SR-3
      - For W1(A), R(A), W2(A), the held read was either released onto W2's
        unchecked data or held indefinitely by repeated writes to A.
@@ -125,18 +126,29 @@ as it stood, and each fix is the one now in the specification.
      - serious
      - Each reset is asserted and released through its synchroniser, and the
        internal reset is timed to every flop.
-     - test=resets, flat timing script
+     - test=reset_alone, test=reset_min, partition timing at placement
+       (reset inputs timed), top timing not yet run
    * - SR-5
      - A channel's closed clock gates kept the synchronous reset from its
        flops when the channel was idle or powered up looking idle.
      - serious
      - The reset inputs force both partition gates open, through an enable
-       that uses no gated flop.
-     - test=resets
+       term taken straight from the reset inputs.
+     - test=reset_min, test=shift
    * - SR-6
      - A register reset alone returned L to its reset value under open
        writes, so flags were checked at the wrong departure and lost.
      - serious
      - WLAT is cleared only by a full reset and changes only while every
        tracker is empty and every sequencer idle.
-     - test=resets, test=regs
+     - test=reset_alone, test=reset_min, test=registers
+   * - PM-1
+     - After a flag decision, a write accepted on a ``ctl_req_ready`` still
+       high from the last clk_ctl edge departed after the round had started,
+       out of issue order, when ``seq_drained`` had been reported before
+       ready fell. It shows only when L + P + 3 is odd.
+     - serious
+     - ``seq_drained`` is registered and true only once ``ctl_req_ready`` has
+       fallen because of the hold and the write pipe and row writes are
+       clear. Every round, a restarted one too, starts only after it.
+     - pipeline model, test=flags

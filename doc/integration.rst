@@ -17,10 +17,11 @@ controller core and the register master must run their own ``clk_ctl`` and
 the controller core are built to the block's insertion delay.
 
 The divider's phase is set only by a full reset. Counting as edge 1 the first
-clk_dfi edge that samples ``rst_dfi_n`` high, ``clk_ctl`` first rises at edge 5
-and then every second edge, and ``clk_reg`` first rises at edge 7 and then
-every fourth edge. A reset of one domain alone keeps the phase. After scan
-shift, a full reset is needed before traffic.
+clk_dfi edge that samples ``rst_dfi_n`` high, the phase is loaded at edge 3.
+``clk_ctl`` then next rises at edge 5 and every second edge after it, and
+``clk_reg`` at edge 7 and every fourth edge after it. A reset of one domain
+alone keeps the phase. After scan shift, a full reset is needed before
+traffic.
 
 Resets
 ------
@@ -49,9 +50,12 @@ given in the specification, section Resets.
      - ``rst_dfi_n`` first or together with the other two
 
 In a full reset, ``rst_dfi_n`` must meet setup and hold at the first stage of
-its synchroniser, so that edge 1 is known, and ``rst_ctl_n`` and ``rst_reg_n``
-must not rise before it. A channel reset must be released only when the PHY
-will return no further read burst for reads granted before it.
+its synchroniser, so that edge 1 is known. ``rst_ctl_n`` and ``rst_reg_n`` must
+be released no earlier than ``rst_dfi_n``, and together with it is fine. The
+phase load samples them on clk_dfi and is skipped if either is released first
+(interface specification, section Resets at the ports). A channel reset must be
+released only when the PHY will return no further read burst for reads granted
+before it.
 
 Port budgets
 ------------

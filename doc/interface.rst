@@ -275,9 +275,10 @@ at most one per clk_ctl cycle. A read is not granted while an older write to the
 same address is in the tracker. After the grant the controller issues the read
 command. The PHY returns one burst for each granted read, in grant order, and
 responses follow in the same order. ``ctl_rsp_valid`` has no ready, so the
-controller takes every response. Read bursts may follow each other every two
-clk_dfi cycles. The controller keeps at most 32 granted reads whose data has not
-returned, and the block does not check this.
+controller takes every response. ``ctl_rsp_rdata`` and ``ctl_rsp_err`` hold
+their last values between responses. Read bursts may follow each other every
+two clk_dfi cycles. The controller keeps at most 32 granted reads whose data
+has not returned, and the block does not check this.
 
 Replay request
 ~~~~~~~~~~~~~~
@@ -285,7 +286,9 @@ Replay request
 A replay round sends a request for each replayed burst in order.
 ``ctl_rpl_valid`` is raised with ``ctl_rpl_addr`` and stays high, with the
 address unchanged, until the controller raises ``ctl_rpl_ready``. At most one
-replay request is outstanding per channel.
+replay request is outstanding per channel. While ``ctl_rpl_valid`` is low,
+``ctl_rpl_addr`` holds the address of the last replay request. It has no reset,
+so it is undefined until the first replay request after power-up.
 
 .. list-table::
    :header-rows: 1
@@ -391,22 +394,22 @@ Counters
 ~~~~~~~~
 
 Each counter counts lanes, one per lane and burst, and saturates at 0xFFFF.
-A counter read returns the count at the clk_reg
-edge that samples ``reg_req``, so every increment at an earlier clk_dfi edge is
-included and none at that edge or later. A write to CNT_CE(c) or CNT_UE(c)
-clears all four counters of channel c at the second clk_dfi edge after the
-edge that samples the request. An increment at that edge is lost.
+A counter read returns the count at the clk_reg edge that samples ``reg_req``,
+so every increment at an earlier clk_dfi edge is included and none at that edge
+or later. A write to CNT_CE(c) or CNT_UE(c) clears all four counters of
+channel c at the second clk_dfi edge after the edge that samples the request.
+An increment at that edge is lost.
 
 Busy and WLAT
 ~~~~~~~~~~~~~
 
 Busy bit c is set at the clk_dfi edge after channel c accepts a write, and
-cleared at the clk_dfi edge after its tracker has retired every write. A WLAT write is
-taken when, at the edge that raises its ``reg_ack``, every busy bit is clear,
-every sequencer is idle, and write data [7:0] lies from 8 to
-``2*WINDOW_DEPTH``. The
-new L applies from that edge. Otherwise the write is ignored and STATUS[0] is
-set. WLAT is cleared only by a full reset.
+cleared at the clk_dfi edge after its tracker has retired every write. A WLAT
+write is taken when, at the edge that raises its ``reg_ack``, every busy bit is
+clear, every sequencer is idle, and write data [7:0] lies from 8 to
+``2*WINDOW_DEPTH``. The new L applies to every write accepted at that edge or
+later. Otherwise the write is ignored and STATUS[0] is set. WLAT is cleared
+only by a full reset.
 
 Error log
 ~~~~~~~~~
@@ -414,10 +417,27 @@ Error log
 Each channel has an event register that holds one event. It takes the read
 error events of its partition and the write error of each replay round. The log
 takes at most one event per clk_reg cycle, round robin over the channels, and
-keeps the events in the order taken. An event is dropped, and STATUS[1] set, when it finds its
-channel's event register full, when a read event meets a write error of the
-same channel in the same cycle (the write error is kept), or when the log
-already holds 16 entries.
+keeps the events in the order taken.
+
+An event that enters its channel's event register at clk_dfi edge e is taken
+into the log at the first clk_reg edge T at or after e+2, unless the round
+robin takes another channel's event at T, in which case it waits for a later
+clk_reg edge. The event register is free again 2 clk_dfi edges after the taking
+edge, at T+2, so an event that arrives at T+1 finds it still full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - An event is dropped when
+     - STATUS[1] is set at
+   * - it finds its channel's event register full
+     - the first clk_reg edge at least 2 clk_dfi edges after the drop
+   * - a read event and a write error of the same channel arrive at the same
+       edge (the write error is kept)
+     - the first clk_reg edge at least 2 clk_dfi edges after the drop
+   * - the log already holds 16 entries when it is taken
+     - the taking clk_reg edge
 
 Where requests meet
 -------------------
@@ -503,18 +523,60 @@ specification, section Resets.
 A channel reset discards every write in the tracker, every queued and
 outstanding read, any replay round and each channel's event register. A burst
 cut by the reset is not completed, and a raised ``ctl_rpl_valid`` falls without
-acceptance. The controller and the PHY must hold no read toward the block when
-the reset is released, because a read burst that arrives after the release
-without a granted read is not expected.
+acceptance. ``ctl_rsp_err`` is cleared and then holds 0 until the next
+response. ``ctl_rsp_rdata`` has no reset, and it can take the data of a pending
+response at the edge at which the reset takes effect. The controller and the
+PHY must hold no read toward the block when the reset is released, because a
+read burst that arrives after the release without a granted read is not
+expected.
+
+The table gives the edge at which ``ctl_req_ready`` falls and rises in each
+channel, counting as edge 1 the first clk_dfi edge that samples the pin at its
+new level. The channel resets pass three stages of their own clocks (see the
+specification, section Resets), and ``ctl_req_ready`` changes at the next
+clk_ctl edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Falls at
+     - Rises at
+   * - ``rst_dfi_n`` alone
+     - edge 4 or 5
+     - edge 4 or 5
+   * - ``rst_ctl_n`` alone
+     - the fourth clk_ctl edge, edge 7 or 8
+     - the fourth clk_ctl edge, edge 7 or 8
+   * - ``rst_dfi_n`` and ``rst_ctl_n`` together
+     - edge 4 or 5
+     - edge 7 or 8
+   * - full reset, all three released together
+     - edge 4 or 5
+     - edge 7 or 9
+
+At the release of a full reset, clk_ctl rises at edges 1, 3, 5 and 7, or at
+edges 2, 5, 7 and 9, because the phase load at edge 3 lengthens one clk_ctl
+cycle in the second case. In every case ``ctl_req_ready`` is high at the latest
+from the fourth clk_ctl edge after the later of ``rst_dfi_n`` and ``rst_ctl_n``
+rises.
+
+A full reset is released with ``rst_dfi_n`` first or with all three pins
+together. The phase load takes ``rst_ctl_n`` and ``rst_reg_n`` through clk_dfi
+synchronisers of its own (``u_sync_ctl_dfi`` and ``u_sync_reg_dfi`` in
+``lecc_rst``), and it loads the phase only if both still show reset when the
+clk_dfi reset is released. ``rst_ctl_n`` and ``rst_reg_n`` must therefore be
+released no earlier than ``rst_dfi_n``. If either is released earlier, the
+phase is not loaded and the divided clocks keep the phase they had.
 
 A register reset clears the log and the sticky STATUS bits and leaves WLAT and
 the channels as they are. While it is asserted the log takes no event, so
-events wait in their channel's event register, and an event that finds that
-register full is dropped without setting STATUS[1].
+events wait in their channel's event register. An event that finds that
+register full is dropped, and it sets STATUS[1] only if the clk_reg edge that
+would set it (see Error log) falls after the register domain has left reset.
 
-After the release, ``ctl_req_ready`` is high at the latest from the fourth
-clk_ctl edge after the later of ``rst_dfi_n`` and ``rst_ctl_n`` rises. A
-``reg_req`` sampled at the first or second clk_reg edge after ``rst_reg_n``
+A ``reg_req`` sampled at the first or second clk_reg edge after ``rst_reg_n``
 rises gets no ``reg_ack``, and one sampled at the fourth edge or later gets one.
 At the third edge the outcome depends on the synchroniser.
 
@@ -542,7 +604,7 @@ top.
    * - ``rst_dfi_n``, ``rst_ctl_n``
      - in
      - 1
-     - synchronised resets from the top, active low, synchronous
+     - channel resets from the channel's retry unit, active low, synchronous
    * - ``scan_mode``, ``scan_en``
      - in
      - 1
@@ -554,7 +616,8 @@ top.
    * - ``wlat``
      - in
      - 8
-     - flag latency L, static while the tracker is busy
+     - flag latency L from the retry unit's copy, static while the tracker is
+       busy
    * - ``cnt_clear``
      - in
      - 1
@@ -595,7 +658,8 @@ top.
    * - ``seq_drained``
      - out
      - 1
-     - no accepted write waits to depart and no retry row write is pending
+     - ``ctl_req_ready`` has fallen under ``seq_hold``, and no accepted write
+       waits to depart or for its row write
    * - ``seq_tail``
      - out
      - 7
@@ -624,7 +688,7 @@ top.
      - in
      - 1
      - pulse, the controller accepted the replay request, the staged burst
-       departs
+       departs (see below)
    * - ``seq_idle``
      - in
      - 1
@@ -643,10 +707,36 @@ top.
      - the read's address
 
 Every ``seq_*``, ``rb_*``, ``ev_*`` and ``cnt_*`` port and ``busy`` is on
-``clk_dfi`` and registered at its source. ``rb_wr_en`` is high only for entries
-below ``WINDOW_DEPTH``, once for each word, with the DFI output words. After
-``seq_stage`` is sampled, row 2e arrives on ``rb_rd_data`` two clk_dfi edges
-later and row 2e+1 one edge after that, and ``seq_stage_addr`` is valid from
-then on. Entries at or above ``WINDOW_DEPTH`` are staged from the partition's
-own flops. After ``seq_go`` the staged burst departs as a write accepted at the
-replay request's acceptance edge.
+``clk_dfi`` and registered at its source, except ``seq_go``. ``rb_wr_en`` is
+high only for entries below ``WINDOW_DEPTH``, once for each word, with the DFI
+output words.
+
+A replay is staged before it is requested. Edges below are clk_dfi edges,
+counted from the edge S that raises ``seq_stage`` in the retry unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - S
+     - ``seq_stage`` rises with ``seq_entry`` = e, high over [S, S+1)
+   * - S+1
+     - the partition samples ``seq_stage`` (its edge s)
+   * - S+2, S+3
+     - the SRAMs are read at rows 2e and 2e+1
+   * - S+3, S+4
+     - the partition captures rows 2e and 2e+1 from ``rb_rd_data``, at s+2
+       and s+3, and ``seq_stage_addr`` with row 2e
+   * - S+6
+     - the sequencer takes ``seq_stage_addr`` for the log and requests the
+       replay, and ``ctl_rpl_valid`` rises with ``ctl_rpl_addr`` at the next
+       clk_ctl edge
+
+Entries at or above ``WINDOW_DEPTH`` are captured from the partition's own flops
+at the same edges. ``seq_go`` is the AND of a clk_ctl register, set at the
+edge a that accepts the replay request, and the clk_dfi phase bit, so it is
+high for exactly the first clk_dfi cycle of the clk_ctl cycle that starts at a.
+The partition samples it at a+1, and word 0 of the staged burst is in the DFI
+output register at a+3, as for a write accepted at a.

@@ -91,18 +91,23 @@ Units
      - ``lecc_chan``
      - ring of entries, write-error flag check, retirement, read compare and
        grants, outstanding-read address FIFO, rows of the extra entries
-   * - Retry sequencer (``lecc_seq``)
+   * - Retry unit (``lecc_retry``, ``u_retry0`` to ``u_retry7``)
      - ``lecc_top``, one per channel
+     - the channel's sequencer, retry buffer and event register, and its
+       local copies of the resets, WLAT and the selected counter word
+   * - Retry sequencer (``lecc_seq``)
+     - in the retry unit
      - go-back-N replay rounds and the replay request channel
    * - Retry buffer (``lecc_rb_ram``)
-     - ``lecc_top``, three per channel
+     - in the retry unit, three SRAMs
      - rows of the first ``WINDOW_DEPTH`` entries of the channel
    * - Clock root
      - ``lecc_top``
      - scan clock mux, phase counter and the three root clock gates
-   * - Reset synchronisers
+   * - Reset synchronisers (``lecc_rst``)
      - ``lecc_top``
-     - one per reset, in its own clock domain
+     - one per reset in its own clock domain, and the full-reset test for
+       the phase load
    * - Register block and error log
      - ``lecc_top``
      - register port, WLAT, status, the 16-entry error log
@@ -421,11 +426,13 @@ worst case as ``FIGURE read_latency_cycles``.
 Write-window tracker
 --------------------
 
-The tracker is a ring of ``ENTRIES`` entries in issue order, with head, check,
-departure and tail pointers. An entry holds the burst address and its state,
-and the tracker keeps the edge of every departure for its flag check. The entry
-index is also the burst's retry slot, so the
-rows of entry e stay in the retry buffer until entry e is allocated again.
+The tracker is a ring of ``ENTRIES`` entries in issue order, with head, check
+and tail pointers. An entry holds the burst address and its state. Departures
+leave the write path in issue order, and the tracker marks each one in a shift
+line of 2 x ``WINDOW_DEPTH`` + P - 1 clk_dfi edges for its flag check. The line
+is cleared when a round starts and when the ring is empty. The entry index is
+also the burst's retry slot, so the rows of entry e stay in the retry buffer
+until entry e is allocated again.
 
 Flag check
 ~~~~~~~~~~
@@ -443,6 +450,12 @@ the check pointer. A flagged decision sends the entry to the sequencer and
 freezes the check pointer until the sequencer starts a round. Flags for younger
 entries that arrive while checking is frozen are ignored, because those entries
 are replayed in any case.
+
+Each retry unit registers WLAT again before its partition, so a partition sees
+a new L one clk_dfi edge after the edge that raises the WLAT write's
+``reg_ack``. This cannot affect a write, because a WLAT write is taken only
+while every tracker is empty and every sequencer idle, and the earliest burst
+accepted after it departs 3 edges after its acceptance.
 
 Retirement
 ~~~~~~~~~~
@@ -520,7 +533,7 @@ The sequencer of each channel runs go-back-N replay rounds.
    * - DRAIN
      - ``ctl_req_ready`` held low, accepted writes depart and their rows are
        written
-     - when all are written, to ROUND from F, with the tail T taken
+     - on ``seq_drained``, to ROUND from F, with the tail T taken
    * - ROUND
      - for each entry e from F to T-1 in order: stage e, request its replay,
        and on acceptance send it with a new departure time
@@ -542,6 +555,22 @@ write that was accepted before ``ctl_req_ready`` fell. Replaying every younger
 burst in order means that a later write to the same address is never
 overtaken. The first burst of every round is entered in the error log as a
 write error.
+
+The drain and the round follow these rules, which the pipeline model required
+(see Protocol models):
+
+* ``seq_drained`` is a register in the partition. It is true only once
+  ``ctl_req_ready`` has fallen because of ``seq_hold``, and no accepted write
+  is left in the write pipe, waiting to depart or waiting for its row write.
+  Without the first condition, a write accepted on a ready that was still high
+  from the last clk_ctl edge would depart after the round had started, out of
+  issue order. This shows only when L + P + 3 is odd.
+* Every round starts only after ``seq_drained``, including a round restarted
+  after a flag during a round.
+* The length of a round is fixed when it starts, as the count of entries from F
+  up to the tail T, so the round ends after that many replays.
+* Rows of entries at or above ``WINDOW_DEPTH`` are staged from the partition's
+  flops with the same latency as rows read from the SRAMs.
 
 Retry buffer
 ------------
@@ -584,12 +613,19 @@ Error counters and log
 
 Each partition counts corrected and uncorrectable lanes of read bursts, per
 lane, in four saturating 16-bit counters. A read burst with a corrected or
-uncorrectable lane raises one error event with the read's address. The top
-collects each channel's events and write errors in an event register per
-channel and moves them into the 16-entry error log, at most one per clk_reg
-cycle, round robin over the channels. The counters count every error, while the
-log records what it can take. The register view is in the interface
-specification, section Registers.
+uncorrectable lane raises one error event with the read's address. The
+register block decodes ``reg_addr`` at the clk_reg edge that samples
+``reg_req``, and the retry unit of the addressed channel captures the selected
+32-bit counter word at that edge, beside its partition.
+
+Each retry unit holds its channel's event register, which takes the read events
+and the write error of each round. The log keeps a clk_dfi copy of every event
+register and selects from the copies, at most one event per clk_reg cycle,
+round robin over the channels, into its 16 entries. The take goes back to the
+retry unit through a clk_dfi register there, so that no logic follows the long
+wire. The counters count every error, while the log records what it can take.
+The register view and the timing of takes and drops are in the interface
+specification, sections Registers and Error log.
 
 Throughput
 ----------
@@ -599,6 +635,11 @@ every two clk_dfi cycles, which is 256 bits in 1.875 ns, or 136.5 Gb/s. Full
 rate holds for writes at any L, because of the ring size, and for reads whose
 addresses match no entry. The testbench's sustained workload on all eight
 channels reports the least channel as ``FIGURE channel_gbps``.
+
+Replay rounds are slower than full rate. Each replayed burst is staged,
+requested on clk_ctl and accepted before the next is staged, which takes about
+12 to 16 clk_dfi cycles per burst. It is 12 when the controller accepts every
+replay request at the first clk_ctl edge that sees ``ctl_rpl_valid`` high.
 
 Clocks
 ------
@@ -645,12 +686,15 @@ the phase goes from 1 to 2 or from 3 to 0, and ``clk_reg`` where it goes from 3
 to 0. In shift mode the gates' test enable passes ``clk_scan`` to every branch.
 
 The phase counter is never held, so ``clk_ctl`` and ``clk_reg`` run through
-every reset. It is loaded with 0 only on the clk_dfi edge at which the internal
-``clk_dfi`` reset is released while the ``clk_ctl`` and ``clk_reg`` resets are
-both still asserted, which is the release of a full reset. Counting as edge 1
-the first clk_dfi edge that samples ``rst_dfi_n`` high, the phase is loaded at
-edge 3, ``clk_ctl`` first rises at edge 5 and then at every second edge, and
-``clk_reg`` first rises at edge 7 and then at every fourth edge. The load can
+every reset. It is loaded with 0 only at the release of a full reset, on the
+clk_dfi edge at which a third clk_dfi stage after the ``rst_dfi_n``
+synchroniser releases, and only if ``rst_ctl_n`` and ``rst_reg_n``, taken
+through clk_dfi synchronisers of their own, both still showed reset one edge
+earlier. The test runs on clk_dfi alone because the divided clocks are what
+the load restarts. Counting as edge 1 the first clk_dfi edge that samples
+``rst_dfi_n`` high, the phase is loaded at edge 3. After the load, ``clk_ctl``
+next rises at edge 5 and then at every second edge, and ``clk_reg`` next rises
+at edge 7 and then at every fourth edge. The load can
 only lengthen one cycle of each divided clock, never shorten one. A reset of
 one domain alone leaves the phase as it was. After scan shift a full reset is
 needed before traffic.
@@ -665,15 +709,16 @@ partition. Each partition has its ``clk_dfi`` and ``clk_ctl`` pins at the
 centre of its north edge, with a clock gate on each behind the pin.
 
 A partition's gates are enabled while the channel is busy (tracker not empty,
-a read queued or outstanding, or any pipeline stage valid), while
-``ctl_req_valid`` is high, while its sequencer is not idle, and while either
-channel reset input is asserted. The enable is formed from ungated signals
-only, so a request wakes the channel at the edge that accepts it, and a reset
-reaches every flop even when the channel is idle or has powered up looking
-idle.
+a read queued or outstanding, or any pipeline stage valid), while its
+sequencer is not idle, during a counter clear, while either channel reset input
+is asserted, and for three clk_dfi edges after the last of these. The
+``clk_ctl`` gate is also enabled while ``ctl_req_valid`` is high, so a request
+wakes the channel at the edge that accepts it. The reset term comes straight
+from the reset inputs, so a reset reaches every flop even when the channel is
+idle or has powered up looking idle.
 
 The top's own sinks are the SRAM clocks (one gate per channel for each SRAM
-port), the sequencers and the register block. They are balanced to the
+port), the retry units and the register block. They are balanced to the
 partitions' mean register arrival, taken from the partitions' timing views,
 within 50 ps, because the 188-bit retry buses and the counter reads cross
 between them.
@@ -704,13 +749,18 @@ Resets
 
 Each of ``rst_dfi_n``, ``rst_ctl_n`` and ``rst_reg_n`` is an active-low pin,
 asserted and released asynchronously, and passes a two-flop synchroniser
-(``lecc_sync``, plain flops without scan) in its own domain. The ``clk_dfi``
-reset has a third clk_dfi stage, and the phase load is taken at the edge on
-which that stage releases.
-Both assertion and release are therefore synchronous, and the internal resets
-reach every flop as ordinary timed paths. Functional flops have synchronous
-reset only, because ASAP7 has no scan flop with an asynchronous reset. In scan
-mode, ``scan_mode`` bypasses the synchronisers.
+(``lecc_sync``, plain flops without scan) in its own domain. Each retry unit
+registers the synchronised ``clk_dfi`` and ``clk_ctl`` resets once more, in
+their own clocks, and drives its partition and its own flops from these
+copies, so that one flop per channel crosses the die. The channel's
+``clk_dfi`` reset therefore follows its pin by three clk_dfi stages, and its
+``clk_ctl`` reset follows its pin by three clk_ctl stages. For the phase load,
+``lecc_rst`` also holds a third clk_dfi stage of the ``clk_dfi`` reset and
+clk_dfi synchronisers of ``rst_ctl_n`` and ``rst_reg_n`` (``u_sync_ctl_dfi``
+and ``u_sync_reg_dfi``). Both assertion and release are therefore synchronous,
+and the internal resets reach every flop as ordinary timed paths. Functional
+flops have synchronous reset only, because ASAP7 has no scan flop with an
+asynchronous reset. In scan mode, ``scan_mode`` bypasses the synchronisers.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +770,8 @@ mode, ``scan_mode`` bypasses the synchronisers.
      - Clears
      - Leaves
    * - ``rst_dfi_n`` or ``rst_ctl_n`` (channel reset, every channel)
-     - all of each partition in both clocks, including its counters, and the
-       top's sequencers, SRAM control and event registers
+     - all of each partition in both clocks, including its counters, and in
+       each retry unit the sequencer, SRAM control and event register
      - register block, error log, WLAT, phase, SRAM contents
    * - ``rst_reg_n`` (register reset)
      - register block, error log, sticky status bits
@@ -730,7 +780,7 @@ mode, ``scan_mode`` bypasses the synchronisers.
      - all of the above, WLAT to ``WLAT_RESET``, and the phase load at release
      - SRAM contents
 
-The channel reset is the OR of the synchronised ``clk_dfi`` and ``clk_ctl``
+The channel reset is the OR of the channel's ``clk_dfi`` and ``clk_ctl``
 resets and drives the flops of both clocks, so a transfer between
 ``clk_ctl`` and ``clk_dfi`` is either complete before it or cleared on both
 sides. WLAT is cleared only by a full reset, because a change of L under open
@@ -777,11 +827,8 @@ lengths keep a factor of at least four over that need.
      - 32 clk_dfi cycles, all three
      - 4
 
-For a full reset, ``rst_dfi_n`` is released synchronously to ``clk_dfi``, and
-``rst_ctl_n`` and ``rst_reg_n`` are released with it or later. Their own
-synchronisers then still hold the ``clk_ctl`` and ``clk_reg`` resets at edge 3,
-because a second stage takes the release at the second edge of its clock at or
-after edge 1, which is edge 3 at the earliest.
+The release order of a full reset is given in the integration notes, section
+Resets.
 
 Floorplan
 ---------
@@ -799,10 +846,10 @@ the band leaves about 2 um above and below the macros.
 Partition and die size
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's area is its cell area from synthesis at 58% utilization. Its width
-w and height h then follow from the die, whose width 8w + 7 x 8 um and height
-h + 38 um must stand at 2:1, which gives h = 4w - 10 um before the core
-margins.
+A partition's area is its cell area from synthesis, with every flop counted as
+its scan flop, at 58% utilization. Its width w and height h then follow from
+the die, whose width 8w + 7 x 8 um and height h + 38 um must stand at 2:1,
+which gives h = 4w - 10 um before the core margins.
 
 .. list-table::
    :header-rows: 1
@@ -813,22 +860,35 @@ margins.
      - Value
    * - partition cells
      - 26,000
-     - set by the first synthesis
+     - 28,199 with 145 clock gates from synthesis, 45,728 without
    * - partition cell area
      - 3,500 um2
-     - set by the first synthesis
+     - 4,455 um2
    * - partition outline
      - 41 x 147 um
-     - set by the first synthesis
-   * - top cells
+     - 49.248 x 190.080 um, 57.4% utilization at the start of placement
+   * - top cells, own logic
      - 15,500
-     - set by the first synthesis
+     - about 6,400
    * - die outline
      - 400 x 200 um
-     - set by the first synthesis
+     - set by the top's floorplan
    * - cells placed in all
      - 224,000
-     - set by the first synthesis
+     - set by the top's placement
+
+The partition figures come from the run records lecc_chan: first synthesis and
+placement (45,728 cells) and lecc_chan: clock gates from synthesis and a smaller
+outline (the others). The first synthesis mapped every register enable to a
+multiplexer, because the kit's flops have no enable. With Yosys clock gates in
+its place the partition comes to 28,199 cells, 8% above the planned 26,000 (see
+Window depth).
+
+The top's figure is from a generic Yosys synthesis (``synth -flatten``) of its
+RTL with the partitions and SRAMs as black boxes, so it is a count of generic
+cells, not of placed ASAP7 cells. It is far below the plan because the top holds
+only the retry units, the register block with the log, the reset synchronisers
+and the clock root, and nothing is added to reach the planned figure.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -875,11 +935,11 @@ Pins and layers
      - register port, ``rst_reg_n``, ``clk_scan``, scan ports
 
 A partition's north edge has 27.8 tracks per um on M3 (36 nm pitch) and 20.8
-on M5 (48 nm pitch), about 1,140 and 850 at a width of 41 um. The controller
-pins therefore need a pitch below two M5 tracks. The die's 4,865 north pins
-exceed the 4,166 two-track places of M5 over 400 um, so they use M5 and M7.
-The retry buses stay off the side edges, because about 400 nets per partition
-would fill the 8 um channels.
+on M5 (48 nm pitch), about 1,370 and 1,020 at the width of 49.2 um. The 578
+controller pins therefore need a pitch below two M5 tracks. The die's 4,865
+north pins exceed the 4,166 two-track places of M5 over 400 um, so they use
+M5 and M7. The retry buses stay off the side edges, because about 400 nets per
+partition would fill the 8 um channels.
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes up to
 M7 and joins the partitions' M6 supply pins and the SRAMs from M7 straps.
@@ -913,33 +973,74 @@ Protocol models
 ---------------
 
 The ordering and replay rules above are checked with two Rumur models, run by
-``make model`` outside CI. The message model covers write issue, flag
-decision, replay request, replay, read check, grant and retirement, at three
-entries, two addresses and two reads, where a message that a state does not
-expect is an error. The pipeline model covers the tracker and sequencer cycle
-by cycle, with their tables and only the stalls and bypasses stated here. Both
-check ownership, data (no granted read sees a flagged write's data before its
-replay has left), order and deadlock. Each counterexample becomes a testbench
-case.
+``make model`` (``protocol/run.sh``) outside CI. The message model covers write
+issue, flag decision, replay request, replay, read check, grant and
+retirement, at three entries, two addresses and two reads, where a message
+that a state does not expect is an error. The pipeline model covers the
+tracker and sequencer cycle by cycle, with their tables and only the stalls and
+bypasses stated here, at four entries (three SRAM slots and one overflow
+entry). Both check ownership, data (no granted read sees a flagged write's data
+before its replay has left), order and deadlock. Each counterexample becomes a
+testbench case.
+
+The script also runs five copies of the models, each with one rule broken, and
+passes only if each fails with the expected error. The results below are from
+one run of ``protocol/run.sh``, which took 52 s in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 20 12 28
 
    * - Model
+     - States
+     - Time
      - Result
    * - message model
-     - not yet run
-   * - pipeline model
-     - not yet run
+     - 1,343,184
+     - 17 s
+     - pass
+   * - pipeline model, L = 3
+     - 105,669
+     - 4 s
+     - pass
+   * - pipeline model, L = 4
+     - 151,605
+     - 5 s
+     - pass
+   * - retry slot shared by two entries, in each model
+     -
+     -
+     - caught (ownership)
+   * - controller ignores its read duty, message model
+     -
+     -
+     - caught (read data)
+   * - entries keep their first flag deadline after a round, pipeline model
+     -
+     -
+     - caught (order)
+   * - ``seq_drained`` before ``ctl_req_ready`` has fallen, pipeline model
+       at L = 4
+     -
+     -
+     - caught (departure order)
+
+The message model leaves out all timing: the clock ratio, L, P, staging and the
+SRAM write latency. The pipeline model leaves out ring sizes other than four
+entries, values of L other than 3 and 4, the wrap of the departure times,
+resets and changes of WLAT, the read data path and ``READ_OUTSTANDING``, and
+flags on clean bursts, and it carries data as abstract tokens.
 
 Window depth
 ------------
 
-``WINDOW_DEPTH`` sets the partition size. It is planned at 64, which covers
-L up to 128 cycles (120 ns). Any value from 32 (60 ns) to 64 is allowed, and
-the value is set after the first synthesis to come nearest 26,000 cells per
-partition.
+``WINDOW_DEPTH`` sets the partition size. It is 64, which covers L up to 128
+cycles (120 ns). Any value from 32 (60 ns) to 64 is allowed, and the value was
+to be set after the first synthesis to come nearest 26,000 cells per partition.
+The first synthesis with clock gates gave 28,199 cells at 64 (see Partition and
+die size), so the depth stays at 64. No other depth has been synthesised.
+Depth 32 is simulated by ``make depth32``, which runs ``test=replay_full`` on a
+copy of the package with ``WINDOW_DEPTH`` 32 and L = 64.
 
 Open items
 ----------

@@ -10,7 +10,7 @@ package lecc_pkg;
   localparam int CHECK_IN_BITS = 16;
 
   // write window
-  localparam int WINDOW_DEPTH = 64;
+  localparam int WINDOW_DEPTH = 44;
   localparam int EXTRA_ENTRIES = 8;
   localparam int ENTRIES = WINDOW_DEPTH + EXTRA_ENTRIES;
   localparam int ENTRY_W = 7;

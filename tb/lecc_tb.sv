@@ -4,6 +4,7 @@ module lecc_tb;
   import lecc_tb_pkg::*;
 
   localparam int C = CHANNELS;
+  localparam int WLAT_MID = 3 * WLAT_RESET / 4;
 
   // clocks and test pins
   logic clk_dfi = 1'b0;
@@ -738,7 +739,7 @@ module lecc_tb;
       join
       if (kind == 2)
         wait_cycles(4);
-      program_wlat(100 + kind);
+      program_wlat(WLAT_MID + kind);
       registers.expect_read(16'h0008, 32'h0, 32'hff00);
       for (int c = 0; c < C; c++) begin
         requests[c].push_back(write_request(ADDR_W'({4'(c), 8'h47, 16'(kind)}), random_data(), 8));
@@ -945,7 +946,7 @@ module lecc_tb;
     registers.write(16'h0008, 32'h1);
     program_wlat(WLAT_MIN);
     program_wlat(2 * WINDOW_DEPTH);
-    program_wlat(100);
+    program_wlat(WLAT_MID);
 
     // refused while a channel is busy
     workload[2] = 1;
@@ -955,7 +956,7 @@ module lecc_tb;
     wait_cycles(60);
     registers.expect_read(16'h0008, 32'h0000_2400, 32'hff00);
     registers.write(16'h0004, 50);
-    registers.expect_read(16'h0004, 100, 32'hff);
+    registers.expect_read(16'h0004, WLAT_MID, 32'hff);
     registers.expect_read(16'h0008, 32'h1, 32'h3);
     drain();
     registers.expect_read(16'h0008, 32'h1, 32'hffff);
@@ -990,7 +991,7 @@ module lecc_tb;
     register_reset(REG_RESET_MIN);
     wait_cycles(20);
     registers.expect_read(16'h000C, 0, 32'h1f);
-    registers.expect_read(16'h0004, 100, 32'hff);
+    registers.expect_read(16'h0004, WLAT_MID, 32'hff);
     log_tracking = 1'b0;
     check_counters();
 
