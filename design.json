@@ -90,7 +90,8 @@
  "spec": "doc/specification.rst",
  "model": "model/lecc_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "lecc_chan"
  ],
  "platform": "asap7",
  "flow": {

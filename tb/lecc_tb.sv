@@ -494,6 +494,16 @@ module lecc_tb;
       end
     end
     wait_cycles(3000);
+
+    // a read of the address that the entry at the tail held one ring earlier
+    drain();
+    for (int c = 4; c < C; c++)
+      for (int k = 0; k < ENTRIES; k++)
+        requests[c].push_back(write_request(ADDR_W'({c[3:0], 8'h3d, 16'(k)}), random_data()));
+    drain();
+    for (int c = 4; c < C; c++)
+      requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h3d, 16'h0})));
+    wait_cycles(200);
   endtask
 
   // go-back-N against the model's vectors
