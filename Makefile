@@ -63,7 +63,9 @@ top-synth:
 	$(TOP) synth
 
 top-place: chan-views
-	$(TOP) place
+	$(TOP) place place_repair_timing
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_STAGE=3_6_place_repair_timing
 
 # constraints before routing
 early: early-chan early-top
@@ -106,8 +108,10 @@ ci-early-top: ci-top-synth
 	$(MAKE) -j 1 early-top
 
 chan-views-only:
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=slow
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl CORNERS=fast
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)'
 
 clean:
 	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*

@@ -64,11 +64,11 @@ set_output_delay {*}$reg_clock -max 1875 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # scan ports, west edge
-# they carry no data in the functional mode and get the whole clk_dfi period, since the chains of the
-# eastern partitions cross the die to reach this edge
-set_input_delay {*}$dfi_clock -max 0 [get_ports {scan_in* scan_en}]
+# they carry no data in the functional mode and get 10% of the clk_dfi period outside, since the chains
+# of the eastern partitions cross the die to reach this edge
+set_input_delay {*}$dfi_clock -max 94 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$dfi_clock -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$dfi_clock -max 0 [get_ports scan_out*]
+set_output_delay {*}$dfi_clock -max 94 [get_ports scan_out*]
 set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 
 # resets are asynchronous pins: each reaches only the first stage of its own synchronizer, so the pin is

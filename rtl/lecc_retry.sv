@@ -101,12 +101,16 @@ module lecc_retry
   // local channel reset
   // Each synchronised reset is taken again here, in its own clock, so that one
   // flop per channel crosses the die and the fan-out stays beside the channel.
+  // The copies of the eight channels have equal inputs, so they are kept from
+  // being merged in synthesis, as are the phase and L copies below.
   // The clk_dfi stage stands in for the root's third stage, so the clk_dfi
   // reset keeps its timing and only the clk_ctl reset is one clk_ctl cycle later.
+  (* keep *)
   always_ff @(posedge clk_dfi) begin
     rst_dfi_q <= rst_dfi;
   end
 
+  (* keep *)
   always_ff @(posedge clk_ctl) begin
     rst_ctl_q <= rst_ctl;
   end
@@ -119,6 +123,7 @@ module lecc_retry
   // The divider's phase is copied here and advanced by one. The result differs
   // from the divider only on the edge after a phase load, which falls inside a
   // full reset.
+  (* keep *)
   always_ff @(posedge clk_dfi) begin
     phase_q <= phase;
   end
@@ -126,6 +131,7 @@ module lecc_retry
   assign local_phase = phase_q + 2'd1;
 
   // local copy of L, which changes only while the channel is idle
+  (* keep *)
   always_ff @(posedge clk_dfi) begin
     wlat_q <= wlat;
   end

@@ -5,6 +5,7 @@ usage: openroad -python -exit scripts/check_floorplan.py LEVEL FLOORPLAN_ODB PLA
 NAME=VALUE replaces a flow setting, and FLOORPLAN_MK in the environment names the outline file
 in place of flow/floorplan.mk. Exits 1 on any miss.
 """
+import fnmatch
 import os
 import re
 import sys
@@ -177,17 +178,41 @@ def next_stage(net):
     return found
 
 
-def check_scan(block, values):
+def divider_branch(net):
+    """The top's clock branch of a clock net: the divider gate that it passes, or the root."""
+    for _ in range(16):
+        if net is None:
+            return "root"
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return "root"
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            if inst.getName().startswith("u_clk_div"):
+                return inst.getName()
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return "root"
+    return "root"
+
+
+def check_scan(block, values, first=0, branch_of=clock_port):
     chains = int(values["LECC_SCAN_CHAINS"])
+    kept = values.get("SCAN_EXCLUDE_INSTANCES", "").split()
     scan_flops = set()
     for inst in block.getInsts():
         master = inst.getMaster().getName()
+        if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in kept):
+            continue
         if re.match(r"(DFF|DHL|DLL)", master) and not (master.startswith("DLL") and inst.getName().startswith("scan_lockup")):
             miss(f"{inst.getName()} is a {master}, not a scan flop")
         if master.startswith("SDF"):
             scan_flops.add(inst.getName())
     seen = set()
-    for chain in range(chains):
+    for chain in range(first, first + chains):
         port = block.findBTerm(f"scan_in[{chain}]")
         if port is None or port.getNet() is None:
             miss(f"scan_in[{chain}] drives nothing")
@@ -209,7 +234,7 @@ def check_scan(block, values):
                 net = inst.findITerm("Q").getNet()
                 previous = None
                 continue
-            branch = clock_port(inst.findITerm("CLK").getNet())
+            branch = branch_of(inst.findITerm("CLK").getNet())
             if previous is not None and branch != previous:
                 miss(f"chain {chain} crosses from {previous} to {branch} at {inst.getName()} without a lock-up latch")
             if inst.getName() in seen:
@@ -296,8 +321,10 @@ def check_top_outline(block, values, start_block):
             miss(f"{inst.getName()} is {um(block, box.getDX()):.3f} x {um(block, box.getDY()):.3f} um, not flow/floorplan.mk's")
         if inst.getOrient() != "R0":
             miss(f"{inst.getName()} is placed {inst.getOrient()}, not R0")
-        if box.yMin() != core.yMin():
-            miss(f"{inst.getName()} does not abut the south core edge")
+        # the partitions stand on the strip of rows that holds the PHY port buffers, so that each buffer
+        # lies straight under its partition pin and the PHY nets run straight up from the die edge
+        if abs(box.yMin() - core.yMin() - float(values["PORT_STRIP_HEIGHT"]) * block.getDbUnitsPerMicron()) > 1:
+            miss(f"{inst.getName()} does not stand on the {values['PORT_STRIP_HEIGHT']} um port buffer strip")
         if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
             miss(f"{inst.getName()} is not fixed")
     for west, east in zip(chans, chans[1:]):
@@ -344,7 +371,7 @@ def check_top_macros(block, values, chans):
             miss(f"{name} has {len(members)} SRAMs above it, not 3")
 
 
-def check_top_pins(block, chans):
+def check_top_pins(block, values, chans):
     die = block.getDieArea()
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -369,6 +396,10 @@ def check_top_pins(block, chans):
                 partition_x = inst_box.xMin() + (pin_box.xMin() + pin_box.xMax()) / 2
                 if abs((boxes[0].xMin() + boxes[0].xMax()) / 2 - partition_x) > 0.05 * block.getDbUnitsPerMicron():
                     miss(f"port {name} is not straight under its partition pin")
+            strip_top = block.getCoreArea().yMin() + float(values["PORT_STRIP_HEIGHT"]) * block.getDbUnitsPerMicron()
+            buffers = [iterm.getInst() for iterm in bterm.getNet().getITerms() if iterm.getInst().getMaster().getName().startswith("BUF")]
+            if not buffers or buffers[0].getBBox().yMax() > strip_top + 1:
+                miss(f"port {name} has no buffer in the port buffer strip")
     clock = block.findBTerm("clk_dfi")
     if clock is not None and len(chans) == 8:
         x = sum((box.xMin() + box.xMax()) / 2 for pin in clock.getBPins() for box in pin.getBoxes())
@@ -390,7 +421,7 @@ def check_top_layers(block, values):
 
 def check_top_keepouts(block, chans):
     core = block.getCoreArea()
-    gaps = [(w.getBBox().xMax(), core.yMin(), e.getBBox().xMin(), w.getBBox().yMax()) for w, e in zip(chans, chans[1:])]
+    gaps = [(w.getBBox().xMax(), w.getBBox().yMin(), e.getBBox().xMin(), w.getBBox().yMax()) for w, e in zip(chans, chans[1:])]
     blocked = [rect(blockage.getBBox()) for blockage in block.getBlockages()]
     for gap in gaps:
         if not any(contains(b, gap) for b in blocked):
@@ -421,9 +452,10 @@ def main():
     elif level == "lecc_top":
         chans = check_top_outline(block, values, start_block)
         check_top_macros(block, values, chans)
-        check_top_pins(block, chans)
+        check_top_pins(block, values, chans)
         check_top_layers(block, values)
         check_top_keepouts(block, chans)
+        check_scan(block, values, int(values["SCAN_FIRST_CHAIN"]), divider_branch)
     else:
         miss(f"no floorplan rules for {level}")
     print(f"check_floorplan {level}: {'FAIL, ' + str(len(misses)) + ' misses' if misses else 'PASS'}")

@@ -55,5 +55,14 @@ export POST_GLOBAL_PLACE_TCL = $(LECC_FLOW)/scan_stitch.tcl
 export LECC_SCAN_CHAINS = 4
 export POST_DETAIL_PLACE_TCL = $(LECC_FLOW)/supplies.tcl
 
+# clock tree, with timing repair in the hook once the constraints see the tree
+export PRE_CTS_TCL = $(LECC_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LECC_FLOW)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export HOLD_SLACK_MARGIN = 10
+
 # timing views for the top, written by views.tcl one corner at a time
 export ABSTRACT_SOURCE = 3_place

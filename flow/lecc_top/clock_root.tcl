@@ -41,7 +41,7 @@ foreach entry [lsort -real -index 0 $rows] {
   set site [[$row getSite] getWidth]
   set y [$box yMin]
   set height [[$row getSite] getHeight]
-  set x [expr {[$box xMin] + int(($centre_x * $dbu - 6 * $dbu - [$box xMin]) / $site) * $site}]
+  set x [expr {[$box xMin] + max(0, int(($centre_x * $dbu - 6 * $dbu - [$box xMin]) / $site)) * $site}]
   while {$x < $centre_x * $dbu + 6 * $dbu && [llength $members] > 0} {
     set inst [lindex $members 0]
     set width [[$inst getMaster] getWidth]

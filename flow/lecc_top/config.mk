@@ -40,14 +40,25 @@ export SLOW_LIB_FILES = $(call mended,$(WC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_S
 export FAST_LIB_FILES = $(call mended,$(BC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_FAST_LIB)
 export HOLD_SLACK_MARGIN = 15
 
-# floorplan: die and core from the partitions, the channels and the band
+# floorplan: die and core from the partitions, the channels, the port buffer strip and the band
 export SRAM_WIDTH = 8.36
 export SRAM_HEIGHT = 33.6
-export BAND_MIN_HEIGHT = 38
 export CORE_MARGIN = 2.16
-OUTLINE = $(shell python3 $(TOP_FLOW_DIR)/outline.py $(LECC_CHAN_WIDTH) $(LECC_CHAN_HEIGHT) $(LECC_CHANNEL_WIDTH) $(BAND_MIN_HEIGHT) $(CORE_MARGIN))
+# the PHY port buffers stand in a strip of rows under the partitions, each under its partition pin. Two
+# rows of BUFx2 hold a partition's 307 buffers at its pin pitch; the strip is 2.16 um (8 rows), the
+# smallest height that keeps the partitions' M2 to M6 tracks on the top's.
+export PORT_STRIP_HEIGHT = 2.16
+# the band holds the SRAMs (33.6 um), the controller port buffer rows over them with the SRAMs' halo,
+# and room under them for the retry buses
+export BAND_MIN_HEIGHT = 40
+export CTL_BUFFER_ROWS_HEIGHT = 2.16
+# the east end leaves u_chan7's side pins half a channel; the rest of the width is the west end
+export PARTITION_EAST_END = 4
+OUTLINE = $(shell python3 $(TOP_FLOW_DIR)/outline.py $(LECC_CHAN_WIDTH) $(LECC_CHAN_HEIGHT) $(LECC_CHANNEL_WIDTH) \
+  $(PORT_STRIP_HEIGHT) $(BAND_MIN_HEIGHT) $(CORE_MARGIN) $(PARTITION_EAST_END))
 export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export PARTITION_ROW_X = $(word 9,$(OUTLINE))
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE_INSTANCES = *u_sync*
@@ -62,12 +73,19 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release.tcl
+export LECC_SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export SCAN_BRANCH_GATES = u_clk_div.*
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 # timing-driven placement would strip the port buffers placed before it
 export GPL_TIMING_DRIVEN = 0
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # clock tree: port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,6 +1,6 @@
 # partition row and band geometry shared by the floorplan hooks (um)
 # ORFS sources hooks inside a procedure, so what the procedures below share is declared global
-global block dbu core_lx core_ly core_ux core_uy partition_width partition_height channel partitions grid_x row_start band_ly band_uy centre_x
+global block dbu core_lx core_ly core_ux core_uy partition_width partition_height channel partitions grid_x row_start strip_uy band_ly band_uy centre_x
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,8 +18,7 @@ set partitions 8
 
 # partitions keep the M3, M4 and M5 tracks and the sites when their origin is on 0.432 um
 set grid_x 0.432
-set row_width [expr {$partitions * $partition_width + ($partitions - 1) * $channel}]
-set row_start [expr {$core_lx + ($core_ux - $core_lx - $row_width) / 2}]
+set row_start $::env(PARTITION_ROW_X)
 
 proc partition_x {index} {
   global row_start partition_width channel grid_x
@@ -33,6 +32,10 @@ proc partition_index {name} {
   return $index
 }
 
-set band_ly [expr {$core_ly + $partition_height}]
+# the partitions stand on the port buffer strip, and the band lies over them
+set strip_uy [expr {$core_ly + $::env(PORT_STRIP_HEIGHT)}]
+set band_ly [expr {$strip_uy + $partition_height}]
 set band_uy $core_uy
-set centre_x [expr {($core_lx + $core_ux) / 2}]
+
+# the clock root stands over the channel between u_chan3 and u_chan4, where clk_dfi enters
+set centre_x [expr {([partition_x 3] + $partition_width + [partition_x 4]) / 2}]

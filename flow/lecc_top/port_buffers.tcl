@@ -1,86 +1,129 @@
 source $::env(TOP_FLOW_DIR)/outline.tcl
+global occupied
 
-# every port gets a buffer. The PHY pins lie under the partitions, where there are no rows, so their buffers
-# are put by hand at the foot of the nearer channel and held there through global placement.
+# every port that switches gets a buffer. buffer_ports skips scan_mode, which the constraints hold by case
+# analysis, so it gets one by hand.
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
-
-set gaps {}
-set edges [list $core_lx]
-foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$block getInsts]] {
-  if {[[$inst getMaster] getName] ne "lecc_chan"} continue
-  lappend edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
-}
-lappend edges $core_ux
-
-# the channel rows, bottom first, as lists of free sites
-set slots [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > $band_ly * $dbu} continue
-  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set gap [expr {[lsearch -real -sorted -bisect $edges $centre] / 2}]
-  dict lappend slots $gap [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+set scan_mode [$block findBTerm scan_mode]
+if {$scan_mode ne "NULL"} {
+  insert_buffer -net [[$scan_mode getNet] getName] -buffer_cell $::env(PORT_BUFFER_CELL) -buffer_name input_scan_mode
 }
 
-proc is_free {y x_min x_max} {
-  upvar taken taken
-  if {![dict exists $taken $y]} { return 1 }
-  foreach span [dict get $taken $y] {
-    if {[lindex $span 0] < $x_max && $x_min < [lindex $span 1]} { return 0 }
+# the port's buffer: the buffer on the port's net
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} { return $inst }
   }
-  return 1
+  utl::error FLW 740 "[$bterm getName] has no port buffer"
 }
 
-# buffers by channel, the pin nearest the channel first
-set queues [dict create]
+proc pin_x {bterm} {
+  global dbu
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+
+# rows between two heights, with the sites that placed cells already take
+proc rows_between {low high} {
+  global block dbu occupied
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low * $dbu - 1 || [$box yMax] > $high * $dbu + 1} continue
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+      lassign $row y x_min x_max site
+      if {[$box yMin] > $y || [$box yMax] <= $y} continue
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+        set occupied($y,[expr {($x - $x_min) / $site}]) 1
+      }
+    }
+  }
+  return $rows
+}
+
+# put a buffer on the free sites nearest to a point in any of the rows, and hold it there
+proc place_near {inst x rows} {
+  global dbu occupied
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row $rows {
+    lassign $row y x_min x_max site orient
+    set sites [expr {$width / $site}]
+    set last [expr {($x_max - $x_min) / $site - $sites}]
+    set wanted [expr {int(round(($x * $dbu - $width / 2.0 - $x_min) / $site))}]
+    for {set step 0} {$step <= $last} {incr step} {
+      set found ""
+      foreach start [list [expr {$wanted - $step}] [expr {$wanted + $step}]] {
+        if {$start < 0 || $start > $last} continue
+        set free 1
+        for {set k 0} {$k < $sites} {incr k} {
+          if {[info exists occupied($y,[expr {$start + $k}])]} { set free 0; break }
+        }
+        if {$free} { set found $start; break }
+      }
+      if {$found ne ""} break
+      if {$best ne "" && $step > [lindex $best 0]} break
+    }
+    if {$found eq ""} continue
+    if {$best eq "" || $step < [lindex $best 0]} { set best [list $step $row $found] }
+  }
+  if {$best eq ""} { utl::error FLW 741 "no free site for [$inst getName]" }
+  lassign $best step row start
+  lassign $row y x_min x_max site orient
+  for {set k 0} {$k < $width / $site} {incr k} { set occupied($y,[expr {$start + $k}]) 1 }
+  $inst setOrient $orient
+  $inst setLocation [expr {$x_min + $start * $site}] $y
+  $inst setPlacementStatus FIRM
+  return [expr {abs($x_min + $start * $site + $width / 2.0 - $x * $dbu) / $dbu}]
+}
+
+# PHY port buffers in the strip, each straight under the partition pin that its net reaches, in the
+# order of the pins so that the nets keep their order
+set strip_rows [rows_between $core_ly $strip_uy]
+set ports {}
 foreach bterm [$block getBTerms] {
   if {![string match dfi_* [$bterm getName]]} continue
-  set buffer ""
+  set target ""
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+    if {[[[$iterm getInst] getMaster] getName] eq "lecc_chan"} { set target $iterm }
   }
-  if {$buffer eq ""} { utl::error FLW 740 "[$bterm getName] has no port buffer" }
-  set pin [lindex [$bterm getBPins] 0]
-  set box [lindex [$pin getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set index [expr {[lsearch -real -sorted -bisect $edges $x] / 2}]
-  set west [expr {$x - [lindex $edges [expr {2 * $index + 1}]]}]
-  set east [expr {[lindex $edges [expr {2 * $index + 2}]] - $x}]
-  set gap [expr {$west < $east ? $index : $index + 1}]
-  if {![dict exists $slots $gap]} { set gap [expr {$gap == $index ? $index + 1 : $index}] }
-  dict lappend queues $gap [list [expr {min($west, $east)}] $buffer]
-}
-
-dict for {gap queue} $queues {
-  set rows [lsort -integer -index 0 [dict get $slots $gap]]
-  set row 0
-  set x [lindex $rows 0 1]
-  foreach entry [lsort -real -index 0 $queue] {
-    set buffer [lindex $entry 1]
-    set width [[$buffer getMaster] getWidth]
-    while {1} {
-      if {$row >= [llength $rows]} { utl::error FLW 741 "channel $gap has no room for its port buffers" }
-      lassign [lindex $rows $row] y x_min x_max site orient
-      if {$x + $width > $x_max} {
-        incr row
-        set x [lindex $rows $row 1]
-        continue
+  if {$target eq ""} {
+    # the port buffer stands between the port and the partition
+    set buffer [port_buffer $bterm]
+    foreach pin {A Y} {
+      foreach iterm [[[$buffer findITerm $pin] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "lecc_chan"} { set target $iterm }
       }
-      if {[is_free $y $x [expr {$x + $width}]]} break
-      incr x $site
     }
-    $buffer setOrient $orient
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus FIRM
-    dict lappend taken $y [list $x [expr {$x + $width}]]
-    set x [expr {$x + $width}]
   }
+  if {$target eq ""} { utl::error FLW 743 "[$bterm getName] reaches no partition" }
+  set inst_box [[$target getInst] getBBox]
+  set pin_box [[$target getMTerm] getBBox]
+  lappend ports [list [expr {([$inst_box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2.0) / $dbu}] $bterm]
 }
-utl::info FLW 742 "PHY port buffers placed in the channels"
+set worst 0.0
+foreach entry [lsort -real -index 0 $ports] {
+  lassign $entry x bterm
+  set worst [expr {max($worst, [place_near [port_buffer $bterm] $x $strip_rows])}]
+}
+utl::info FLW 742 "[llength $ports] PHY port buffers placed in the strip, at most [format %.3f $worst] um off their partition pin"
+
+# controller port buffers in the rows over the SRAM groups, each under its die pin
+set top_rows [rows_between [expr {$band_uy - $::env(CTL_BUFFER_ROWS_HEIGHT)}] $band_uy]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match ctl_* [$bterm getName]]} { lappend ports [list [pin_x $bterm] $bterm] }
+}
+set worst 0.0
+foreach entry [lsort -real -index 0 $ports] {
+  lassign $entry x bterm
+  set worst [expr {max($worst, [place_near [port_buffer $bterm] $x $top_rows])}]
+}
+utl::info FLW 744 "[llength $ports] controller port buffers placed over the SRAM groups, at most [format %.3f $worst] um off their pin"
