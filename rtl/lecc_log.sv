@@ -40,9 +40,10 @@ module lecc_log
   logic [PTR_W:0]       count_q;
   logic [RECORD_W-1:0]  store_q [LOG_DEPTH];
 
+  logic [2*CHANNELS-1:0] rotated;
   logic                 found;
+  logic [CHANNEL_W-1:0] offset;
   logic [CHANNEL_W-1:0] chosen;
-  logic [CHANNEL_W-1:0] candidate;
   logic [RECORD_W-1:0]  record;
   logic                 room;
   logic                 push;
@@ -63,18 +64,20 @@ module lecc_log
   end
 
   // round robin from next_q
+  // The requests are rotated so that next_q comes first, and the first one set
+  // is found by a priority encoder, which keeps the depth logarithmic.
+  assign rotated = {copy_full_q, copy_full_q} >> next_q;
+  assign found = |rotated[CHANNELS-1:0];
+
   always_comb begin
-    found = 1'b0;
-    chosen = next_q;
-    candidate = next_q;
-    for (int step = 0; step < CHANNELS; step++) begin
-      if (!found && copy_full_q[candidate]) begin
-        found = 1'b1;
-        chosen = candidate;
-      end
-      candidate = candidate + 1'b1;
+    offset = '0;
+    for (int step = CHANNELS - 1; step >= 0; step--) begin
+      if (rotated[step])
+        offset = CHANNEL_W'(step);
     end
   end
+
+  assign chosen = next_q + offset;
 
   assign record = {copy_class_q[chosen*2 +: 2], chosen, copy_entry_q[chosen*ENTRY_W +: ENTRY_W], copy_addr_q[chosen*ADDR_W +: ADDR_W]};
   assign pull = pop & (count_q != '0);
