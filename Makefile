@@ -6,13 +6,14 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 
 .PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
 	chan-synth chan-place chan-views top-synth top-place early early-chan early-top \
-	depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
+	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean
 
 all: chan-views top-place
 
 # generated sources, checked against their generators
 tables:
+	mkdir -p $(BUILD)
 	$(PYTHON) scripts/gen_ecc_table.py $(BUILD)/lecc_ecc_pkg.sv
 	cmp $(BUILD)/lecc_ecc_pkg.sv rtl/lecc_ecc_pkg.sv
 
@@ -65,6 +66,11 @@ top-synth:
 top-place: chan-views
 	$(TOP) place place_repair_timing
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_STAGE=3_6_place_repair_timing
+
+# congestion of the placed top, before the clock tree
+top-congestion:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  REPORT_STAGE=3_6_place_repair_timing
 
 # constraints before routing

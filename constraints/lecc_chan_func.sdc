@@ -42,12 +42,13 @@ set_input_delay {*}$ctl_clock -min 0 $ctl_inputs
 set_output_delay {*}$ctl_clock -max 800 $ctl_outputs
 set_output_delay {*}$ctl_clock -min 0 $ctl_outputs
 
-# resets from the synchronizers at the clock root
-# about 250 ps of trunk from the root to this edge and 50 ps of skew between the root's flops and this partition
-set_input_delay -clock clk_dfi -max 300 [get_ports rst_dfi_n]
-set_input_delay -clock clk_dfi -min 0 [get_ports rst_dfi_n]
-set_input_delay -clock clk_ctl -max 300 [get_ports rst_ctl_n]
-set_input_delay -clock clk_ctl -min 0 [get_ports rst_ctl_n]
+# resets from the channel's reset registers in its retry unit, just above this edge
+# Those registers are clocked at the partitions' mean register arrival, so the budget counts from it too;
+# counted from the ideal edge, every reset path took the whole insertion delay as hold padding after the tree.
+set_input_delay {*}$dfi_clock -max 300 [get_ports rst_dfi_n]
+set_input_delay {*}$dfi_clock -min 0 [get_ports rst_dfi_n]
+set_input_delay {*}$ctl_clock -max 300 [get_ports rst_ctl_n]
+set_input_delay {*}$ctl_clock -min 0 [get_ports rst_ctl_n]
 
 # PHY interface, south edge
 # 330 ps at the die edge and 10 ps for the stub across the die's core margin, since this edge abuts the PHY slice

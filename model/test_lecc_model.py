@@ -215,18 +215,19 @@ def test_counters_saturate_and_clear():
 
 def test_wlat_write_rules():
     registers = m.Registers()
+    middle = 3 * m.WLAT_RESET // 4
     assert registers.read(0x0004) == m.WLAT_RESET
-    registers.write(0x0004, 100)
-    assert registers.read(0x0004) == 100
-    registers.write(0x0004, 90, busy=0x04)
+    registers.write(0x0004, middle)
+    assert registers.read(0x0004) == middle
+    registers.write(0x0004, middle - 10, busy=0x04)
     registers.write(0x0004, m.WLAT_MIN - 1)
     registers.write(0x0004, 2 * m.WINDOW_DEPTH + 1)
-    assert registers.read(0x0004) == 100
+    assert registers.read(0x0004) == middle
     assert registers.read(0x0008) & 1
     registers.write(0x0008, 1)
     assert registers.read(0x0008) == 0
     registers.register_reset()
-    assert registers.read(0x0004) == 100
+    assert registers.read(0x0004) == middle
     registers.full_reset()
     assert registers.read(0x0004) == m.WLAT_RESET
 
