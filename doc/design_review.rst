@@ -6,7 +6,8 @@ second review of the plan followed. Rows DR-1 to DR-10 come from the first and
 rows SR-1 to SR-6 from the second. Row PM-1 is a hazard that the pipeline
 model found in the design. Each failing case is stated against the plan or the
 design as it stood, and each fix is the one now in the specification. Checks
-marked not yet run are planned and have no result.
+marked not yet run are planned and have no result, and a check marked open
+has been run and does not yet pass.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ marked not yet run are planned and have no result.
      - An entry retires only after its flag decision at L + P. The entry is
        the retry slot, so its rows are rewritten only after it retires, and
        eight extra entries keep full-rate writes from waiting.
-     - pipeline model, test=replay_full (largest L under full-rate writes),
-       make depth32 (the same at depth 32)
+     - pipeline model, test=replay_full (largest L under full-rate writes,
+       depth 44), make depths (the same at depths 32 and 64)
    * - DR-2
      - A read of the address of a write accepted one cycle earlier was
        accepted before the compare finished, and no port stopped the
@@ -58,7 +59,9 @@ marked not yet run are planned and have no result.
      - serious
      - Both retry buses are on the partition's north edge on M3, under its
        own SRAM group.
-     - top global route, not yet run
+     - top global route (make top-congestion), open: 1,671 of overflow at
+       placement (run record lecc_top: depth-44 partition and the register
+       block placed with the rest)
    * - DR-6
      - The top's SRAM and sequencer clocks arrived about 155 ps before the
        partition registers that share the retry buses with them, against the
@@ -104,7 +107,7 @@ marked not yet run are planned and have no result.
      - serious
      - Rows are held per tracker entry, the eight extra entries in partition
        flops, so an entry's rows are reused only after it retires.
-     - pipeline model, test=replay_full, make depth32
+     - pipeline model, test=replay_full, make depths
    * - SR-2
      - A younger unflagged write to the flagged address retired while its
        replay waited for the controller, so a held read returned the older

@@ -111,6 +111,11 @@ The block relies on the following and does not check them:
   ends L clk_dfi edges after the edge that launched the burst's word 0, with L
   as programmed in WLAT.
 
+The PHY's write-error report latency must not exceed 88 clk_dfi cycles
+(82.5 ns), the largest L at the block's ``WINDOW_DEPTH`` of 44, against the
+120 ns that the requirements plan for. A larger L is refused by the WLAT
+register (interface specification, section Busy and WLAT).
+
 Link ECC
 --------
 

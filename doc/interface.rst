@@ -349,7 +349,7 @@ Registers are 32 bits at byte addresses. Bits not listed read 0.
    * - 0x0004
      - WLAT
      - RW
-     - [7:0] flag latency L in clk_dfi cycles, 128 after a full reset
+     - [7:0] flag latency L in clk_dfi cycles, 88 after a full reset
    * - 0x0008
      - STATUS
      - RO, W1C
@@ -407,8 +407,8 @@ Busy bit c is set at the clk_dfi edge after channel c accepts a write, and
 cleared at the clk_dfi edge after its tracker has retired every write. A WLAT
 write is taken when, at the edge that raises its ``reg_ack``, every busy bit is
 clear, every sequencer is idle, and write data [7:0] lies from 8 to
-``2*WINDOW_DEPTH``. The new L applies to every write accepted at that edge or
-later. Otherwise the write is ignored and STATUS[0] is set. WLAT is cleared
+``2*WINDOW_DEPTH`` (88). The new L applies to every write accepted at that edge
+or later. Otherwise the write is ignored and STATUS[0] is set. WLAT is cleared
 only by a full reset.
 
 Error log

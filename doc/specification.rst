@@ -36,13 +36,13 @@ at instantiation.
      - 8
      - channel partitions
    * - ``WINDOW_DEPTH``
-     - 64
+     - 44
      - tracker entries whose rows are held in the retry SRAMs (32 to 64 allowed)
    * - ``EXTRA_ENTRIES``
      - 8
      - further tracker entries, with rows held in partition flops
    * - ``ENTRIES``
-     - 72
+     - 52
      - tracker ring size, ``WINDOW_DEPTH + EXTRA_ENTRIES``
    * - ``ADDR_W``
      - 28
@@ -51,7 +51,7 @@ at instantiation.
      - 2
      - clk_dfi edges from sampling a write-error flag to its decision (P)
    * - ``WLAT_RESET``
-     - 128
+     - 88
      - reset value of the flag latency L, ``2*WINDOW_DEPTH``
    * - ``WLAT_MIN``
      - 8
@@ -439,7 +439,7 @@ Flag check
 
 The PHY reports a write-link error for the burst whose word 0 left the DFI
 output register L clk_dfi edges earlier. L is the WLAT register, from
-``WLAT_MIN`` (8) to ``2*WINDOW_DEPTH`` (128, which is 120 ns). A high
+``WLAT_MIN`` (8) to ``2*WINDOW_DEPTH`` (88, which is 82.5 ns). A high
 ``dfi_wr_err`` sampled at edge t+L flags the burst that departed at edge t. The
 flag is sampled by an ungated flop, and the sample at any edge that follows no
 departure by exactly L is ignored.
@@ -494,9 +494,9 @@ Under full-rate writes an entry lives about L + 8 clk_dfi cycles.
      - L + 8
 
 At one write every two cycles, (L + 8)/2 entries are live, which is
-``WINDOW_DEPTH + 4`` at the largest L, or 68 at L = 128. ``ENTRIES`` is set to
-``WINDOW_DEPTH + 8`` so that full-rate writes never wait for a free entry at any
-L, with four entries of margin.
+``WINDOW_DEPTH + 4`` at the largest L, or (88 + 8)/2 = 48 at L = 88.
+``ENTRIES`` is set to ``WINDOW_DEPTH + 8`` (52) so that full-rate writes never
+wait for a free entry at any L, with four entries of margin.
 
 Read compare and grants
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,9 +577,10 @@ Retry buffer
 
 Each channel's retry buffer is three 128 x 64 two-clock 1R1W SRAMs
 (``fakeregfile_128x64``) side by side, forming 128 rows of 192 bits. Row 2e
-holds word 0 and row 2e+1 word 1 of entry e, for e below ``WINDOW_DEPTH``.
-The extra entries keep the same two rows in flops in the partition, 8 x 2 x
-188 bits in all.
+holds word 0 and row 2e+1 word 1 of entry e, for e below ``WINDOW_DEPTH``, so
+entries 0 to 43 use rows 0 to 87 and rows 88 to 127 are not used. The extra
+entries keep the same two rows in flops in the partition, 8 x 2 x 188 bits in
+all.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +622,9 @@ register block decodes ``reg_addr`` at the clk_reg edge that samples
 Each retry unit holds its channel's event register, which takes the read events
 and the write error of each round. The log keeps a clk_dfi copy of every event
 register and selects from the copies, at most one event per clk_reg cycle,
-round robin over the channels, into its 16 entries. The take goes back to the
+round robin over the channels, into its 16 entries. The round-robin choice
+rotates the requests so that the channel after the last one taken comes first,
+and a priority encoder then picks the first full copy. The take goes back to the
 retry unit through a clk_dfi register there, so that no logic follows the long
 wire. The counters count every error, while the log records what it can take.
 The register view and the timing of takes and drops are in the interface
@@ -762,6 +765,13 @@ and the internal resets reach every flop as ordinary timed paths. Functional
 flops have synchronous reset only, because ASAP7 has no scan flop with an
 asynchronous reset. In scan mode, ``scan_mode`` bypasses the synchronisers.
 
+The partition's reset inputs are budgeted from the mean clock arrival
+(``at_mean_arrival``), like its other ports, because the retry unit's reset
+registers stand beside the partition on the same clock tree. Budgeted from the
+ideal edge, every reset path took the whole insertion delay as hold padding
+after the tree, and the clock-tree trial of the depth-64 partition inserted
+8,248 hold buffers (run record lecc_chan: first clock tree and routing).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 44 30
@@ -833,62 +843,122 @@ Resets.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle. The eight partitions stand side by side along
-the south edge in channel order from west to east, each abutting the south
-core edge so that its DFI pins face the PHY byte slice below it. The channels
-between partitions are 8 um wide, against the limit of 10 um. The north band,
-38 um tall, holds the 24 SRAMs in eight groups of three, each group upright
-above its own partition with its pins toward that channel's sequencer, and
-the clock root at the centre. The register port and the error log sit at the
-west end of the band. An SRAM is 8.36 x 33.6 um, so a group is 25.1 um wide and
-the band leaves about 2 um above and below the macros.
+The die is 457.920 x 228.960 um, a 2:1 rectangle. The eight partitions stand
+side by side along the south edge in channel order from west to east, each
+under the PHY byte slice of its channel. A strip of standard-cell rows, 2.16 um
+tall, runs along the south core edge under the partitions and holds the PHY
+port buffers, each straight under the partition pin that its net reaches. The
+partitions stand on the strip, so their DFI pins lie 2.16 um above the south
+core edge instead of on it. The strip is needed because every top port has a
+buffer. In the top's first placement the PHY port buffers stood at the feet of
+the channels, and the PHY nets detoured along the south margin and overflowed
+global routing (run record lecc_top: first placement).
+
+The partition origins snap to 0.432 um, the step that keeps the partition's
+M3 and M5 tracks and its sites on the top's, so the channels between
+partitions are 7.776 and 8.208 um wide alternately, against the limit of
+10 um. The row of partitions leaves a west end of 15.55 um and an east end of
+about 4 um.
+
+The north band, 41.04 um tall, holds the 24 SRAMs in eight groups of three,
+each group upright above its own partition, and the clock root at the centre.
+Each group reads from west to east: the SRAM of data bits 0 to 63 (mirrored),
+the sideband and address SRAM, and the SRAM of data bits 64 to 127. Each data
+SRAM faces the half of the partition's north-edge retry pins that it serves.
+The controller port buffers stand in the rows over the SRAM groups, each under
+its die pin. An SRAM is 8.36 x 33.6 um, so a group is 25.1 um wide, and the
+SRAMs hang under the controller buffer rows and leave the lower part of the
+band to the retry buses.
+
+The register block and the error log are placed by the placer near the centre
+of the band rather than at its west end, and only the register port's 85 nets
+run along the band to the west edge. Held at the west end, the register block
+drew the event, counter and L buses of all eight retry units along the band,
+and the top's second placement ended with clk_reg at -89 ps and 348,921 gcells
+of global-route overflow (run record lecc_top: port buffer strip, SRAM order,
+register port and scan).
 
 Partition and die size
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A partition's area is its cell area from synthesis, with every flop counted as
-its scan flop, at 58% utilization. Its width w and height h then follow from
-the die, whose width 8w + 7 x 8 um and height h + 38 um must stand at 2:1,
-which gives h = 4w - 10 um before the core margins.
+its scan flop, at 58% utilization. The die's height is the port buffer strip,
+the partition, a band of at least 40 um and two core margins of 2.16 um,
+rounded up to 2.16 um, the common step of the rows and the M2 to M7 tracks. The
+die is twice as wide as it is tall, and the width that the partitions and
+channels leave goes to the two ends. With channels of about 8 um and about
+22 um for the ends and margins, a partition of width w gives a 2:1 die at a
+height of about 4w - 9 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 28
+
+   * - Quantity
+     - Planning estimate
+     - Value
+     - Run
+   * - partition cells
+     - 26,000
+     - 25,980 with clock gates
+     - trial synthesis at depth 44 (see Window depth)
+   * - partition cell area
+     - 3,500 um2
+     - 4,082 um2
+     - the third placement of lecc_chan
+   * - partition outline
+     - 41 x 147 um
+     - 47.520 x 181.440 um, 57.2% utilization at the start of placement
+     - the third placement of lecc_chan
+   * - top cells, own logic
+     - 15,500
+     - 12,821 at synthesis
+     - run record lecc_top: depth-44 partition and the register block
+       placed with the rest
+   * - die outline
+     - 400 x 200 um
+     - 457.920 x 228.960 um
+     - the same run
+
+The kit's flops have no enable, so synthesis maps register enables to clock
+gates (Yosys ``clockgate``). Without them the depth-64 partition came to 45,728
+cells (run record lecc_chan: first synthesis and placement). The top's own
+logic holds only the retry units, the register block with the log, the reset
+synchronisers and the clock root. It stays below the planned 15,500 cells,
+which was an estimate, and nothing is added to reach that figure.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Setup slack is the worst at the slow corner, with placement parasitics and
+ideal clocks, because no clock tree has been built on these placements.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Quantity
-     - Planning estimate
-     - Value
-   * - partition cells
-     - 26,000
-     - 28,199 with 145 clock gates from synthesis, 45,728 without
-   * - partition cell area
-     - 3,500 um2
-     - 4,455 um2
-   * - partition outline
-     - 41 x 147 um
-     - 49.248 x 190.080 um, 57.4% utilization at the start of placement
-   * - top cells, own logic
-     - 15,500
-     - about 6,400
-   * - die outline
-     - 400 x 200 um
-     - set by the top's floorplan
-   * - cells placed in all
-     - 224,000
-     - set by the top's placement
-
-The partition figures come from the run records lecc_chan: first synthesis and
-placement (45,728 cells) and lecc_chan: clock gates from synthesis and a smaller
-outline (the others). The first synthesis mapped every register enable to a
-multiplexer, because the kit's flops have no enable. With Yosys clock gates in
-its place the partition comes to 28,199 cells, 8% above the planned 26,000 (see
-Window depth).
-
-The top's figure is from a generic Yosys synthesis (``synth -flatten``) of its
-RTL with the partitions and SRAMs as black boxes, so it is a count of generic
-cells, not of placed ASAP7 cells. It is far below the plan because the top holds
-only the retry units, the register block with the log, the reset synchronisers
-and the clock root, and nothing is added to reach the planned figure.
+   * - Result
+     - ``lecc_chan``
+     - ``lecc_top``
+   * - setup WNS, clk_dfi
+     - +122.9 ps
+     - +199.1 ps
+   * - setup WNS, clk_ctl
+     - +177.0 ps
+     - +192.8 ps
+   * - setup WNS, clk_reg
+     -
+     - -5.4 ps
+   * - SLVT cells
+     - 5.7%
+     - 8.6% of those placed
+   * - global-route overflow
+     - not run
+     - 1,671, of which 1,245 in the band
+   * - run
+     - the third placement of lecc_chan
+     - run record lecc_top: depth-44 partition and the register block placed
+       with the rest
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -935,11 +1005,11 @@ Pins and layers
      - register port, ``rst_reg_n``, ``clk_scan``, scan ports
 
 A partition's north edge has 27.8 tracks per um on M3 (36 nm pitch) and 20.8
-on M5 (48 nm pitch), about 1,370 and 1,020 at the width of 49.2 um. The 578
+on M5 (48 nm pitch), about 1,320 and 990 at the width of 47.52 um. The 578
 controller pins therefore need a pitch below two M5 tracks. The die's 4,865
-north pins exceed the 4,166 two-track places of M5 over 400 um, so they use
+north pins exceed the 4,770 two-track places of M5 over 457.9 um, so they use
 M5 and M7. The retry buses stay off the side edges, because about 400 nets per
-partition would fill the 8 um channels.
+partition would fill the channels.
 
 Partitions route on M1 to M6 with their supply pins on M6. The top routes up to
 M7 and joins the partitions' M6 supply pins and the SRAMs from M7 straps.
@@ -1034,13 +1104,46 @@ flags on clean bursts, and it carries data as abstract tokens.
 Window depth
 ------------
 
-``WINDOW_DEPTH`` sets the partition size. It is 64, which covers L up to 128
-cycles (120 ns). Any value from 32 (60 ns) to 64 is allowed, and the value was
-to be set after the first synthesis to come nearest 26,000 cells per partition.
-The first synthesis with clock gates gave 28,199 cells at 64 (see Partition and
-die size), so the depth stays at 64. No other depth has been synthesised.
-Depth 32 is simulated by ``make depth32``, which runs ``test=replay_full`` on a
-copy of the package with ``WINDOW_DEPTH`` 32 and L = 64.
+``WINDOW_DEPTH`` sets the partition size and the largest flag latency L, which
+is ``2*WINDOW_DEPTH``. Any depth from 32 to 64 is allowed, and the one chosen is
+the depth whose partition comes nearest the planned 26,000 cells. The
+requirements plan for an error-report latency of 120 ns, which is depth 64, and
+accept 60 ns, which is depth 32. Trial syntheses of the partition were run at
+six depths with clock gates (ORFS with the LVT, RVT and SLVT libraries and Yosys
+``clockgate``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Depth
+     - Cells
+     - Largest L
+   * - 32
+     - 24,785
+     - 64 cycles, 60 ns
+   * - 40
+     - 25,373
+     - 80 cycles, 75 ns
+   * - 44
+     - 25,980
+     - 88 cycles, 82.5 ns
+   * - 48
+     - 26,403
+     - 96 cycles, 90 ns
+   * - 56
+     - 27,223
+     - 112 cycles, 105 ns
+   * - 64
+     - 28,199
+     - 128 cycles, 120 ns
+
+Depth 44 comes nearest, so ``WINDOW_DEPTH`` is 44 and L runs from 8 to 88
+clk_dfi cycles. Both ends of the allowed range are simulated by ``make
+depths``. It runs ``tests/depth.sh``, which builds a run-time copy of the
+package at ``WINDOW_DEPTH`` 32 and then 64 and runs ``test=replay_full`` at
+L = 64 and L = 128, the largest L of each. The package in ``rtl/`` is left at
+44.
 
 Open items
 ----------
@@ -1058,3 +1161,6 @@ Open items
    * - CRC bit order
      - the polynomial is the standard's, but the bit order above has not been
        checked against the device standard, for the same reason.
+   * - congestion of the top
+     - the global route of the placed top still overflows (see Placement
+       results), so the band and channels are not yet free of overflow.

@@ -1,0 +1,97 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup and hold are the
+worst slack at the slow corner (hold at the fast corner) with the functional
+constraints as signed off, placement parasitics and ideal clocks, read by the
+level's own timing script. Overflow is the global router's total with two
+congestion iterations. Area is the synthesized cell area of the level's own
+logic. The route trial's figures are at global route, and its DRC count is
+the router's own, where it was stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 12 10 12 12 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``lecc_chan`` place 1
+     - 41a39c6
+     - placement
+     - +107.7 (clk_ctl)
+     - 0
+     - -9.6 (clk_ctl)
+     - not run
+     - not run
+     - 6,098
+   * - ``lecc_chan`` place 2
+     - b427595
+     - placement
+     - +107.2 (clk_dfi)
+     - 0
+     - -9.4 (clk_ctl)
+     - not run
+     - not run
+     - 4,455
+   * - ``lecc_chan`` place 3
+     - 7a5e70d
+     - placement
+     - +122.9 (clk_dfi)
+     - 0
+     - -9.9 (clk_ctl)
+     - not run
+     - not run
+     - 4,082
+   * - ``lecc_chan`` route 1
+     - fe3fb0c
+     - detailed route, stopped
+     - -21.1 (clk_ctl)
+     - -21.1
+     - -27.4 (fast)
+     - 0
+     - 7,552 (stopped)
+     - 6,297 (after the tree)
+   * - ``lecc_top`` place 1
+     - 41a39c6
+     - global route
+     - -268.3 (clk_dfi)
+     - -6,788
+     - +0.02 (clk_dfi)
+     - 123,012
+     - not run
+     - 1,383
+   * - ``lecc_top`` place 2
+     - 7a5e70d
+     - global route
+     - -89.2 (clk_reg)
+     - -38,230
+     - +4.1 (clk_dfi)
+     - 348,921
+     - not run
+     - 1,666
+   * - ``lecc_top`` place 3
+     - 88a9be5
+     - global route
+     - -5.4 (clk_reg)
+     - -52
+     - +1.5 (clk_dfi)
+     - 1,671
+     - not run
+     - 1,716
+
+Records:
+
+- ``lecc_chan_place_1.rst``: first synthesis and placement of the partition.
+- ``lecc_chan_place_2.rst``: clock gates from synthesis and a smaller outline.
+- ``lecc_chan_depth_trials.rst``: synthesis at six window depths, and the choice of 44.
+- ``lecc_chan_route_1.rst``: clock tree and routing trial on the depth-64 partition.
+- ``lecc_top_place_1.rst``: first placement of the top.
+- ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
+- ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.

@@ -1,0 +1,94 @@
+# Alkanet-LECC
+
+Alkanet-LECC is the link-ECC and write-retry data path of an eight-channel
+LPDDR5X-8533 memory controller for an automotive ADAS SoC, in ASAP7 at
+1066.7 MHz. Each x16 channel is a hardened partition, `lecc_chan`, placed eight
+times along the die's south edge under the PHY slices. The top level,
+`lecc_top`, holds the retry sequencers, 24 retry SRAMs (`fakeregfile_128x64`),
+the clock root with its dividers, the reset synchronisers and the register port
+with the error log. A partition encodes write bursts with CRC-8 and a (136,128)
+link ECC per byte lane, corrects read bursts, and holds every write inside the
+device's error-report window until it is known good, replaying flagged writes
+go-back-N.
+
+The design is **not signed off**. Both levels are placed at full size and meet
+their placement timing targets; clock tree, routing, GDS, hand-off views and
+the whole `signoff` run at each level are the next work. Open items stand in
+`signoff/pending`. The link-ECC check matrix is the project's own table,
+because the device standard's table is not available here (see the
+integration notes).
+
+![lecc_top placed](runs/lecc_top_place.png)
+
+## Targets and results
+
+Figures come from the runs named; the placement figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 28 ps setup uncertainty, placement
+parasitics and ideal clocks, so they are not sign-off figures. The SRAM has a
+single typical view, so every figure that involves it is an estimate.
+
+| target (requirements) | limit | measured | run |
+|---|---|---|---|
+| throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench`, commit 88a9be5 |
+| read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
+| coverage, lines and branches | at least 90% | 99.6%, 99.2% | `signoff --only coverage,mutants`, commit 7a5e70d |
+| mutants caught, all and control | 85%, 70% | 96.7%, 100% (one survivor, since caught by `test=raw`) | same run |
+| partition size | about 26,000 cells | 25,980 at `WINDOW_DEPTH` 44 | `lecc_chan` synthesis, commit 7a5e70d |
+| top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
+| partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
+| die outline | 2:1 | 457.920 x 228.960 um | `lecc_top` place 3 |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | same run |
+| setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
+| setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
+| SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
+| global-route overflow in the band and channels (DR-5) | none | 1,671 | `lecc_top` place 3, `make top-congestion` |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | not measured (no clock tree at this depth) | |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | not measured | |
+| static IR drop per rail | 3% (1.5% per level) | not run | |
+| setup and hold at sign-off, DRC, LVS | clean | not run | |
+
+The window depth is 44, the value whose trial synthesis came nearest the
+planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
+cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
+32 and 64, pass the full-rate replay test (`make depths`).
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make -j 3 ci` | the test command, which `.ci/run` calls on every landing: model tests, documents, benches with coverage and mutants, the partition through global placement with its checks, the top's synthesis, and `signoff --early` on both levels |
+| `make test-model` | reference-model tests (pytest) |
+| `make bench` | bench on the RTL at both levels (`signoff --only lock,design,bench`) |
+| `make mutants` | coverage and mutants on the top's bench |
+| `make model` | the two Rumur protocol models (outside CI, about a minute) |
+| `make chan-place`, `make chan-views` | partition through placement and its abstract views |
+| `make top-place` | top level through placement with the partition's views |
+| `make early` | `signoff --early` on both levels |
+| `make depths` | full-rate replay at `WINDOW_DEPTH` 32 and 64 |
+| `make top-congestion` | global route of the placed top with a short congestion search |
+
+Build output goes to `build/`, which may be a link to a cache folder.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off and
+is not part of the repository, and OpenROAD with OpenROAD-flow-scripts
+(`$FLOW_HOME`) and its ASAP7 platform, Yosys with `read_slang`, Verilator,
+Icarus Verilog, Rumur (Debian package `rumur`, for `make model` only), Python 3
+with pytest and docutils (Debian packages `python3-pytest`,
+`python3-docutils`). `.ci/run` installs the Debian packages it uses.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/model/` the SRAM's behavioural model |
+| `tb/` | the self-checking top-level bench; `tb/sim/` a cell model for the project's own simulations |
+| `model/` | the Python reference model and its tests |
+| `protocol/` | Rumur models of the tracker and retry protocol |
+| `tests/cases/` | vectors written by `scripts/gen_cases.py` from the model |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations and hook scripts by level |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table and records |
