@@ -5,11 +5,11 @@ CHAN_RESULTS = $(BUILD)/flow-chan/results/asap7/lecc_chan/base
 TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 
 .PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
-	chan-synth chan-place chan-views top-synth top-place early early-chan early-top \
+	chan-synth chan-place chan-route chan-views top-synth top-place top-route early early-chan early-top \
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean
 
-all: chan-views top-place
+all: top-route
 
 # generated sources, checked against their generators
 tables:
@@ -55,8 +55,12 @@ chan-synth:
 chan-place:
 	$(CHAN) place
 
+# clock tree, routing, fill, extraction and the GDS
+chan-route:
+	$(CHAN) finish
+
 # one corner in each session, so the fast view keeps its own clock-to-output
-chan-views: chan-place
+chan-views: chan-route
 	$(MAKE) chan-views-only
 
 # top
@@ -67,6 +71,9 @@ top-place: chan-views
 	$(TOP) place place_repair_timing
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_STAGE=3_6_place_repair_timing
+
+top-route: top-place
+	$(TOP) finish
 
 # congestion of the placed top, before the clock tree
 top-congestion:
@@ -102,7 +109,7 @@ ci-place:
 	flow/ci_place.sh $(abspath $(BUILD))/flow-chan
 
 ci-views: ci-place
-	$(MAKE) -j 1 chan-views-only
+	$(MAKE) -j 1 chan-views-only ABSTRACT_SOURCE=3_place
 
 ci-top-synth: ci-views
 	$(TOP) synth
@@ -113,11 +120,15 @@ ci-early-chan: ci-place
 ci-early-top: ci-top-synth
 	$(MAKE) -j 1 early-top
 
+# the views come from the routed partition, or from ABSTRACT_SOURCE (a stage name) where it is given
+ABSTRACT_SOURCE ?= 6_final
 chan-views-only:
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
-	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
-	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)'
+	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 
 clean:
 	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*

@@ -55,6 +55,7 @@ module lecc_chan
 
   logic                            reset;
   logic                            wake;
+  (* keep *) logic                 busy_wake;
   logic                            ctl_last;
   logic                            clk_dfi_gated;
   logic                            clk_ctl_gated;
@@ -89,7 +90,10 @@ module lecc_chan
   assign scan_out = '0;
 
   // clock gates, opened by any activity or reset
-  assign wake = reset | ~seq_idle | cnt_clear | dfi_rd_valid | ~ring_empty | w0_valid | write_active | (queue_count != 3'd0) | ctl_rd_grant | reads_outstanding | read_active;
+  // The internal terms are gathered on a kept net, so that the port terms, which arrive late
+  // against the early clock at the gates, pass through only the last level of logic.
+  assign busy_wake = ~ring_empty | w0_valid | write_active | (queue_count != 3'd0) | ctl_rd_grant | reads_outstanding | read_active;
+  assign wake = reset | ~seq_idle | cnt_clear | dfi_rd_valid | busy_wake;
 
   lecc_chan_clock u_clock (
     .clk_dfi       (clk_dfi),

@@ -65,4 +65,4 @@ export CTS_CLUSTER_DIAMETER = 60
 export HOLD_SLACK_MARGIN = 10
 
 # timing views for the top, written by views.tcl one corner at a time
-export ABSTRACT_SOURCE = 3_place
+export ABSTRACT_SOURCE ?= 6_final

@@ -6,15 +6,23 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
-set stem [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "3_place"}]
+set stem [expr {[env_var_exists_and_non_empty ABSTRACT_SOURCE] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stem.odb
 
 # the functional constraints as signed off, without port drivers
+# After the tree the clocks are propagated, so the views carry the partition's own insertion delay.
 unset -nocomplain ::env(LECC_TEST_PINS_FREE)
 set ::env(LECC_TIMING_VIEWS) 1
-read_sdc $::env(LECC_FUNC_SDC)
+set ::clock_tree_built [expr {[string index $stem 0] >= 4}]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stem eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+read_sdc $::env(LECC_FUNC_SDC)
+report_clock_latency -include_internal_latency
 
 write_timing_model -library_name lecc_chan_$corner $::env(RESULTS_DIR)/lecc_chan_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lecc_chan.lef

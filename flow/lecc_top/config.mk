@@ -88,6 +88,10 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # clock tree: port budgets follow the built tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
