@@ -7,7 +7,8 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 .PHONY: all ci tables cases test-model model bench bench-chan bench-top mutants \
 	chan-synth chan-place chan-route chan-views top-synth top-place top-route early early-chan early-top \
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
-	ci-early-chan ci-early-top chan-views-only clean
+	ci-early-chan ci-early-top chan-views-only clean \
+	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test
 
 all: top-route
 
@@ -31,7 +32,21 @@ model:
 # bench on the RTL, at both levels
 bench: bench-top bench-chan
 
-bench-top:
+# the SRAM's typical view scaled to 1.5 mW at full rate, read by the top's sign-off
+SRAM_KIT_VIEW = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+SRAM_VIEW = build/power/fakeregfile_128x64.lib
+$(SRAM_VIEW): scripts/scale_sram_power.py $(SRAM_KIT_VIEW)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/scale_sram_power.py $(SRAM_KIT_VIEW) $@
+
+# the feed points in the top's sign-off must match their generator
+feed-points:
+	mkdir -p $(BUILD)/power
+	ODB=$(TOP_RESULTS)/2_floorplan.odb PITCH=50 OUTPUT=$(BUILD)/power/feed_points.toml \
+	  openroad -no_init -threads 1 -exit scripts/feed_points.tcl
+	! grep -v '^#' $(BUILD)/power/feed_points.toml | grep -F -x -v -f signoff/lecc_top.toml
+
+bench-top: $(SRAM_VIEW)
 	signoff run signoff/lecc_top.toml --only lock,design,bench --out $(BUILD)/signoff-bench-top
 
 bench-chan:
@@ -42,7 +57,7 @@ depths:
 	BUILD=$(BUILD) tests/depth.sh 32
 	BUILD=$(BUILD) tests/depth.sh 64
 
-mutants:
+mutants: $(SRAM_VIEW)
 	signoff run signoff/lecc_top.toml --only coverage,mutants --out $(BUILD)/signoff-mutants-top
 
 # partition
@@ -86,8 +101,33 @@ early: early-chan early-top
 early-chan:
 	signoff run signoff/lecc_chan.toml --early $(CHAN_RESULTS)/3_place.odb --out $(BUILD)/signoff-early-chan
 
-early-top:
+early-top: $(SRAM_VIEW)
 	signoff run signoff/lecc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff-early-top
+
+# whole sign-off of each level
+signoff-chan: chan-views
+	signoff run signoff/lecc_chan.toml --out $(BUILD)/signoff-chan
+
+signoff-top: top-route $(SRAM_VIEW)
+	signoff run signoff/lecc_top.toml --out $(BUILD)/signoff-top
+
+# gate-level simulations of the final netlists: scan flush of every chain, and no unknown
+# control output after reset
+SIM_NETLISTS = $(CHAN_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+scan-flush:
+	tests/scan/flush.sh $(SIM_NETLISTS)
+
+scan-flush-self-test:
+	tests/scan/flush.sh --self-test $(SIM_NETLISTS)
+
+xprop:
+	tests/xprop/reset.sh $(SIM_NETLISTS)
+
+xprop-self-test:
+	tests/xprop/reset.sh --self-test $(SIM_NETLISTS)
+
+signoff: signoff-chan signoff-top scan-flush xprop feed-points
 
 # documents must build without warnings
 docs:

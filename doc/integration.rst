@@ -141,9 +141,15 @@ Power
 The static IR-drop limit is 3% per rail, 1.5% at the top and 1.5% in a
 partition. Each SRAM is counted at 1.5 mW at full rate, and power and IR
 figures that rest on the scaled SRAM view are estimates. Supply enters from the
-SoC grid at feed points on M7, which sign-off takes as the power sources. This
-section is completed with the first power-grid run, which sets the pitch of the
-feed points.
+SoC grid at feed points on the top's M7 straps, which sign-off takes as the
+power sources. The SoC's connection points must be at least as dense as those:
+a 50 um array of flip-chip bumps centred on the die, with VDD and VSS
+alternating in both directions, each landing on the nearest M7 strap of its
+net, which gives 18 points per net (``scripts/feed_points.tcl``). The
+partitions are fed from the top's M7 straps through their M6 supply pins. The
+SRAM view used for power is the kit's typical view scaled to 1.5 mW per SRAM at
+full rate by ``scripts/scale_sram_power.py``, a run-time copy that is not part
+of the repository. The top's drop has not been computed yet.
 
 Hand-off views
 --------------

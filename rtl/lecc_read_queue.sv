@@ -20,7 +20,8 @@ module lecc_read_queue
   localparam int SLOT_W = 2;
 
   logic [ADDR_W-1:0]     slot_addr [READ_QUEUE];
-  logic [ENTRIES-1:0]    slot_hold [READ_QUEUE];
+  // packed, so that synthesis keeps every slot's mask in flops
+  logic [READ_QUEUE-1:0][ENTRIES-1:0] slot_hold;
   logic [READ_QUEUE-1:0] slot_clear;
   logic [SLOT_W-1:0]     head;
   logic [SLOT_W-1:0]     tail;

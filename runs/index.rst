@@ -7,7 +7,8 @@ constraints as signed off, placement parasitics and ideal clocks, read by the
 level's own timing script. Overflow is the global router's total with two
 congestion iterations. Area is the synthesized cell area of the level's own
 logic. The route trial's figures are at global route, and its DRC count is
-the router's own, where it was stopped.
+the router's own, where it was stopped. Routed runs give sign-off's own
+slack (all modes and corners, extracted parasitics) and its DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,15 @@ the router's own, where it was stopped.
      - 1,671
      - not run
      - 1,716
+   * - ``lecc_chan`` route 2
+     - 8ece794
+     - GDS, whole sign-off
+     - +27.2 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 5,845 (routed)
 
 Records:
 
@@ -92,6 +102,7 @@ Records:
 - ``lecc_chan_place_2.rst``: clock gates from synthesis and a smaller outline.
 - ``lecc_chan_depth_trials.rst``: synthesis at six window depths, and the choice of 44.
 - ``lecc_chan_route_1.rst``: clock tree and routing trial on the depth-64 partition.
+- ``lecc_chan_route_2.rst``: first routed partition, its GDS and whole sign-off.
 - ``lecc_top_place_1.rst``: first placement of the top.
 - ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
 - ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.

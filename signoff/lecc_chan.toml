@@ -1,6 +1,9 @@
 include = "signoff/lecc_chan.limits.toml"
 design = "designs/lecc_chan.json"
 
+# clk_ctl is clk_dfi gated on every second edge at the top, so the two keep a fixed phase
+related_clocks = [["clk_ctl", "clk_dfi"]]
+
 [files]
 synth = "build/flow-chan/results/asap7/lecc_chan/base/1_2_yosys.v"
 odb = "build/flow-chan/results/asap7/lecc_chan/base/6_final.odb"
@@ -13,6 +16,11 @@ sdc = ["constraints/lecc_chan_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lecc_chan_shift.sdc"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock branch to another"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

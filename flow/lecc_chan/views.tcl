@@ -24,5 +24,14 @@ if {$stem eq "6_final"} {
 read_sdc $::env(LECC_FUNC_SDC)
 report_clock_latency -include_internal_latency
 
+# mean register arrival of each clock, against which the top balances its own sinks
+set arrival [open $::env(RESULTS_DIR)/lecc_chan_arrival_$corner.tcl w]
+foreach clock {clk_dfi clk_ctl} {
+  set mean [mean_clock_arrival $clock]
+  puts $arrival "set chan_mean_arrival($clock) $mean"
+  utl::info FLW 760 "$clock mean register arrival $mean ps at the $corner corner"
+}
+close $arrival
+
 write_timing_model -library_name lecc_chan_$corner $::env(RESULTS_DIR)/lecc_chan_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lecc_chan.lef

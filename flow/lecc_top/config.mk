@@ -89,9 +89,11 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # clock tree: port budgets follow the built tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# The tree builder's own latency balancing put 800 ps of delay on the divider's phase counter to match
+# the partitions' trees below the gates. It is off, and clock_balance.tcl delays the register branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -delay_buffer_derate 0
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1

@@ -2,6 +2,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # the hold delay cells, barred with every *xp* cell by the platform
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]

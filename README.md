@@ -11,14 +11,16 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. Both levels are placed at full size and meet
-their placement timing targets; clock tree, routing, GDS, hand-off views and
-the whole `signoff` run at each level are the next work. Open items stand in
-`signoff/pending`. The link-ECC check matrix is the project's own table,
-because the device standard's table is not available here (see the
-integration notes).
+The design is **not signed off**. The partition is routed to its GDS and has
+had a whole `signoff` run (run `lecc_chan` route 2, commit 8ece794); the top
+is placed, and its clock tree, routing and whole run are the next work. That
+partition run found that synthesis had dropped half of the read queue's wait
+masks; the RTL is fixed and the partition must be rebuilt on it. Open items
+stand in `signoff/pending`. The link-ECC check matrix is the project's own
+table, because the device standard's table is not available here (see the
+integration notes). RTL freeze is not declared yet.
 
-![lecc_top placed](runs/lecc_top_place.png)
+![lecc_chan routed, cells only](runs/lecc_chan_route_2.png)
 
 ## Targets and results
 
@@ -42,10 +44,15 @@ single typical view, so every figure that involves it is an estimate.
 | setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
 | SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
 | global-route overflow in the band and channels (DR-5) | none | 1,671 | `lecc_top` place 3, `make top-congestion` |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | not measured (no clock tree at this depth) | |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | not measured | |
-| static IR drop per rail | 3% (1.5% per level) | not run | |
-| setup and hold at sign-off, DRC, LVS | clean | not run | |
+| setup and hold at sign-off, partition | met | +27.2 ps, +4.5 ps, every mode and corner | `lecc_chan` route 2, `signoff run`, commit 8ece794 |
+| DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
+| partition power, sign-off workload | | 9.27 mW | same run |
+| static IR drop per rail, partition | 1.5% | passed (sign-off's `ir`) | same run |
+| partition register arrival from its clock pin | about 200 ps budgeted | 338 ps clk_dfi, 328 ps clk_ctl, mean, slow | same run, views of `6_final` |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | not measured at the top (no top clock tree yet) | |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | not measured by the project's script; sign-off's clock slew miss in `signoff/pending` | |
+| static IR drop per rail, top | 1.5% | not run | |
+| setup and hold at sign-off, DRC, LVS, top | clean | not run | |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
@@ -66,6 +73,10 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make early` | `signoff --early` on both levels |
 | `make depths` | full-rate replay at `WINDOW_DEPTH` 32 and 64 |
 | `make top-congestion` | global route of the placed top with a short congestion search |
+| `make chan-route` | partition through clock tree, routing, extraction and GDS |
+| `make top-route` | top through clock tree, routing and GDS on the routed partition's views |
+| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush and four-state simulation of the final netlists, feed-point check |
+| `make scan-flush`, `make xprop` | scan flush of all 36 chains (Verilator) and four-state reset run (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
