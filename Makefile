@@ -8,7 +8,8 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	chan-synth chan-place chan-route chan-views top-synth top-place top-route early early-chan early-top \
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
-	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test
+	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
+	own-checks own-checks-selftest
 
 all: top-route
 
@@ -127,7 +128,17 @@ xprop:
 xprop-self-test:
 	tests/xprop/reset.sh --self-test $(SIM_NETLISTS)
 
-signoff: signoff-chan signoff-top scan-flush xprop feed-points
+# flat timing, insertion delay, skew, divider alignment, SLVT share, utilization and channels
+# on the final databases; the self-test feeds each check a bad input
+own-checks:
+	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty scripts/own_checks.sh
+
+own-checks-selftest:
+	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
+
+signoff: signoff-chan signoff-top scan-flush xprop feed-points own-checks
 
 # documents must build without warnings
 docs:

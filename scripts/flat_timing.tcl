@@ -1,0 +1,45 @@
+source [file dirname [info script]]/flat_design.tcl
+
+proc on_sram {end} {
+  foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_property $cell ref_name] eq "fakeregfile_128x64"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slack_checks {kind delay} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $kind path found"
+  }
+  set worst [get_property [lindex $ends 0] slack]
+  check ${kind}_wns_$::tag [ps $worst] 0 [expr {$worst >= 0}]
+  if {[on_sram [lindex $ends 0]]} {
+    puts "ESTIMATE ${kind}_wns_$::tag ends at an SRAM, which has a typical view only"
+  }
+  set total [total_negative_slack -$delay]
+  check ${kind}_tns_$::tag [ps $total] 0 [expr {$total >= 0}]
+
+  # paths that enter or leave a partition
+  set boundary [get_pins u_chan*/*]
+  set ends [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "no $kind path crosses a partition boundary"
+  }
+  set worst [get_property [lindex $ends 0] slack]
+  check ${kind}_boundary_wns_$::tag [ps $worst] 0 [expr {$worst >= 0}]
+  if {[on_sram [lindex $ends 0]]} {
+    puts "ESTIMATE ${kind}_boundary_wns_$::tag ends at an SRAM, which has a typical view only"
+  }
+  report_checks -through $boundary -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -through $boundary -path_delay $delay -format full_clock_expanded -fields {fanout capacitance slew}
+}
+
+run_checks flat_timing {
+  load_flat_design
+  slack_checks setup max
+  slack_checks hold min
+}

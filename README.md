@@ -76,6 +76,7 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make chan-route` | partition through clock tree, routing, extraction and GDS |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views |
 | `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush and four-state simulation of the final netlists, feed-point check |
+| `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input. Not yet run on final databases |
 | `make scan-flush`, `make xprop` | scan flush of all 36 chains (Verilator) and four-state reset run (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
