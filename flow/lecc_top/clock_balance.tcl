@@ -1,30 +1,101 @@
-# The tree builder balances no branch against the partitions' own trees, so the top's register branches
-# leave the divider about one partition tree ahead of the partitions' registers. Each branch gets delay
-# stages at its root until the mean arrival of the top's registers at the slow corner meets the partitions'
-# mean register arrival: their clock pin arrival plus the mean that their timing views give.
-source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.tcl
+# The tree builder builds each clock net alone (pre_cts.tcl gives it the list), so the trees of the
+# divider's three gates and of the SRAM clock gates are not balanced against each other. The top's own
+# sinks must meet the partitions' registers (DR-6), so each top branch gets delay stages at its root until
+# its mean arrival at the slow corner meets the partitions' mean register arrival: their clock pin arrival
+# plus the mean that their timing views give. A branch is the register tree of a divider gate or one SRAM
+# clock gate; the register block's clk_reg tree meets the clk_dfi target.
 
+# hooks are sourced inside a procedure, so the arrival file is read at global level
+namespace eval :: [list source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.tcl]
+
+# the path iterator reads arrivals from the last timing update, so timing is brought up to date first
 proc lecc_pin_arrival {pin_name clock} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrival [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrival $clock slow]} {
+    utl::error FLW 742 "$pin_name: no slow-corner arrival of $clock, only '$arrival'"
+  }
   return [expr {[dict get $arrival $clock slow] * 1e12}]
 }
 
-# loads of a clock net, and whether a partition clock pin lies below each
-proc lecc_reaches_partition {iterm} {
+proc lecc_mean_arrival {pins clock} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [lecc_pin_arrival $pin $clock]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# whether a partition clock pin or a clock gate lies below a load of a clock net
+proc lecc_reaches {iterm what} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master isBlock]} { return 1 }
+  if {$what eq "partition" && [$master isBlock] && [$master getName] eq "lecc_chan"} { return 1 }
+  if {$what eq "gate" && [string match {ICG*} [$master getName]]} { return 1 }
   if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} { return 0 }
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal]} continue
     set net [$output getNet]
     if {$net eq "NULL"} continue
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [lecc_reaches_partition $load]} { return 1 }
+      if {[$load isInputSignal] && [lecc_reaches $load $what]} { return 1 }
     }
   }
   return 0
+}
+
+# the input pins below a net, through the tree's buffers, whose cells' masters match a pattern
+proc lecc_pins_below {net pattern} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match $pattern $master]} {
+      lappend pins $load
+    } elseif {[string match {BUF*} $master] || [string match {INV*} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[lecc_pins_below [$output getNet] $pattern]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Delay stages ahead of the given load pins until measure (a command returning ps) reaches the target,
+# less a tolerance. Stages are added several at once from the delay that the first one gave.
+proc lecc_balance {label load_pins measure target} {
+  set block [ord::get_db_block]
+  set mean [{*}$measure]
+  set stages 0
+  set stage_delay 0.0
+  while {$mean < $target - 15.0} {
+    if {$stages >= 60} { utl::error FLW 743 "$label: still [format %.1f [expr {$target - $mean}]] ps early after $stages stages" }
+    # about two thirds of the stages still wanting, so that the mean closes on the target from below
+    set count [expr {$stage_delay > 0 ? max(1, int(0.65 * ($target - $mean) / $stage_delay)) : 1}]
+    for {set i 0} {$i < $count} {incr i} {
+      set name "[string map {. _ / _ { } _} $label]_balance_$stages"
+      insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins $load_pins] \
+        -buffer_name ${name}_buf -net_name ${name}_net
+      # insert_buffer appends a number to the names, so the new stage is found from a load pin's net
+      set first [lindex $load_pins 0]
+      set slash [string last / $first]
+      set iterm [[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      $net setSigType CLOCK
+      set buffer [[$net getFirstOutput] getInst]
+      set load_pins [$buffer getName]/A
+      incr stages
+    }
+    estimate_parasitics -placement
+    set last $mean
+    set mean [{*}$measure]
+    if {$mean <= $last} { utl::error FLW 744 "$label: a delay stage gave no delay" }
+    set stage_delay [expr {($mean - $last) / $count}]
+  }
+  utl::info FLW 741 [format "%s: mean %.1f ps against the partitions' register mean %.1f ps, %d delay stages" \
+    $label $mean $target $stages]
 }
 
 set block [ord::get_db_block]
@@ -32,34 +103,45 @@ set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lecc_chan"} { lappend partitions [$inst getName] }
 }
+estimate_parasitics -placement
 
 foreach {clock gate} {clk_dfi u_clk_div.u_gate_dfi.u_icg clk_ctl u_clk_div.u_gate_ctl.u_icg} {
+  set pins {}
+  foreach partition $partitions { lappend pins $partition/$clock }
+  set target [expr {[lecc_mean_arrival $pins $clock] + $::chan_mean_arrival($clock)}]
+  set ::lecc_target($clock) $target
+
+  # the register tree: the loads of the gate's output with neither a partition nor a clock gate below
   set root [[[$block findInst $gate] findITerm GCLK] getNet]
   set branch_pins {}
   foreach load [$root getITerms] {
     if {![$load isInputSignal]} continue
-    if {![lecc_reaches_partition $load]} {
+    if {![lecc_reaches $load partition] && ![lecc_reaches $load gate]} {
       lappend branch_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }
   }
   if {![llength $branch_pins]} { utl::error FLW 740 "$clock: no register branch at $gate" }
+  lecc_balance "$clock registers" $branch_pins [list mean_clock_arrival $clock slow] $target
 
-  set pin_sum 0.0
-  foreach partition $partitions { set pin_sum [expr {$pin_sum + [lecc_pin_arrival $partition/$clock $clock]}] }
-  set target [expr {$pin_sum / [llength $partitions] + $::chan_mean_arrival($clock)}]
-
-  set stages 0
-  while {1} {
-    set mean [mean_clock_arrival $clock slow]
-    utl::info FLW 741 [format "%s: top register mean %.1f ps, partition register mean %.1f ps, %d delay stages" \
-      $clock $mean $target $stages]
-    if {$mean > $target - 15.0 || $stages >= 40} break
-    set net_name "${clock}_balance_$stages"
-    insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [get_pins $branch_pins] \
-      -buffer_name "${clock}_balance_buf_$stages" -net_name $net_name
-    [$block findNet $net_name] setSigType CLOCK
-    set branch_pins "${clock}_balance_buf_$stages/A"
-    estimate_parasitics -placement
-    incr stages
+  # each SRAM clock gate, measured at its SRAMs' clock pins
+  set sram_gates {}
+  foreach pin [lecc_pins_below $root {ICG*}] { lappend sram_gates [$pin getInst] }
+  utl::info FLW 745 "$clock: [llength $sram_gates] clock gates below $gate"
+  foreach sram_gate $sram_gates {
+    set sram_pins {}
+    foreach pin [lecc_pins_below [[$sram_gate findITerm GCLK] getNet] $::env(SRAM_MASTER)] {
+      lappend sram_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    if {![llength $sram_pins]} continue
+    lecc_balance [$sram_gate getName] [list "[$sram_gate getName]/CLK"] \
+      [list lecc_mean_arrival $sram_pins $clock] $target
   }
 }
+
+# the register block's divided clock meets the clk_dfi registers that it exchanges data with
+set root [[[$block findInst u_clk_div.u_gate_reg.u_icg] findITerm GCLK] getNet]
+set branch_pins {}
+foreach load [$root getITerms] {
+  if {[$load isInputSignal]} { lappend branch_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+}
+lecc_balance "clk_reg registers" $branch_pins [list mean_clock_arrival clk_reg slow] $::lecc_target(clk_dfi)

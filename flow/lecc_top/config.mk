@@ -89,11 +89,23 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # clock tree: port budgets follow the built tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-# The tree builder's own latency balancing put 800 ps of delay on the divider's phase counter to match
-# the partitions' trees below the gates. It is off, and clock_balance.tcl delays the register branches.
+# Clock tree: pre_cts.tcl gives the builder each clock net (the mux output and every gate's output) as a
+# tree of its own, and clock_balance.tcl balances the trees against each other and against the partitions'
+# registers afterwards. Each partition clock pin and clock gate gets a leaf buffer of its own: clusters of
+# four partition pins on one leaf gave 210 ps (clk_dfi) and 650 ps (clk_ctl) of slew at the pins in the
+# first tree. A cluster size of one crashed the builder (signal 11 in checkUpstreamConnections).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -delay_buffer_derate 0
+  -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
+
+# routing
+# The band still overflows at global route (DR-5 open: about 840 to 2,640 overflow in the 30 stock
+# passes, most of it at the band's centre), and the passes diverged. Until the floorplan is mended the
+# overflow is allowed, and the detailed router stops after ten passes, so that the top reaches a GDS and
+# a whole sign-off run with its misses counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
