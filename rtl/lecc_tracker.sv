@@ -25,7 +25,9 @@ module lecc_tracker
   localparam int LINE = 2 * WINDOW_DEPTH + FLAG_P - 1;
 
   logic [ENTRIES-1:0] entry_valid;
-  logic [ADDR_W-1:0]  entry_addr [ENTRIES];
+  // packed, as the read queue's wait masks are: synthesis of the unpacked array, written in a loop,
+  // gave a netlist in which a granted read passed a write in the window
+  logic [ENTRIES-1:0][ADDR_W-1:0] entry_addr;
   logic [ENTRY_W-1:0] head;
   logic [ENTRY_W-1:0] chk;
   logic               frozen;

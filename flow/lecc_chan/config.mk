@@ -60,9 +60,15 @@ export PRE_CTS_TCL = $(LECC_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LECC_FLOW)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+# leaves of 30 sinks within 60 um gave up to 74.9 ps of clock slew at the typical corner (limit 60 ps)
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 10
+# The second routed partition missed setup by 20.1 ps at sign-off (rst_ctl_n to a channel clock gate's
+# enable) and had 58 pins over the 320 ps slew limit, up to 361 ps (scan enable nets at SE pins), where the
+# flow's repair had passed them on its own estimates: repair now aims 20 ps and 20% inside the limits.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # timing views for the top, written by views.tcl one corner at a time
 export ABSTRACT_SOURCE ?= 6_final
