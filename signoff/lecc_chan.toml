@@ -9,6 +9,12 @@ synth = "build/flow-chan/results/asap7/lecc_chan/base/1_2_yosys.v"
 odb = "build/flow-chan/results/asap7/lecc_chan/base/6_final.odb"
 gds = "build/flow-chan/results/asap7/lecc_chan/base/6_final.gds"
 
+# the partition alone, for what the top's sequencer never shows at its ports
+[[extra_bench]]
+top = "lecc_chan_tb"
+files = ["tb/lecc_chan_tb.sv"]
+plusargs = ["+test=window_full"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lecc_chan_func.sdc"]

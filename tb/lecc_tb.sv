@@ -504,6 +504,22 @@ module lecc_tb;
     for (int c = 4; c < C; c++)
       requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h3d, 16'h0})));
     wait_cycles(200);
+
+    // a read compared on the edge at which its write retires, once on every entry
+    // The gaps differ by channel, so that the compare falls one clk_ctl cycle early,
+    // on the retire edge and later, at an odd and at an even L.
+    drain();
+    for (int latency = WLAT_MIN + 1; latency <= WLAT_MIN + 2; latency++) begin
+      wait_quiet();
+      program_wlat(latency);
+      for (int c = 0; c < C; c++)
+        for (int k = 0; k < ENTRIES; k++) begin
+          logic [ADDR_W-1:0] addr = ADDR_W'({c[3:0], 8'h3e, 8'(latency), 8'(k)});
+          requests[c].push_back(write_request(addr, random_data()));
+          requests[c].push_back(read_request(addr, (latency + 1) / 2 + c % 4));
+        end
+      drain();
+    end
   endtask
 
   // go-back-N against the model's vectors

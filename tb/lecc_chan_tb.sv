@@ -1,0 +1,247 @@
+module lecc_chan_tb;
+
+  import lecc_pkg::*;
+
+  localparam logic [ADDR_W-1:0] BASE = ADDR_W'(28'h0c3_0000);
+  localparam int STAGED = 6;
+
+  logic clk_dfi = 1'b0;
+  logic clk_ctl = 1'b0;
+  logic rst_dfi_n = 1'b0;
+  logic rst_ctl_n = 1'b0;
+
+  logic                    ctl_req_valid = 1'b0;
+  logic                    ctl_req_ready;
+  logic                    ctl_req_write = 1'b1;
+  logic [ADDR_W-1:0]       ctl_req_addr = '0;
+  logic [BURST_BITS-1:0]   ctl_req_wdata = '0;
+  logic [MASK_BITS-1:0]    ctl_req_wmask = '1;
+  logic                    ctl_rd_grant;
+  logic                    ctl_rsp_valid;
+  logic [BURST_BITS-1:0]   ctl_rsp_rdata;
+  logic                    ctl_rsp_err;
+  logic                    dfi_wr_valid;
+  logic [WORD_BITS-1:0]    dfi_wr_data;
+  logic [SIDE_BITS-1:0]    dfi_wr_side;
+  logic                    dfi_wr_err = 1'b0;
+  logic [4*COUNT_W-1:0]    cnt_value;
+  logic                    busy;
+  logic                    rb_wr_en;
+  logic [ROW_W-1:0]        rb_wr_row;
+  logic [ROW_BITS-1:0]     rb_wr_data;
+  logic [ROW_BITS-1:0]     rb_rd_data = '0;
+  logic                    seq_flag;
+  logic [ENTRY_W-1:0]      seq_flag_entry;
+  logic                    seq_drained;
+  logic [ENTRY_W-1:0]      seq_tail;
+  logic [ADDR_W-1:0]       seq_stage_addr;
+  logic                    seq_hold = 1'b0;
+  logic                    seq_round = 1'b0;
+  logic                    seq_stage = 1'b0;
+  logic [ENTRY_W-1:0]      seq_entry = '0;
+  logic                    ev_valid;
+  logic                    ev_uncorrectable;
+  logic [ADDR_W-1:0]       ev_addr;
+  logic [CHAINS_CHAN-1:0]  scan_out;
+
+  real period_ns = 0.9375;
+  string test = "window_full";
+  int errors = 0;
+  int accepted = 0;
+  int flags = 0;
+  logic [ENTRY_W-1:0] flagged_entry;
+
+  lecc_chan dut (
+    .clk_dfi,
+    .clk_ctl,
+    .rst_dfi_n,
+    .rst_ctl_n,
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          ('0),
+    .scan_out,
+    .ctl_req_valid,
+    .ctl_req_ready,
+    .ctl_req_write,
+    .ctl_req_addr,
+    .ctl_req_wdata,
+    .ctl_req_wmask,
+    .ctl_rd_grant,
+    .ctl_rsp_valid,
+    .ctl_rsp_rdata,
+    .ctl_rsp_err,
+    .dfi_wr_valid,
+    .dfi_wr_data,
+    .dfi_wr_side,
+    .dfi_rd_valid     (1'b0),
+    .dfi_rd_data      ('0),
+    .dfi_rd_check     ('0),
+    .dfi_wr_err,
+    .wlat             (WLAT_W'(2 * WINDOW_DEPTH)),
+    .cnt_clear        (1'b0),
+    .cnt_value,
+    .busy,
+    .rb_wr_en,
+    .rb_wr_row,
+    .rb_wr_data,
+    .rb_rd_data,
+    .seq_flag,
+    .seq_flag_entry,
+    .seq_drained,
+    .seq_tail,
+    .seq_stage_addr,
+    .seq_hold,
+    .seq_round,
+    .seq_stage,
+    .seq_entry,
+    .seq_go           (1'b0),
+    .seq_idle         (~seq_hold),
+    .ev_valid,
+    .ev_uncorrectable,
+    .ev_addr
+  );
+
+  function automatic void fail(string message);
+    $display("ERROR at %0t: %s", $time, message);
+    errors++;
+  endfunction
+
+  // clk_ctl rises on every second clk_dfi edge, as the top's divider gives it
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_dfi = ~clk_dfi;
+      if (clk_dfi)
+        clk_ctl = ~clk_ctl;
+    end
+  end
+
+  // retry rows as the top's SRAM holds them
+  // A row is written on the edge after rb_wr_en. Row 2e is read on the first edge
+  // after the partition samples seq_stage and row 2e+1 on the second.
+  logic [ROW_BITS-1:0] rows [2 * WINDOW_DEPTH];
+  logic [1:0]          stage_seen;
+  logic [ENTRY_W-1:0]  stage_entry;
+  logic                write_pending;
+  logic [ROW_W-1:0]    write_row;
+  logic [ROW_BITS-1:0] write_data;
+
+  always @(posedge clk_dfi) begin
+    if (write_pending)
+      rows[write_row] <= write_data;
+    write_pending <= rb_wr_en;
+    write_row <= rb_wr_row;
+    write_data <= rb_wr_data;
+    stage_seen <= {stage_seen[0], seq_stage};
+    if (seq_stage)
+      stage_entry <= seq_entry;
+    if (stage_seen[0])
+      rb_rd_data <= rows[{stage_entry[ROW_W-2:0], 1'b0}];
+    if (stage_seen[1])
+      rb_rd_data <= rows[{stage_entry[ROW_W-2:0], 1'b1}];
+  end
+
+  // outcome of each clk_ctl edge
+  always @(posedge clk_ctl) begin
+    if (rst_ctl_n && ctl_req_valid && ctl_req_ready)
+      accepted++;
+  end
+
+  always @(posedge clk_dfi) begin
+    if (rst_dfi_n && seq_flag) begin
+      flags++;
+      flagged_entry = seq_flag_entry;
+    end
+  end
+
+  task automatic before_ctl_edge();
+    do
+      @(negedge clk_dfi);
+    while (clk_ctl);
+  endtask
+
+  // writes at full rate with every flag set: the first decision freezes the window
+  // and no entry retires, so the ring fills while seq_hold stays low
+  task automatic fill_window();
+    dfi_wr_err = 1'b1;
+    repeat (300) begin
+      before_ctl_edge();
+      ctl_req_valid = 1'b1;
+      ctl_req_addr = BASE + ADDR_W'(accepted);
+      ctl_req_wdata = {8{accepted}};
+    end
+    ctl_req_valid = 1'b0;
+    dfi_wr_err = 1'b0;
+    if (accepted != ENTRIES)
+      fail($sformatf("%0d writes accepted into a window of %0d entries that never retires", accepted, ENTRIES));
+    if (ctl_req_ready !== 1'b0)
+      fail("ready with the window full");
+    if (flags != 1 || flagged_entry != '0)
+      fail($sformatf("%0d flag decisions, last on entry %0d; expected one on entry 0", flags, flagged_entry));
+  endtask
+
+  // each staged entry's address from the edge that captures row 2e until the next stage
+  task automatic stage_entries();
+    int waited = 0;
+    seq_hold = 1'b1;
+    while (seq_drained !== 1'b1 && waited < 200) begin
+      @(negedge clk_dfi);
+      waited++;
+    end
+    if (seq_drained !== 1'b1)
+      fail("not drained under seq_hold");
+    @(negedge clk_dfi);
+    seq_round = 1'b1;
+    @(negedge clk_dfi);
+    seq_round = 1'b0;
+    for (int entry = 0; entry < STAGED; entry++) begin
+      seq_stage = 1'b1;
+      seq_entry = ENTRY_W'(entry);
+      @(negedge clk_dfi);
+      seq_stage = 1'b0;
+      repeat (2)
+        @(negedge clk_dfi);
+      repeat (4) begin
+        if (seq_stage_addr !== BASE + ADDR_W'(entry))
+          fail($sformatf("staged entry %0d: address %h, expected %h", entry, seq_stage_addr, BASE + ADDR_W'(entry)));
+        @(negedge clk_dfi);
+      end
+    end
+    seq_hold = 1'b0;
+  endtask
+
+  initial begin
+    #(40us);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    repeat (20)
+      @(negedge clk_dfi);
+    before_ctl_edge();
+    rst_dfi_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    repeat (16)
+      @(negedge clk_dfi);
+    $display("run %s, period %0.4f ns", test, period_ns);
+    case (test)
+      "window_full": begin
+        fill_window();
+        stage_entries();
+      end
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    repeat (8)
+      @(negedge clk_dfi);
+    $display("%0d writes accepted, %0d flag decisions", accepted, flags);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
