@@ -95,6 +95,24 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 5,845 (routed)
+   * - ``lecc_chan`` route 3
+     - 513026b
+     - GDS, whole sign-off
+     - -20.1 (sign-off)
+     - -20.2
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 5,867 (routed)
+   * - ``lecc_top`` clock tree 1
+     - e46ee9b
+     - clock tree, repair
+     - -295.6 (before repair)
+     - not read
+     - -466.2 (before repair)
+     - 916 (first routing pass)
+     - not run
+     - not read
 
 Records:
 
@@ -103,6 +121,8 @@ Records:
 - ``lecc_chan_depth_trials.rst``: synthesis at six window depths, and the choice of 44.
 - ``lecc_chan_route_1.rst``: clock tree and routing trial on the depth-64 partition.
 - ``lecc_chan_route_2.rst``: first routed partition, its GDS and whole sign-off.
+- ``lecc_chan_route_3.rst``: the partition on the packed wait masks, the gate-level miss that remains, and the engineering change that was set aside.
 - ``lecc_top_place_1.rst``: first placement of the top.
 - ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
 - ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.
+- ``lecc_top_cts_1.rst``: five clock tree trials, and the tree built per clock net and balanced by script.

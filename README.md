@@ -11,16 +11,19 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. The partition is routed to its GDS and has
-had a whole `signoff` run (run `lecc_chan` route 2, commit 8ece794); the top
-is placed, and its clock tree, routing and whole run are the next work. That
-partition run found that synthesis had dropped half of the read queue's wait
-masks; the RTL is fixed and the partition must be rebuilt on it. Open items
-stand in `signoff/pending`. The link-ECC check matrix is the project's own
-table, because the device standard's table is not available here (see the
-integration notes). RTL freeze is not declared yet.
+The design is **not signed off**. The partition has been routed to its GDS
+twice and run whole through `signoff` each time; the second build (run
+`lecc_chan` route 3, RTL commit 513026b) fails setup by 20.1 ps and every
+gate-level run, whose cause is not yet found (see the run record). The top has
+its clock tree, balanced to the partitions' register arrival, and its first
+routing pass is not finished. Open items stand in `signoff/pending`. The
+link-ECC check matrix is the project's own table, because the device
+standard's table is not available here (see the integration notes). RTL freeze
+is not declared, because the gate-level miss may still need an RTL change.
 
 ![lecc_chan routed, cells only](runs/lecc_chan_route_2.png)
+
+The picture shows route 2; route 3 has the same floorplan.
 
 ## Targets and results
 
@@ -43,13 +46,16 @@ single typical view, so every figure that involves it is an estimate.
 | setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
 | setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
 | SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
-| global-route overflow in the band and channels (DR-5) | none | 1,671 | `lecc_top` place 3, `make top-congestion` |
-| setup and hold at sign-off, partition | met | +27.2 ps, +4.5 ps, every mode and corner | `lecc_chan` route 2, `signoff run`, commit 8ece794 |
+| global-route overflow in the band and channels (DR-5) | none | 916 after the clock tree (M6 480, M4 334, M2 91), allowed in the first routing pass | `lecc_top` route 1, in progress |
+| setup and hold at sign-off, partition | met | -20.1 ps (rst_ctl_n to a channel clock gate), +5.7 ps | `lecc_chan` route 3, `signoff run`, commit 513026b |
+| gate-level runs, partition | pass | every run fails (a read passes a write in the window) | same run |
 | DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
-| partition power, sign-off workload | | 9.27 mW | same run |
-| static IR drop per rail, partition | 1.5% | passed (sign-off's `ir`) | same run |
-| partition register arrival from its clock pin | about 200 ps budgeted | 338 ps clk_dfi, 328 ps clk_ctl, mean, slow | same run, views of `6_final` |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | not measured at the top (no top clock tree yet) | |
+| partition power, sign-off workload | | 9.31 mW | same run |
+| static IR drop per rail, partition | 1.5% | 0.38% | same run |
+| clock slew, partition | 60 ps at typical | 74.9 ps at 11 of 7,925 pins | same run |
+| partition register arrival from its clock pin | about 200 ps budgeted | 318 ps clk_dfi, 321 ps clk_ctl, mean, slow | same run, views of `6_final` |
+| top register and SRAM arrival against the partitions' registers (DR-6) | balanced | clk_dfi registers 706 ps, SRAM gates 695 to 713 ps, against 709 ps; clk_ctl registers 779 against 730 ps | `lecc_top` clock tree, `runs/lecc_top_cts_1.rst` |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | about 705 ps (clk_dfi) and 780 ps (clk_ctl) mean at the top after the tree, placement parasitics; not yet measured by the project's script | `lecc_top` clock tree |
 | skew within a partition, across the hierarchy | 80 ps, 100 ps | not measured by the project's script; sign-off's clock slew miss in `signoff/pending` | |
 | static IR drop per rail, top | 1.5% | not run | |
 | setup and hold at sign-off, DRC, LVS, top | clean | not run | |
