@@ -126,3 +126,4 @@ Records:
 - ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
 - ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.
 - ``lecc_top_cts_1.rst``: five clock tree trials, and the tree built per clock net and balanced by script.
+- ``lecc_top_route_1.rst``: the first routing pass of the top, stopped in global routing on the band's overflow.

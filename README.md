@@ -46,7 +46,7 @@ single typical view, so every figure that involves it is an estimate.
 | setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
 | setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
 | SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
-| global-route overflow in the band and channels (DR-5) | none | 916 after the clock tree (M6 480, M4 334, M2 91), allowed in the first routing pass | `lecc_top` route 1, in progress |
+| global-route overflow in the band and channels (DR-5) | none | 916 after the clock tree (M6 480, M4 334, M2 91), allowed in the first routing pass | `lecc_top` route 1 |
 | setup and hold at sign-off, partition | met | -20.1 ps (rst_ctl_n to a channel clock gate), +5.7 ps | `lecc_chan` route 3, `signoff run`, commit 513026b |
 | gate-level runs, partition | pass | every run fails (a read passes a write in the window) | same run |
 | DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
