@@ -43,8 +43,8 @@ ended with a total overflow of 916 at 24% usage:
    [WARNING GRT-0115] Global routing finished with congestion.
 
 The repair that follows inserted 462 buffers, and its incremental global
-route was again in overflow passes after 40 minutes when the session's work
-was landed. Detailed routing, the GDS and the top's whole sign-off have not
+route was again in overflow passes after an hour, and the run was stopped
+there. Detailed routing, the GDS and the top's whole sign-off have not
 run. The early sign-off of the database with the clock tree
 (``signoff --early`` on ``4_cts.odb``) gave SIGNOFF PARTIAL with lock, placement (the tap rule), sdc,
 constrained and exceptions passed.
