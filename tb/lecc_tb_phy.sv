@@ -47,7 +47,11 @@ module lecc_tb_phy
   end
 
   function automatic logic [255:0] stored(logic [ADDR_W-1:0] addr);
-    return memory.exists(addr) ? memory[addr] : initial_data(addr);
+    // an if, not a conditional operator: the simulator evaluates both arms of ?: and then gives
+    // the element's default (random under a random initial state) for a key that is not there
+    if (memory.exists(addr))
+      return memory[addr];
+    return initial_data(addr);
   endfunction
 
   function automatic bit pick_flag();

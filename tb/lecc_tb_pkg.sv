@@ -86,7 +86,8 @@ package lecc_tb_pkg;
   inject_t injections [CHANNELS][$];
   int inject_per_mille [CHANNELS];
   int inject_both_lanes [CHANNELS];
-  logic [15:0] check_flip_always [CHANNELS];
+  // a 4-state array starts unknown (random in a run with a random initial state), so it is cleared here
+  logic [15:0] check_flip_always [CHANNELS] = '{default: '0};
   bit garbage_in_reset;
 
   // traffic between controller and phy models

@@ -116,7 +116,11 @@ module lecc_tb_score
   endfunction
 
   function automatic logic [255:0] expected_data(logic [ADDR_W-1:0] addr);
-    return written.exists(addr) ? written[addr] : initial_data(addr);
+    // an if, not a conditional operator: the simulator evaluates both arms of ?: and then gives
+    // the element's default (random under a random initial state) for a key that is not there
+    if (written.exists(addr))
+      return written[addr];
+    return initial_data(addr);
   endfunction
 
   function automatic void flush();
