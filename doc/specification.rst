@@ -843,7 +843,7 @@ Resets.
 Floorplan
 ---------
 
-The die is 457.920 x 228.960 um, a 2:1 rectangle. The eight partitions stand
+The die is 475.200 x 237.600 um, a 2:1 rectangle. The eight partitions stand
 side by side along the south edge in channel order from west to east, each
 under the PHY byte slice of its channel. A strip of standard-cell rows, 2.16 um
 tall, runs along the south core edge under the partitions and holds the PHY
@@ -857,10 +857,10 @@ global routing (run record lecc_top: first placement).
 The partition origins snap to 0.432 um, the step that keeps the partition's
 M3 and M5 tracks and its sites on the top's, so the channels between
 partitions are 7.776 and 8.208 um wide alternately, against the limit of
-10 um. The row of partitions leaves a west end of 15.55 um and an east end of
-about 4 um.
+10 um. The row of partitions leaves a west end of about 33 um and an east end
+of about 4 um.
 
-The north band, 41.04 um tall, holds the 24 SRAMs in eight groups of three,
+The north band, 49.68 um tall, holds the 24 SRAMs in eight groups of three,
 each group upright above its own partition, and the clock root at the centre.
 Each group reads from west to east: the SRAM of data bits 0 to 63 (mirrored),
 the sideband and address SRAM, and the SRAM of data bits 64 to 127. Each data
@@ -869,6 +869,13 @@ The controller port buffers stand in the rows over the SRAM groups, each under
 its die pin. An SRAM is 8.36 x 33.6 um, so a group is 25.1 um wide, and the
 SRAMs hang under the controller buffer rows and leave the lower part of the
 band to the retry buses.
+
+Over an SRAM only M6 runs east to west, because the SRAM blocks M1 to M4, so
+the band's capacity along its length lies mostly under the SRAMs. With a band
+of 41.04 um, about 800 nets crossed the band at its centre, where the register
+block meets the retry units of all eight channels, and global route overflowed
+there on M2, M4 and M6 (run record lecc_top: first routing pass). The band of
+49.68 um leaves about 15 um of every layer under the SRAMs.
 
 The register block and the error log are placed by the placer near the centre
 of the band rather than at its west end, and only the register port's 85 nets
@@ -883,7 +890,7 @@ Partition and die size
 
 A partition's area is its cell area from synthesis, with every flop counted as
 its scan flop, at 58% utilization. The die's height is the port buffer strip,
-the partition, a band of at least 40 um and two core margins of 2.16 um,
+the partition, a band of at least 48 um and two core margins of 2.16 um,
 rounded up to 2.16 um, the common step of the rows and the M2 to M7 tracks. The
 die is twice as wide as it is tall, and the width that the partitions and
 channels leave goes to the two ends. With channels of about 8 um and about
@@ -917,8 +924,8 @@ height of about 4w - 9 um.
        placed with the rest
    * - die outline
      - 400 x 200 um
-     - 457.920 x 228.960 um
-     - the same run
+     - 475.200 x 237.600 um
+     - run record lecc_top: second routing pass
 
 The kit's flops have no enable, so synthesis maps register enables to clock
 gates (Yosys ``clockgate``). Without them the depth-64 partition came to 45,728

@@ -104,6 +104,15 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 5,867 (routed)
+   * - ``lecc_chan`` route 4
+     - 7aeeb33
+     - GDS, whole sign-off
+     - +15.1 (sign-off)
+     - 0
+     - -8.9 (sign-off, shift)
+     - 0
+     - 0
+     - 5,893 (routed)
    * - ``lecc_top`` clock tree 1
      - e46ee9b
      - clock tree, repair

@@ -8,7 +8,7 @@ lecc_chan,excepted_endpoints,0
 lecc_chan,exceptions,4
 lecc_chan,hold_slack_ns,0.004508
 lecc_chan,period_ns,0.9375
-lecc_chan,power_mw,9.26715
+lecc_chan,power_mw,9.93349
 lecc_chan,setup_slack_ns,0.02721
 lecc_chan,synth_cells,25974
 lecc_chan,timed_endpoints,33462

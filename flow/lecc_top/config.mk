@@ -49,8 +49,10 @@ export CORE_MARGIN = 2.16
 # smallest height that keeps the partitions' M2 to M6 tracks on the top's.
 export PORT_STRIP_HEIGHT = 2.16
 # the band holds the SRAMs (33.6 um), the controller port buffer rows over them with the SRAMs' halo,
-# and room under them for the retry buses
-export BAND_MIN_HEIGHT = 40
+# and room under them for the retry buses and the nets along the band. Over an SRAM only M6 runs east to
+# west (6 tracks a gcell), and with a 41 um band about 800 nets crossed the band at its centre, where
+# global route overflowed. 48 um leaves about 15 um of all layers under the SRAMs.
+export BAND_MIN_HEIGHT = 48
 export CTL_BUFFER_ROWS_HEIGHT = 2.16
 # the east end leaves u_chan7's side pins half a channel; the rest of the width is the west end
 export PARTITION_EAST_END = 4

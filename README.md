@@ -11,19 +11,20 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. The partition has been routed to its GDS
-twice and run whole through `signoff` each time; the second build (run
-`lecc_chan` route 3, RTL commit 513026b) fails setup by 20.1 ps and every
-gate-level run, whose cause is not yet found (see the run record). The top has
-its clock tree, balanced to the partitions' register arrival, and its first
-routing pass is not finished. Open items stand in `signoff/pending`. The
-link-ECC check matrix is the project's own table, because the device
-standard's table is not available here (see the integration notes). RTL freeze
-is not declared, because the gate-level miss may still need an RTL change.
+The design is **not signed off**. The partition's fourth build (run
+`lecc_chan` route 4, RTL commit 7aeeb33) is routed to its GDS and passes
+every gate-level run, the RTL comparison, setup, DRC, LVS, slew and
+capacitance in its whole `signoff` run. It misses hold in shift mode by 8.9 ps at
+functional inputs and a port buffer on `scan_out[0]`. The top is being rebuilt
+on a taller band, after its first routing pass overflowed at the band's centre.
+Open items stand in `signoff/pending`. The link-ECC check matrix is the
+project's own table, because the device standard's table is not available here
+(see the integration notes).
 
-![lecc_chan routed, cells only](runs/lecc_chan_route_2.png)
+RTL freeze is declared at commit 7aeeb33. A later RTL change names, in its
+commit, the report, review finding or failing test that calls for it.
 
-The picture shows route 2; route 3 has the same floorplan.
+![lecc_chan routed, cells only](runs/lecc_chan_route_4.png)
 
 ## Targets and results
 
@@ -41,22 +42,22 @@ single typical view, so every figure that involves it is an estimate.
 | partition size | about 26,000 cells | 25,980 at `WINDOW_DEPTH` 44 | `lecc_chan` synthesis, commit 7a5e70d |
 | top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
 | partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
-| die outline | 2:1 | 457.920 x 228.960 um | `lecc_top` place 3 |
+| die outline | 2:1 | 475.200 x 237.600 um | `lecc_top` route 2 |
 | channels between partitions | at most 10 um | 7.776 and 8.208 um | same run |
 | setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
 | setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
 | SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
 | global-route overflow in the band and channels (DR-5) | none | 916 after the clock tree (M6 480, M4 334, M2 91), allowed in the first routing pass | `lecc_top` route 1 |
-| setup and hold at sign-off, partition | met | -20.1 ps (rst_ctl_n to a channel clock gate), +5.7 ps | `lecc_chan` route 3, `signoff run`, commit 513026b |
-| gate-level runs, partition | pass | every run fails (a read passes a write in the window) | same run |
+| setup and hold at sign-off, partition | met | setup +15.1 ps; hold +7.7 ps in func, -8.9 ps in shift (functional inputs, 100 endpoints at the fast corner) | `lecc_chan` route 4, `signoff run`, commit 7aeeb33 |
+| gate-level runs, partition | pass | every run passes, synthesized and final netlists | same run |
 | DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
-| partition power, sign-off workload | | 9.31 mW | same run |
+| partition power, sign-off workload | | 9.93 mW (typical) | same run |
 | static IR drop per rail, partition | 1.5% | 0.38% | same run |
-| clock slew, partition | 60 ps at typical | 74.9 ps at 11 of 7,925 pins | same run |
-| partition register arrival from its clock pin | about 200 ps budgeted | 318 ps clk_dfi, 321 ps clk_ctl, mean, slow | same run, views of `6_final` |
+| clock slew, partition | 60 ps at typical | 51.3 ps | same run |
+| partition register arrival from its clock pin | about 200 ps budgeted | 319 ps clk_dfi, 355 ps clk_ctl, mean, slow | same run, views of `6_final` |
 | top register and SRAM arrival against the partitions' registers (DR-6) | balanced | clk_dfi registers 706 ps, SRAM gates 695 to 713 ps, against 709 ps; clk_ctl registers 779 against 730 ps | `lecc_top` clock tree, `runs/lecc_top_cts_1.rst` |
 | insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | about 705 ps (clk_dfi) and 780 ps (clk_ctl) mean at the top after the tree, placement parasitics; not yet measured by the project's script | `lecc_top` clock tree |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | not measured by the project's script; sign-off's clock slew miss in `signoff/pending` | |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | not yet measured by the project's script | |
 | static IR drop per rail, top | 1.5% | not run | |
 | setup and hold at sign-off, DRC, LVS, top | clean | not run | |
 
