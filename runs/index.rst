@@ -131,6 +131,7 @@ Records:
 - ``lecc_chan_route_1.rst``: clock tree and routing trial on the depth-64 partition.
 - ``lecc_chan_route_2.rst``: first routed partition, its GDS and whole sign-off.
 - ``lecc_chan_route_3.rst``: the partition on the packed wait masks, the gate-level miss that remains, and the engineering change that was set aside.
+- ``lecc_chan_route_4.rst``: the partition with repair margins, and the gate-level miss traced to the bench.
 - ``lecc_top_place_1.rst``: first placement of the top.
 - ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
 - ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.

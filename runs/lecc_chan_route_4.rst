@@ -117,6 +117,14 @@ Results
      - 86.7%, 95.0%
 
 Mutant survivors 9 and 15 force a channel clock gate open and change nothing at
-the ports. Survivor 14 inverts one stored address bit of entry 59, an overflow
-entry. Sign-off's DRC deck ran on 36 of the die's 95 windows. The picture
+the ports. Survivor 14 (named ``entry_addr[59]``, bit 59 of the flat address
+array) inverts the output of entry 2's address bit 3. While the entry is held
+its register reloads the inverted bit, so the bit flips on every clk_dfi edge.
+Writes are allocated and reads compared only on the clk_dfi edges without
+``ctl_last``, every second edge, so every compare sees the true address. A
+probe in a copy of the RTL with this mutant found entry 2's address wrong on
+thousands of edges and on none of its compare edges in the twelve runs, which
+all pass. The same inversion on an overflow entry (44 to 51) is caught
+through the replay address, and a bit inverted when written is caught by
+``test=raw``. No port-level test was added for this survivor. Sign-off's DRC deck ran on 36 of the die's 95 windows. The picture
 ``lecc_chan_route_4.png`` shows the cells of the routed partition.
