@@ -28,7 +28,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(CHAN_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(CHAN_SLOW_LIB)
-export GDS_ALLOW_EMPTY = fake.* lecc_chan
+# the partition's own GDS is merged in; the retry SRAM has no layout in the kit
+export ADDITIONAL_GDS = $(CHAN_ABSTRACT_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 export LECC_TEST_PINS_FREE = 1
 
 # corners, with the clock gate's held-open arc mended in a run-time copy of the sequential views

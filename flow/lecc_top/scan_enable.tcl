@@ -50,8 +50,10 @@ while {[llength $entries] > $fanout} {
   foreach group [split_groups $entries $fanout] {
     set x [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group])}]
     set y [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group])}]
+    # the buffer and its net need names of their own, because a Verilog module cannot hold a net and an
+    # instance of one name
     set name scan_enable_${level}_$buffers
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     foreach entry $group {
