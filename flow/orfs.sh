@@ -15,6 +15,6 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 exec make -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$build" \
-  NUM_CORES=${NUM_CORES:-6} \
+  NUM_CORES=${NUM_CORES:-8} \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
   "$@"

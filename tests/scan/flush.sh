@@ -38,8 +38,8 @@ if [ $self_test = 1 ]; then
 fi
 
 "$root/tests/scan/prepare_netlists.sh" "$work" "$chan_netlist" "$top_netlist" || fail "netlists and cell models"
-chan_sim=$work/$(basename "$chan_netlist" .v)_sim.v
-top_sim=$work/$(basename "$top_netlist" .v)_sim.v
+chan_sim=$work/chan_sim.v
+top_sim=$work/top_sim.v
 
 # every scan flop of the netlists, eight partitions and the top
 chan_flops=$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7' "$chan_netlist")

@@ -29,8 +29,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 "$root/tests/scan/prepare_netlists.sh" "$work" "$chan_netlist" "$top_netlist" || fail "netlists and cell models"
-chan_sim=$work/$(basename "$chan_netlist" .v)_sim.v
-top_sim=$work/$(basename "$top_netlist" .v)_sim.v
+chan_sim=$work/chan_sim.v
+top_sim=$work/top_sim.v
 
 # the self-test can set the ctl_req_ready register of channel 0 to X for four cycles
 defines=()
