@@ -9,7 +9,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
-	own-checks own-checks-selftest
+	own-checks own-checks-selftest top-views top-views-only
 
 all: top-route
 
@@ -43,7 +43,7 @@ $(SRAM_VIEW): scripts/scale_sram_power.py $(SRAM_KIT_VIEW)
 # the feed points in the top's sign-off must match their generator
 feed-points:
 	mkdir -p $(BUILD)/power
-	ODB=$(TOP_RESULTS)/2_floorplan.odb PITCH=50 OUTPUT=$(BUILD)/power/feed_points.toml \
+	ODB=$(TOP_RESULTS)/2_floorplan.odb PITCH=25 OUTPUT=$(BUILD)/power/feed_points.toml \
 	  openroad -no_init -threads 1 -exit scripts/feed_points.tcl
 	! grep -v '^#' $(BUILD)/power/feed_points.toml | grep -F -x -v -f signoff/lecc_top.toml
 
@@ -90,6 +90,14 @@ top-place: chan-views
 
 top-route: top-place
 	$(TOP) finish
+
+# hand-off views of the routed top, one corner in each session
+top-views: top-route
+	$(MAKE) top-views-only
+
+top-views-only:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 
 # congestion of the placed top, before the clock tree
 top-congestion:
@@ -138,7 +146,7 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-signoff: signoff-chan signoff-top scan-flush xprop feed-points own-checks
+signoff: signoff-chan signoff-top scan-flush xprop feed-points own-checks top-views
 
 # documents must build without warnings
 docs:

@@ -22,8 +22,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # loads and drivers
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_dfi clk_scan}]
+# write_timing_model counts a port's driving cell into every arc, so the hand-off views are written without it
+if {![info exists ::env(LECC_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_dfi clk_scan}]
+}
 
 # the clock mux passes clk_dfi and the reset synchronizers are in use
 set_case_analysis 0 [get_ports scan_mode]

@@ -41,6 +41,11 @@ mended = $(foreach file,$(1),$(if $(findstring _SEQ_,$(file)),$(MENDED_LIB_DIR)/
 export SLOW_LIB_FILES = $(call mended,$(WC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_SLOW_LIB)
 export FAST_LIB_FILES = $(call mended,$(BC_NLDM_LIB_FILES)) $(SRAM_LIB) $(CHAN_FAST_LIB)
 export HOLD_SLACK_MARGIN = 15
+# Route 2 had 212 pins over the 320 ps slew limit at sign-off (up to 474 ps, on the log's copy registers)
+# and one driver over its capacitance limit (92.91 against 92.16 fF), where the flow's repair had passed
+# them on its own estimates: repair now aims 20% and 10% inside the limits, as the partition does.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # floorplan: die and core from the partitions, the channels, the port buffer strip and the band
 export SRAM_WIDTH = 8.36
@@ -107,9 +112,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 
 # routing
-# The band still overflows at global route (DR-5 open: about 840 to 2,640 overflow in the 30 stock
-# passes, most of it at the band's centre), and the passes diverged. Until the floorplan is mended the
-# overflow is allowed, and the detailed router stops after ten passes, so that the top reaches a GDS and
-# a whole sign-off run with its misses counted.
+# With the 41 um band the global route overflowed at the band's centre (916 after ten passes, lecc_top
+# route 1); with the 48 um band it ends with none. Overflow stays allowed and the detailed router stops
+# after ten passes, so that a congested trial still reaches a GDS and a whole sign-off run with its misses
+# counted; the overflow is then a sign-off miss, not a stop.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
