@@ -59,9 +59,9 @@ has been run and does not yet pass.
      - serious
      - Both retry buses are on the partition's north edge on M3, under its
        own SRAM group.
-     - top global route (make top-congestion), open: 1,671 of overflow at
-       placement (run record lecc_top: depth-44 partition and the register
-       block placed with the rest)
+     - top global route after the clock tree (make top-route): no overflow
+       with the 48 um band (run record lecc_top: route 3); 916 with the
+       41 um band (lecc_top: first routing pass)
    * - DR-6
      - The top's SRAM and sequencer clocks arrived about 155 ps before the
        partition registers that share the retry buses with them, against the
@@ -69,7 +69,10 @@ has been run and does not yet pass.
      - serious
      - The top's sinks are balanced to the partitions' mean register arrival,
        from their timing views, within 50 ps.
-     - top timing across the hierarchy, not yet run
+     - top clock arrivals across the hierarchy (make own-checks), open: the
+       top's registers up to 165.8 ps and four partitions' SRAMs up to
+       64.5 ps from the partitions' mean at the slow corner (run record
+       lecc_top: route 3)
    * - DR-7
      - A clean burst from a device that uses the standard's check matrix
        gives a non-zero syndrome under any other matrix, so good data is
@@ -93,7 +96,8 @@ has been run and does not yet pass.
      - minor
      - A run-time copy of the view scaled to 1.5 mW at full rate. Power and
        IR figures that rest on it are marked as estimates.
-     - top sign-off power, not yet run
+     - top sign-off power and IR drop: 101.0 mW, drop 1.10% (VDD) and
+       1.43% (VSS), estimates (run record lecc_top: route 3)
    * - DR-10
      - A corrected read error reached the log with no address, because the
        read path carries none.

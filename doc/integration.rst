@@ -140,21 +140,27 @@ Power
 
 The static IR-drop limit is 3% per rail, 1.5% at the top and 1.5% in a
 partition. Each SRAM is counted at 1.5 mW at full rate, and power and IR
-figures that rest on the scaled SRAM view are estimates. Supply enters from the
-SoC grid at feed points on the top's M7 straps, which sign-off takes as the
-power sources. The SoC's connection points must be at least as dense as those:
-a 50 um array of flip-chip bumps centred on the die, with VDD and VSS
-alternating in both directions, each landing on the nearest M7 strap of its
-net, which gives 18 points per net (``scripts/feed_points.tcl``). The
-partitions are fed from the top's M7 straps through their M6 supply pins. The
-SRAM view used for power is the kit's typical view scaled to 1.5 mW per SRAM at
-full rate by ``scripts/scale_sram_power.py``, a run-time copy that is not part
-of the repository. The top's drop has not been computed yet.
+figures that rest on the scaled SRAM view are estimates. The block routes to
+M7, so the SoC's grid runs above it from M8 up. Its M8 straps run east to west
+with one VDD and one VSS strap every 25 um, half a pitch apart, and each must
+connect to every M7 strap of its net that it crosses. Sign-off takes those
+crossings as the power sources, 424 for VDD and 417 for VSS
+(``scripts/feed_points.tcl``). The drop in the SoC's own grid is outside the
+block's budget. The partitions are fed from the top's M7 straps through their
+M6 supply pins. The SRAM view used for power is the kit's typical view scaled
+to 1.5 mW per SRAM at full rate by ``scripts/scale_sram_power.py``, a run-time
+copy that is not part of the repository.
+
+With those sources the top's static drop is 1.10% on VDD and 1.43% on VSS
+(``lecc_top`` route 3, an estimate, since it rests on the scaled SRAM view),
+and a partition's own drop from its pins is 0.38% (``lecc_chan`` route 4).
 
 Hand-off views
 --------------
 
-The Makefile builds the views below for each level.
+The Makefile builds the views below for each level. ``make chan-views`` and
+``make top-views`` write the LEF and the Liberty models, one corner in each
+session, from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -191,4 +197,7 @@ The Makefile builds the views below for each level.
 
 The divider alignment result, a simulation of ``clk_ctl`` and ``clk_reg``
 rising with ``clk_dfi`` after reset and after return from scan shift, is handed
-off with the views.
+off with the views. The clock arrivals at the crossing flops, from the
+``clk_dfi`` pin through the final netlists and parasitics, are tabled by
+``make own-checks`` (``runs/lecc_top_divider_alignment.rst`` for ``lecc_top``
+route 3).

@@ -128,3 +128,30 @@ all pass. The same inversion on an overflow entry (44 to 51) is caught
 through the replay address, and a bit inverted when written is caught by
 ``test=raw``. No port-level test was added for this survivor. Sign-off's DRC deck ran on 36 of the die's 95 windows. The picture
 ``lecc_chan_route_4.png`` shows the cells of the routed partition.
+
+Rebuilt
+-------
+
+The partition was built again from a clean checkout at commit 770ec74 (the
+flow unchanged since route 4, on 8 threads). Every stage repeated route 4:
+setup +16.90 ps and hold +9.65 ps after the tree with 2,485 hold buffers, 1,317
+more after global route, the detailed router's violations 12,552, 1,959,
+1,159, 34, 4, 4 and 0 (74 minutes), and the same mean register arrivals in the
+views. Its whole sign-off run (``signoff run signoff/lecc_chan.toml``, 15
+minutes on 7 cores) ended with only the two pending items open:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+   OPEN  slack        27 of 30 items passed
+         fail hold/shift/SS: -0.006136 ns (at least 0), ctl_req_addr[7] to u_request.w0_addr[7]$_DFFE_PP_/D; 4 of 15971 endpoints miss
+         fail hold/shift/TT: -0.002942 ns (at least 0), ctl_req_addr[7] to u_request.w0_addr[7]$_DFFE_PP_/D; 3 of 15971 endpoints miss
+         fail hold/shift/FF: -0.00892 ns (at least 0), ctl_req_wdata[27] to u_request.w0_data[27]$_DFFE_PP_/D; 100 of 15971 endpoints miss
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN lecc_chan (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures: setup +15.1 ps, hold +7.7 ps in func, clock slew 51.3 ps, IR drop
+0.38%, power 9.93 mW, DRC and router violations 0, mutants caught 90.0% of all
+and 100% of control (survivors 9, 14 and 15, as above).

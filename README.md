@@ -11,20 +11,22 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. The partition's fourth build (run
-`lecc_chan` route 4, RTL commit 7aeeb33) is routed to its GDS and passes
-every gate-level run, the RTL comparison, setup, DRC, LVS, slew and
-capacitance in its whole `signoff` run. It misses hold in shift mode by 8.9 ps at
-functional inputs and a port buffer on `scan_out[0]`. The top is being rebuilt
-on a taller band, after its first routing pass overflowed at the band's centre.
-Open items stand in `signoff/pending`. The link-ECC check matrix is the
-project's own table, because the device standard's table is not available here
-(see the integration notes).
+The design is **not signed off**. Both levels are routed to their GDS and
+have a whole `signoff` run in both modes (runs `lecc_chan` route 4 and
+`lecc_top` route 3, RTL commit 7aeeb33). The partition passes every check but
+hold in shift mode (-8.9 ps at functional inputs) and a port buffer on
+`scan_out[0]`. The top passes the gate-level runs, the RTL comparison,
+equivalence, DRC, LVS, power and IR drop, and misses setup on the error log's
+store path (-115.2 ps), hold in shift (-91.5 ps), clock insertion, skew and
+slew, and has eight shorts at the partitions' south edges. Every miss stands in
+`signoff/pending` with its figure and cause. The link-ECC check matrix is the
+project's own table, because the device standard's table is not available
+here (see the integration notes).
 
 RTL freeze is declared at commit 7aeeb33. A later RTL change names, in its
 commit, the report, review finding or failing test that calls for it.
 
-![lecc_chan routed, cells only](runs/lecc_chan_route_4.png)
+![lecc_top routed, cells and macros](runs/lecc_top_route_3.png)
 
 ## Targets and results
 
@@ -37,17 +39,17 @@ single typical view, so every figure that involves it is an estimate.
 |---|---|---|---|
 | throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench`, commit 88a9be5 |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches | at least 90% | 99.6%, 99.2% | `signoff --only coverage,mutants`, commit 7a5e70d |
-| mutants caught, all and control | 85%, 70% | 96.7%, 100% (one survivor, since caught by `test=raw`) | same run |
+| coverage, lines and branches | at least 90% | 99.6%, 99.2% | `lecc_top` route 3, `signoff run` |
+| mutants caught, all and control | 85%, 70% | 96.7%, 100% on the top's bench (survivor: a tracker's allocate stuck at 1 in `u_chan5`, which the partition's bench catches); 90.0%, 100% on the partition's | same run; `lecc_chan` route 4, `signoff run` |
 | partition size | about 26,000 cells | 25,980 at `WINDOW_DEPTH` 44 | `lecc_chan` synthesis, commit 7a5e70d |
 | top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
 | partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
-| die outline | 2:1 | 475.200 x 237.600 um | `lecc_top` route 2 |
-| channels between partitions | at most 10 um | 7.776 and 8.208 um | same run |
+| die outline | 2:1 | 475.200 x 237.600 um | `lecc_top` route 3 |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | same run, `make own-checks` |
 | setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
 | setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
-| SLVT share | at most 35% | 5.7% of the partition's and 8.6% of the top's placed cells | place 3 of each level |
-| global-route overflow in the band and channels (DR-5) | none | 916 after the clock tree (M6 480, M4 334, M2 91), allowed in the first routing pass | `lecc_top` route 1 |
+| SLVT share | at most 35% | 7.8% of the partition's, 9.6% of the top's, 7.9% of all cells | `lecc_chan` route 4, `lecc_top` route 3, `make own-checks` |
+| global-route overflow in the band and channels (DR-5) | none | none (19.9% usage), after 916 in route 1 on the lower band | `lecc_top` route 3 |
 | setup and hold at sign-off, partition | met | setup +15.1 ps; hold +7.7 ps in func, -8.9 ps in shift (functional inputs, 100 endpoints at the fast corner) | `lecc_chan` route 4, `signoff run`, commit 7aeeb33 |
 | gate-level runs, partition | pass | every run passes, synthesized and final netlists | same run |
 | DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
@@ -55,11 +57,18 @@ single typical view, so every figure that involves it is an estimate.
 | static IR drop per rail, partition | 1.5% | 0.38% | same run |
 | clock slew, partition | 60 ps at typical | 51.3 ps | same run |
 | partition register arrival from its clock pin | about 200 ps budgeted | 319 ps clk_dfi, 355 ps clk_ctl, mean, slow | same run, views of `6_final` |
-| top register and SRAM arrival against the partitions' registers (DR-6) | balanced | clk_dfi registers 706 ps, SRAM gates 695 to 713 ps, against 709 ps; clk_ctl registers 779 against 730 ps | `lecc_top` clock tree, `runs/lecc_top_cts_1.rst` |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | about 705 ps (clk_dfi) and 780 ps (clk_ctl) mean at the top after the tree, placement parasitics; not yet measured by the project's script | `lecc_top` clock tree |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | not yet measured by the project's script | |
-| static IR drop per rail, top | 1.5% | not run | |
-| setup and hold at sign-off, DRC, LVS, top | clean | not run | |
+| setup and hold at sign-off, top | met | setup -115.2 ps (log store, 562 endpoints); hold -30.2 ps in func (3 endpoints), -91.5 ps in shift (1,568 endpoints, fast) | `lecc_top` route 3, `signoff run` |
+| gate-level runs, RTL comparison, equivalence, top | pass | pass (24 of 24 gate-level runs) | same run |
+| DRC, LVS, routing, top | clean | DRC and LVS clean, 0 router violations; 8 shorts of the strip's VSS rail with the partitions' M2 obstruction | same run |
+| static IR drop per rail, top | 1.5% | 1.10% VDD, 1.43% VSS (estimate, SRAM view), fed at the SoC grid's M8 crossings | same run |
+| top power, sign-off workload | | 101.0 mW (typical, estimate) | same run |
+| clock slew, top | 60 ps at typical | 200.9 ps at the sequencers' clk_ctl registers (114 of 2,568 pins) | same run |
+| slew, top | 320 ps | 438.8 ps (7 pins, slow) | same run |
+| flat timing across the hierarchy | met | func setup -115.2 ps (slow); hold -78.7 ps func, -85.6 ps shift (fast) | `lecc_top` route 3, `make own-checks` |
+| top register and SRAM arrival against the partitions' registers (DR-6) | within 50 ps | top registers up to 165.8 ps off; SRAMs 9.7 to 64.5 ps (estimates) | same run |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | clk_dfi 856.8 ps, clk_ctl 909.3 ps, clk_reg 777.7 ps (slow) | same run |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | 76.4 to 199.7 ps; 261.7 ps (slow), from the partitions' clock pins spread over 107 ps | same run |
+| scan flush, four-state reset run | pass | all 36 chains (65,917 flops); no control output unknown | `make scan-flush`, `make xprop`, same run |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
@@ -82,8 +91,9 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make top-congestion` | global route of the placed top with a short congestion search |
 | `make chan-route` | partition through clock tree, routing, extraction and GDS |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views |
-| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush and four-state simulation of the final netlists, feed-point check |
-| `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input. Not yet run on final databases |
+| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush and four-state simulation of the final netlists, feed-point check, the project's own checks and the top's hand-off views |
+| `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
+| `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
 | `make scan-flush`, `make xprop` | scan flush of all 36 chains (Verilator) and four-state reset run (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
