@@ -420,10 +420,11 @@ takes at most one event per clk_reg cycle, round robin over the channels, and
 keeps the events in the order taken.
 
 An event that enters its channel's event register at clk_dfi edge e is taken
-into the log at the first clk_reg edge T at or after e+2, unless the round
+into the log at the first clk_reg edge T at or after e+5, unless the round
 robin takes another channel's event at T, in which case it waits for a later
 clk_reg edge. The event register is free again 2 clk_dfi edges after the taking
-edge, at T+2, so an event that arrives at T+1 finds it still full.
+edge, at T+2, so an event that arrives at T+1 finds it still full. An event
+that refills the register at T+2 or T+3 is taken at T+8 at the earliest.
 
 .. list-table::
    :header-rows: 1

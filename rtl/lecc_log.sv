@@ -44,6 +44,7 @@ module lecc_log
   logic                 found;
   logic [CHANNEL_W-1:0] offset;
   logic [CHANNEL_W-1:0] chosen;
+  logic [CHANNELS-1:0]  taking;
   logic [RECORD_W-1:0]  record;
   logic                 room;
   logic                 push;
@@ -51,15 +52,19 @@ module lecc_log
   logic [RECORD_W-1:0]  head;
 
   // copies of the channel event registers
-  // The event registers sit above their partitions, so each is copied here on
-  // clk_dfi and the selection below stays local. A take reaches the channel and
-  // comes back through this copy within three clk_dfi edges, before the next
-  // clk_reg edge, so an event is never taken twice.
-  always_ff @(posedge clk_dfi) begin
-    copy_full_q <= event_full;
+  // The copies are taken on clk_reg, so the selection below has a whole clk_reg
+  // cycle. The event register of a channel taken at this edge is freed only two
+  // clk_dfi edges later, so its copy is cleared here and the event is never taken
+  // twice.
+  always_ff @(posedge clk_reg) begin
+    copy_full_q <= event_full & ~taking;
     copy_class_q <= event_class;
     copy_entry_q <= event_entry;
     copy_addr_q <= event_addr;
+  end
+
+  // the drop flags are collected in the retry units for this clk_dfi copy
+  always_ff @(posedge clk_dfi) begin
     copy_lost_q <= event_lost;
   end
 
@@ -78,6 +83,7 @@ module lecc_log
   end
 
   assign chosen = next_q + offset;
+  assign taking = found ? (CHANNELS'(1) << chosen) : '0;
 
   assign record = {copy_class_q[chosen*2 +: 2], chosen, copy_entry_q[chosen*ENTRY_W +: ENTRY_W], copy_addr_q[chosen*ADDR_W +: ADDR_W]};
   assign pull = pop & (count_q != '0);
@@ -92,7 +98,7 @@ module lecc_log
       read_ptr_q <= '0;
       count_q <= '0;
     end else begin
-      take_q <= found ? (CHANNELS'(1) << chosen) : '0;
+      take_q <= taking;
       if (found) begin
         next_q <= chosen + 1'b1;
       end
