@@ -206,6 +206,195 @@ module lecc_tb;
     reg_outputs_before = reg_outputs;
   end
 
+  // clk_ctl edge at which a replay request rises
+  int replay_rise [C] = '{default: -1};
+  logic [C-1:0] replay_valid_before;
+
+  always @(negedge clk_dfi) begin
+    if (ctl_edge) begin
+      for (int c = 0; c < C; c++)
+        if (ctl_rpl_valid[c] === 1'b1 && replay_valid_before[c] !== 1'b1 && replay_rise[c] < 0)
+          replay_rise[c] = cycle;
+      replay_valid_before = ctl_rpl_valid;
+    end
+  end
+
+  // error log as the interface specification times its takes and drops
+  typedef struct {
+    int kind;
+    int channel;
+    logic [ADDR_W-1:0] addr;
+  } record_t;
+
+  bit model_full [C];
+  int model_entered [C];
+  int model_taken [C];
+  record_t model_held [C];
+  record_t model_log [$];
+  int model_next;
+  bit model_lost;
+  int model_lost_at [$];
+  bit sampled_request;
+  bit sampled_write;
+  logic [15:0] sampled_addr;
+  logic [31:0] sampled_wdata;
+  bit seen_request;
+  bit seen_write;
+  logic [15:0] seen_addr;
+  logic [31:0] seen_wdata;
+  int model_cases [5];
+  string model_case_names [5] = '{"drop at a full event register", "drop at a full log", "refill at T+2 or T+3",
+                                  "STATUS[1] set and cleared at one edge", "pop and take at one edge"};
+
+  function automatic void model_reset();
+    for (int c = 0; c < C; c++) begin
+      model_full[c] = 1'b0;
+      model_taken[c] = -1;
+    end
+    model_log.delete();
+    model_next = -1;
+    model_lost = 1'b0;
+    model_lost_at.delete();
+    log_arrivals.delete();
+  endfunction
+
+  function automatic int lost_edge(int drop);
+    int result = drop + DROP_TO_LOST;
+    while (!is_reg_edge(result))
+      result++;
+    return result;
+  endfunction
+
+  function automatic void model_read(logic [15:0] addr, logic [31:0] rdata);
+    logic [31:0] expected;
+    case (addr)
+      16'h0008: begin
+        if (rdata[1] !== model_lost)
+          fail($sformatf("STATUS[1] reads %b, the log model gives %b", rdata[1], model_lost));
+        return;
+      end
+      16'h000C: expected = 32'(model_log.size());
+      16'h0010: expected = (model_log.size() == 0) ? '0 :
+                           {1'b1, 5'b0, 2'(model_log[0].kind), 5'b0, 3'(model_log[0].channel), 16'b0};
+      16'h0014: expected = (model_log.size() == 0) ? '0 : 32'(model_log[0].addr);
+      default: return;
+    endcase
+    if (rdata !== expected)
+      fail($sformatf("log register %h reads %h, the log model gives %h", addr, rdata, expected));
+  endfunction
+
+  // the request as the block samples it, since the driver changes it on the falling edge
+  always @(posedge clk_dfi) begin
+    sampled_request = (reg_req === 1'b1);
+    sampled_write = reg_write;
+    sampled_addr = reg_addr;
+    sampled_wdata = reg_wdata;
+  end
+
+  always @(negedge clk_dfi) begin
+    if (log_model_on && phase_known) begin
+      bit pop;
+      bit clear;
+      bit set;
+      int chosen;
+      int count;
+      int c;
+      pop = 1'b0;
+      clear = 1'b0;
+      set = 1'b0;
+
+      // register access acknowledged at this edge, state before the edge
+      if (reg_edge) begin
+        if (seen_request && reg_ack === 1'b1) begin
+          if (!seen_write)
+            model_read(seen_addr, reg_rdata);
+          else if (seen_addr == 16'h0018)
+            pop = 1'b1;
+          else if (seen_addr == 16'h0008 && seen_wdata[1])
+            clear = 1'b1;
+        end
+        seen_request = sampled_request;
+        seen_write = sampled_write;
+        seen_addr = sampled_addr;
+        seen_wdata = sampled_wdata;
+      end
+
+      // event registers free again after a take
+      for (c = 0; c < C; c++)
+        if (model_full[c] && model_taken[c] >= 0 && cycle >= model_taken[c] + TAKE_TO_FREE)
+          model_full[c] = 1'b0;
+
+      // arrivals
+      for (int i = log_arrivals.size() - 1; i >= 0; i--) begin
+        if (log_arrivals[i].arrival < cycle) begin
+          fail($sformatf("log model: event of channel %0d at %0d seen late", log_arrivals[i].channel,
+                         log_arrivals[i].arrival));
+          log_arrivals.delete(i);
+        end else if (log_arrivals[i].arrival == cycle) begin
+          c = log_arrivals[i].channel;
+          if (model_full[c]) begin
+            model_lost_at.push_back(lost_edge(cycle));
+            model_cases[0]++;
+          end else begin
+            if (model_taken[c] >= 0 && cycle <= model_taken[c] + TAKE_TO_FREE + 1)
+              model_cases[2]++;
+            model_full[c] = 1'b1;
+            model_entered[c] = cycle;
+            model_taken[c] = -1;
+            model_held[c] = '{kind: log_arrivals[i].kind, channel: c, addr: log_arrivals[i].addr};
+          end
+          log_arrivals.delete(i);
+        end
+      end
+
+      // take, round robin from the channel after the last one taken
+      if (reg_edge) begin
+        chosen = -1;
+        count = 0;
+        for (int step = 0; step < C; step++) begin
+          c = (model_next < 0) ? step : (model_next + step) % C;
+          if (model_full[c] && model_taken[c] < 0 && model_entered[c] + EVENT_TO_TAKE <= cycle) begin
+            count++;
+            if (chosen < 0)
+              chosen = c;
+          end
+        end
+        if (model_next < 0 && count > 1)
+          fail("log model: round robin start unknown with two events ready");
+        if (pop && model_log.size() > 0) begin
+          void'(model_log.pop_front());
+          if (chosen >= 0)
+            model_cases[4]++;
+        end
+        if (chosen >= 0) begin
+          model_taken[chosen] = cycle;
+          model_next = (chosen + 1) % C;
+          if (model_log.size() < LOG_DEPTH) begin
+            model_log.push_back(model_held[chosen]);
+          end else begin
+            set = 1'b1;
+            model_cases[1]++;
+          end
+        end
+      end
+
+      // STATUS[1]: a set wins over a clear at the same edge
+      for (int i = model_lost_at.size() - 1; i >= 0; i--)
+        if (model_lost_at[i] == cycle) begin
+          set = 1'b1;
+          model_lost_at.delete(i);
+        end
+      if (clear && set)
+        model_cases[3]++;
+      if (clear)
+        model_lost = 1'b0;
+      if (set)
+        model_lost = 1'b1;
+    end else begin
+      seen_request = 1'b0;
+    end
+  end
+
   // resets
   task automatic wait_cycles(int count);
     repeat (count)
@@ -520,6 +709,27 @@ module lecc_tb;
         end
       drain();
     end
+
+    // the tail resting on every entry in turn, after a lap that fills the ring to its
+    // working depth: a read of the address that the entry held one lap earlier is granted
+    // at once, a read of the write then taken into the entry waits for its retirement,
+    // and a read behind it waits too
+    wait_quiet();
+    program_wlat(2 * WINDOW_DEPTH);
+    for (int c = 0; c < C; c++)
+      for (int k = 0; k < ENTRIES; k++)
+        requests[c].push_back(write_request(ADDR_W'({c[3:0], 8'h3f, 8'h0, 8'(k)}), random_data()));
+    wait_quiet();
+    program_wlat(WLAT_MIN);
+    for (int c = 0; c < C; c++)
+      for (int k = 0; k < ENTRIES; k++) begin
+        logic [ADDR_W-1:0] fresh = ADDR_W'({c[3:0], 8'h3f, 8'h1, 8'(k)});
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h3f, 8'h0, 8'(k)}), 4));
+        requests[c].push_back(write_request(fresh, random_data(), GRANT_SLACK));
+        requests[c].push_back(read_request(fresh));
+        requests[c].push_back(read_request(ADDR_W'({c[3:0], 8'h3f, 8'h2, 8'(k)})));
+      end
+    drain();
   endtask
 
   // go-back-N against the model's vectors
@@ -1068,7 +1278,7 @@ module lecc_tb;
         @(negedge clk_dfi);
       while (!reg_edge);
       sample = cycle + 40;
-      // word 0 is sampled at d and the counter steps at d + 3
+      // word 0 is sampled at d = sample + offset - 3 and the counter steps at d + 4
       return_at[c] = sample + offset - 3;
       requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h13, 16'(offset + 8)})));
       injections[c].push_back('{data_flip: single_flip(0), check_flip: '0});
@@ -1079,6 +1289,212 @@ module lecc_tb;
                        c, sample, sample + offset, value, start_value + (offset < -1 ? 1 : 0)));
       registers.expect_read(16'(16'h0100 + 8*c), start_value + 1);
     end
+    check_counters();
+    run_log_timing();
+    run_log_collision();
+    run_log_in_register_reset();
+  endtask
+
+  // events while the register domain is in reset wait in their event registers, and one
+  // that finds its register full is dropped without setting STATUS[1]
+  task automatic run_log_in_register_reset();
+    int start;
+    logic [31:0] count;
+    logic [31:0] info;
+    logic [31:0] addr;
+    bit found [3];
+    logic [ADDR_W-1:0] sent [3];
+    wait_quiet();
+    empty_log();
+    do
+      @(negedge clk_dfi);
+    while (!reg_edge);
+    start = cycle;
+    for (int k = 0; k < 3; k++) begin
+      int c = (k == 2) ? 1 : 0;
+      sent[k] = ADDR_W'({4'(c), 8'h16, 16'(k)});
+      requests[c].push_back(read_request(sent[k]));
+      injections[c].push_back('{data_flip: single_flip(k % 2), check_flip: '0});
+      return_times[c].push_back(start + 60 + 10 * k);
+    end
+    register_reset(4 * REG_RESET_MIN);
+    wait_cycles(4 * REG_USABLE);
+    registers.read(16'h000C, count);
+    if (count[4:0] != 2)
+      fail($sformatf("log holds %0d entries after events in a register reset, expected 2", count[4:0]));
+    for (int i = 0; i < count[4:0]; i++) begin
+      registers.read(16'h0010, info);
+      registers.read(16'h0014, addr);
+      registers.write(16'h0018, 32'h0);
+      for (int k = 0; k < 3; k++)
+        if (addr[ADDR_W-1:0] == sent[k] && info[31] && info[18:16] == sent[k][27:24])
+          found[k] = 1'b1;
+    end
+    if (!found[0] || found[1] || !found[2])
+      fail($sformatf("events in a register reset: logged %b of the first, the dropped second and the other channel's",
+                     {found[0], found[1], found[2]}));
+    registers.expect_read(16'h0008, 32'h0, 32'h2);
+  endtask
+
+  // takes and drops of the log against its model: read errors on every channel at
+  // chosen edges, with STATUS, head and pop accesses around them at every clk_reg phase
+  task automatic run_log_timing();
+    localparam int ROUNDS = 8;
+    logic [31:0] value;
+    int left;
+    stop_traffic();
+    wait_cycles(100);
+    empty_log();
+    wait_cycles(20);
+    model_reset();
+    log_model_on = 1'b1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int base;
+      int last = 0;
+      do
+        @(negedge clk_dfi);
+      while (!reg_edge);
+      base = cycle + 96;
+
+      // one to three errors a channel, spaced 2 to 13 edges apart, and in the last two rounds
+      // four to six, spaced so that most are taken and the log fills; the first round starts
+      // on one channel, which fixes the round-robin order
+      for (int c = 0; c < C; c++) begin
+        bit fill = (round >= ROUNDS - 2);
+        int events = fill ? 4 + c % 3 : 1 + (round + c) % 3;
+        int at = base + (c * 5 + round * 3) % 8;
+        if (round == 0 && c == 0)
+          at = base - 24;
+        for (int k = 0; k < events; k++) begin
+          requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h14, 8'(round), 8'(k)})));
+          if ((k + c + round) % 3 == 2)
+            injections[c].push_back('{data_flip: '0, check_flip: 16'h0300});
+          else
+            injections[c].push_back('{data_flip: single_flip((k + c) % 2), check_flip: '0});
+          return_times[c].push_back(at);
+          if (at > last)
+            last = at;
+          at += (fill ? 14 : 2) + (c * 7 + round * 5 + k * 3) % 12;
+        end
+      end
+
+      wait_cycles(base - 40 + 4 * (round % 4) - cycle);
+      while (cycle < last + 80) begin
+        if (round % 2 == 0) begin
+          registers.read(16'h0008, value);
+          registers.write(16'h0008, 32'h2);
+        end else begin
+          registers.read(16'h0010, value);
+          registers.read(16'h0014, value);
+          registers.write(16'h0018, 32'h0);
+          registers.read(16'h0008, value);
+        end
+      end
+
+      // what is left, read and popped
+      registers.read(16'h000C, value);
+      left = value[4:0];
+      repeat (left) begin
+        registers.read(16'h0010, value);
+        registers.read(16'h0014, value);
+        registers.write(16'h0018, 32'h0);
+      end
+      registers.read(16'h000C, value);
+      registers.read(16'h0008, value);
+      registers.write(16'h0008, 32'h2);
+    end
+    wait_cycles(8);
+    log_model_on = 1'b0;
+    if (log_arrivals.size() > 0)
+      fail($sformatf("log model: %0d events never arrived", log_arrivals.size()));
+    foreach (model_cases[i]) begin
+      $display("log model: %0d of %s", model_cases[i], model_case_names[i]);
+      if (model_cases[i] == 0)
+        fail($sformatf("log model: no %s", model_case_names[i]));
+    end
+  endtask
+
+  // a read error and the write error of a round on one channel: the read's event is placed
+  // from five edges before to two edges after the edge at which the replay request rises,
+  // one offset a channel, after a first round that measures when the request rises
+  task automatic run_log_collision();
+    int rise [C];
+    int arrival [C];
+    int start;
+    logic [31:0] count;
+    logic [31:0] info;
+    logic [31:0] addr;
+    int reads [C];
+    int writes [C];
+    wait_quiet();
+    program_wlat(16);
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet();
+      empty_log();
+      do
+        @(negedge clk_dfi);
+      while (!reg_edge);
+      start = cycle;
+      for (int c = 0; c < C; c++) begin
+        replay_rise[c] = -1;
+        departures[c] = 0;
+        replay_departures[c] = 0;
+        flag_departures[c].delete();
+        flag_departures[c].push_back(0);
+        requests[c].push_back(write_request(ADDR_W'({4'(c), 8'h15, 8'(pass), 8'h0}), random_data()));
+        if (pass == 1) begin
+          arrival[c] = start + rise[c] + c - 5;
+          requests[c].push_back(read_request(ADDR_W'({4'(c), 8'h15, 8'h2, 8'h0})));
+          if (c % 2 == 0)
+            injections[c].push_back('{data_flip: single_flip(0), check_flip: '0});
+          else
+            injections[c].push_back('{data_flip: '0, check_flip: 16'h0003});
+          return_times[c].push_back(arrival[c] - READ_TO_EVENT);
+        end
+      end
+      drain();
+      for (int c = 0; c < C; c++) begin
+        if (replay_rise[c] < 0)
+          fail($sformatf("channel %0d: no replay request", c));
+        if (pass == 0)
+          rise[c] = replay_rise[c] - start;
+      end
+    end
+
+    // one of the two is kept: the read when it arrives first, the write error when it
+    // arrives first or at the same edge; the write error enters at the edge at which the
+    // request rises or at the one before, so at one offset either outcome is right
+    registers.read(16'h000C, count);
+    for (int c = 0; c < C; c++) begin
+      reads[c] = 0;
+      writes[c] = 0;
+    end
+    for (int i = 0; i < count[4:0]; i++) begin
+      int c;
+      registers.read(16'h0010, info);
+      registers.read(16'h0014, addr);
+      registers.write(16'h0018, 32'h0);
+      c = info[18:16];
+      if (info[25:24] == 3 && addr[ADDR_W-1:0] == ADDR_W'({4'(c), 8'h15, 8'h1, 8'h0}))
+        writes[c]++;
+      else if (info[25:24] == (c % 2 == 0 ? 1 : 2) && addr[ADDR_W-1:0] == ADDR_W'({4'(c), 8'h15, 8'h2, 8'h0}))
+        reads[c]++;
+      else
+        fail($sformatf("log entry %h address %h not expected", info, addr));
+    end
+    for (int c = 0; c < C; c++) begin
+      int offset = arrival[c] - replay_rise[c];
+      $display("channel %0d: read event %0d edges from the replay request, %0d read and %0d write entries",
+               c, offset, reads[c], writes[c]);
+      if (offset < -5 || offset > 2)
+        fail($sformatf("channel %0d: replay request rose at %0d, the first round gave %0d", c, replay_rise[c],
+                       start + rise[c]));
+      else if (reads[c] + writes[c] != 1 || (offset <= -2 && reads[c] != 1) || (offset >= 0 && writes[c] != 1))
+        fail($sformatf("channel %0d: read event %0d edges from the replay request gave %0d read and %0d write entries",
+                       c, offset, reads[c], writes[c]));
+    end
+    registers.expect_read(16'h0008, 32'h2, 32'h2);
+    registers.write(16'h0008, 32'h2);
     check_counters();
   endtask
 

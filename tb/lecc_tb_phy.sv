@@ -126,7 +126,9 @@ module lecc_tb_phy
       burst_t burst;
       addr = read_commands[CHANNEL].pop_front();
       burst.due = cycle + 1 + read_latency[CHANNEL];
-      if (return_at[CHANNEL] >= 0) begin
+      if (return_times[CHANNEL].size() > 0) begin
+        burst.due = return_times[CHANNEL].pop_front();
+      end else if (return_at[CHANNEL] >= 0) begin
         burst.due = return_at[CHANNEL];
         return_at[CHANNEL] = -1;
       end

@@ -8,6 +8,11 @@ package lecc_tb_pkg;
   localparam int READ_TO_RESPONSE = 4;
   localparam int PHASE_LOAD_EDGE = 3;
   localparam int REG_ACK_EDGES = 1;
+  // the partition raises a read error event at d+4 and the event register takes it one edge later
+  localparam int READ_TO_EVENT = 5;
+  localparam int EVENT_TO_TAKE = 5;
+  localparam int TAKE_TO_FREE = 2;
+  localparam int DROP_TO_LOST = 2;
   localparam int CTL_USABLE = 8;
   localparam int REG_USABLE = 4;
   localparam int DFI_RESET_MIN = 16;
@@ -54,6 +59,13 @@ package lecc_tb_pkg;
     logic [ADDR_W-1:0] addr;
   } log_t;
 
+  typedef struct {
+    int channel;
+    int arrival;
+    int kind;
+    logic [ADDR_W-1:0] addr;
+  } event_t;
+
   // run state, written by the top
   int cycle;
   bit ctl_edge;
@@ -83,6 +95,7 @@ package lecc_tb_pkg;
   int spurious_per_mille [CHANNELS];
   bit spurious_both [CHANNELS];
   int return_at [CHANNELS] = '{default: -1};
+  int return_times [CHANNELS][$];
   inject_t injections [CHANNELS][$];
   int inject_per_mille [CHANNELS];
   int inject_both_lanes [CHANNELS];
@@ -102,6 +115,8 @@ package lecc_tb_pkg;
   int replay_log [CHANNELS][$];
   response_t file_responses [CHANNELS][$];
   log_t expected_log [CHANNELS][$];
+  bit log_model_on;
+  event_t log_arrivals [$];
   int corrected_count [CHANNELS][2];
   int uncorrectable_count [CHANNELS][2];
   int read_latency_worst;

@@ -320,6 +320,9 @@ module lecc_tb_score
       saturating_add(uncorrectable_count[CHANNEL][1]);
     if (log_tracking && (class0 != CLASS_CLEAN || class1 != CLASS_CLEAN))
       expected_log[CHANNEL].push_back('{kind: err ? 2 : 1, entry: 0, addr: read.addr});
+    if (log_model_on && (class0 != CLASS_CLEAN || class1 != CLASS_CLEAN))
+      log_arrivals.push_back('{channel: CHANNEL, arrival: read_first_edge + READ_TO_EVENT, kind: err ? 2 : 1,
+                               addr: read.addr});
   endfunction
 
   function automatic void check_response();
