@@ -35,6 +35,8 @@ for corner in $corners; do
   rm -f "$out/alignment_$corner.txt"
   run clock_tree_$corner env CHECK_MODE=func CHECK_CORNER=$corner \
     sta -no_splash -threads 2 -exit scripts/clock_tree.tcl
+  run clock_segments_$corner env CHECK_MODE=func CHECK_CORNER=$corner \
+    sta -no_splash -threads 2 -exit scripts/clock_segments.tcl
 done
 run check_cells openroad -python -exit -no_splash -threads 2 scripts/check_cells.py \
   --chan-floorplan "$chan_floorplan" --chan "$chan_odb" --top "$top_odb"

@@ -62,6 +62,25 @@ else
   missed=1
 fi
 
+# a partition whose clk_dfi channel gate is renamed, which the segment check must miss
+gateless=$out/lecc_chan_no_gate.v
+sed 's/\\u_clock\.u_gate_dfi\.u_icg /\\u_clock.u_gate_dfi.u_spare /' "$CHAN_NETLIST" >"$gateless"
+expect_fail segments_missing_gate clock_segments_func_slow \
+  env CHAN_NETLIST="$gateless" CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -threads 2 -exit scripts/clock_segments.tcl
+
+# the weakened buffers stand behind the channel gate, so the partition's segment must grow
+env CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -threads 2 -exit scripts/clock_segments.tcl >"$out/segments_good.log" 2>&1
+expect_fail segments_weak_buffer segment_partition_clk_dfi_slow \
+  env CHAN_NETLIST="$weak" CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -threads 2 -exit scripts/clock_segments.tcl
+good=$(awk '$2 == "segment_partition_clk_dfi_slow" { print $4 }' "$out/segments_good.log")
+bad=$(awk '$2 == "segment_partition_clk_dfi_slow" { print $4 }' "$out/segments_weak_buffer.log")
+if [ -n "$good" ] && [ -n "$bad" ] && awk -v good="$good" -v bad="$bad" 'BEGIN { exit !(bad > good) }'; then
+  echo "selftest segments_weak_buffer: segment_partition_clk_dfi_slow rose from $good to $bad ps"
+else
+  echo "selftest segments_weak_buffer: MISS, segment_partition_clk_dfi_slow '$good' before and '$bad' after"
+  missed=1
+fi
+
 # half the partition's cells on SLVT, u_chan4 moved 4 um east, and the placed partition as the start
 openroad -python -exit -no_splash -threads 2 tests/own_checks/bad_layouts.py "$chan_odb" "$top_odb" "$out" >"$out/bad_layouts.log" 2>&1
 for case in "slvt slvt_share_lecc_chan" "channel channel_u_chan3_u_chan4" "utilization utilization_start_lecc_chan"; do
