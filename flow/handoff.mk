@@ -1,0 +1,83 @@
+BUILD ?= build
+PYTHON ?= /usr/bin/python3
+
+# routed databases to hand off, and where the views go
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CHAN ?= $(BUILD)/flow-chan/results/asap7/lecc_chan/base
+HANDOFF_TOP ?= $(BUILD)/flow-top/results/asap7/lecc_top/base
+
+.PHONY: handoff handoff-chan handoff-top handoff-check handoff-selftest handoff-pins
+
+handoff: handoff-chan handoff-top
+	scripts/handoff/manifest.sh $(HANDOFF) $(HANDOFF_CHAN) $(HANDOFF_TOP)
+
+# Each session reads the source database through links in a work folder of its own, so that the flow's
+# scripts write their views there and never beside the source.
+handoff_out = $(abspath $(HANDOFF))/$(1)
+handoff_results = $(abspath $(HANDOFF))/work/$(1)/results/asap7/$(1)/base
+handoff_run = NUM_CORES=1 flow/orfs.sh $(1) $(abspath $(HANDOFF))/work/$(1) run
+
+# partition
+handoff-chan:
+	rm -rf $(HANDOFF)/work/lecc_chan $(HANDOFF)/lecc_chan
+	mkdir -p $(call handoff_results,lecc_chan) $(call handoff_out,lecc_chan)
+	ln -s $(abspath $(HANDOFF_CHAN))/6_final.odb $(call handoff_results,lecc_chan)/6_final.odb
+	ln -s $(call handoff_out,lecc_chan)/lecc_chan.spef $(call handoff_results,lecc_chan)/6_final.spef
+	cp $(HANDOFF_CHAN)/6_final.gds $(HANDOFF)/lecc_chan/lecc_chan.gds
+	$(call handoff_run,lecc_chan) RUN_SCRIPT=$(CURDIR)/scripts/handoff/netlist.tcl RUN_LOG_NAME_STEM=netlist \
+	  HANDOFF_NETLIST=$(call handoff_out,lecc_chan)/lecc_chan.v HANDOFF_SPEF=$(call handoff_out,lecc_chan)/lecc_chan.spef
+	$(call handoff_run,lecc_chan) RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow ABSTRACT_SOURCE=6_final
+	$(call handoff_run,lecc_chan) RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=6_final
+	$(call handoff_run,lecc_chan) RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast ABSTRACT_SOURCE=6_final
+	cp $(addprefix $(call handoff_results,lecc_chan)/,lecc_chan.lef lecc_chan_slow.lib lecc_chan_typical.lib \
+	  lecc_chan_fast.lib) $(HANDOFF)/lecc_chan/
+ifdef ABSTRACT_CLEARANCE
+	$(PYTHON) flow/lecc_chan/abstract_clearance.py $(HANDOFF_CHAN)/6_final.def $(HANDOFF)/lecc_chan/lecc_chan.lef \
+	  $(ABSTRACT_CLEARANCE)
+endif
+	for mode in func shift; do \
+	  $(call handoff_run,lecc_chan) RUN_SCRIPT=$(CURDIR)/scripts/handoff/sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    HANDOFF_SDC_SOURCE=$(CURDIR)/constraints/lecc_chan_$$mode.sdc \
+	    HANDOFF_SDC=$(call handoff_out,lecc_chan)/lecc_chan_$$mode.sdc || exit 1; \
+	done
+
+# top, on the handed-off partition's views; the retry SRAM's only view is the kit's typical one
+handoff-top: handoff-chan
+	rm -rf $(HANDOFF)/work/lecc_top $(HANDOFF)/lecc_top
+	mkdir -p $(call handoff_results,lecc_top) $(call handoff_out,lecc_top)
+	ln -s $(abspath $(HANDOFF_TOP))/6_final.odb $(call handoff_results,lecc_top)/6_final.odb
+	ln -s $(call handoff_out,lecc_top)/lecc_top.spef $(call handoff_results,lecc_top)/6_final.spef
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/lecc_top/lecc_top.gds
+	$(call handoff_run,lecc_top) CHAN_ABSTRACT_DIR=$(call handoff_out,lecc_chan) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/handoff/netlist.tcl RUN_LOG_NAME_STEM=netlist \
+	  HANDOFF_NETLIST=$(call handoff_out,lecc_top)/lecc_top.v HANDOFF_SPEF=$(call handoff_out,lecc_top)/lecc_top.spef
+	$(call handoff_run,lecc_top) CHAN_ABSTRACT_DIR=$(call handoff_out,lecc_chan) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lecc_top/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(call handoff_run,lecc_top) CHAN_ABSTRACT_DIR=$(call handoff_out,lecc_chan) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lecc_top/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
+	  'TYPICAL_LIB_FILES=$$(call mended,$$(TC_NLDM_LIB_FILES)) $$(SRAM_LIB) $$(CHAN_ABSTRACT_DIR)/lecc_chan_typical.lib'
+	$(call handoff_run,lecc_top) CHAN_ABSTRACT_DIR=$(call handoff_out,lecc_chan) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lecc_top/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	cp $(addprefix $(call handoff_results,lecc_top)/,lecc_top.lef lecc_top_slow.lib lecc_top_typical.lib \
+	  lecc_top_fast.lib) $(HANDOFF)/lecc_top/
+	for mode in func shift; do \
+	  $(call handoff_run,lecc_top) CHAN_ABSTRACT_DIR=$(call handoff_out,lecc_chan) \
+	    RUN_SCRIPT=$(CURDIR)/scripts/handoff/sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    HANDOFF_SDC_SOURCE=$(CURDIR)/constraints/lecc_top_$$mode.sdc \
+	    HANDOFF_SDC=$(call handoff_out,lecc_top)/lecc_top_$$mode.sdc || exit 1; \
+	done
+
+# read-back of the views, and the same checks on broken copies, which must fail
+handoff-check:
+	scripts/handoff/readback.sh $(HANDOFF)
+
+handoff-selftest:
+	scripts/handoff/selftest.sh $(HANDOFF)
+
+# pin tables of the integration notes, from the handed-off LEFs
+handoff-pins:
+	$(PYTHON) scripts/handoff/pin_table.py $(HANDOFF)/lecc_chan/lecc_chan.lef $(HANDOFF)/lecc_top/lecc_top.lef \
+	  >doc/integration_pins.rst

@@ -1,0 +1,138 @@
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(CHECK_CORNER)
+set view $::env(HANDOFF_LIBERTY)
+set netlist $::env(HANDOFF_NETLIST)
+set work $::env(HANDOFF_WORK)
+set failures 0
+
+proc check {name figure limit pass} {
+  puts "CHECK $name [expr {$pass ? "PASS" : "FAIL"}] $figure $limit"
+  if {!$pass} {
+    incr ::failures
+  }
+}
+
+# ports of the level's own module in the netlist, as {direction range name}
+proc netlist_ports {netlist level} {
+  set ports {}
+  set inside 0
+  set file [open $netlist]
+  while {[gets $file line] >= 0} {
+    if {[regexp "^module $level " $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*(\S+);} $line -> direction range name]} {
+      lappend ports [list $direction $range $name]
+    } elseif {$inside && [regexp {^\s*(wire|[A-Za-z]\w*\s+\S+\s*\(|endmodule)} $line]} {
+      break
+    }
+  }
+  close $file
+  if {![llength $ports]} {
+    error "$netlist: no ports of module $level"
+  }
+  return $ports
+}
+
+# a wrapper that instantiates the view with every port of the netlist
+proc write_wrapper {ports level path} {
+  set file [open $path w]
+  puts $file "module handoff_wrapper ([join [lmap port $ports { lindex $port 2 }] ", "]);"
+  foreach port $ports {
+    lassign $port direction range name
+    puts $file "  $direction $range $name;"
+  }
+  set connections [lmap port $ports { format ".%s(%s)" [lindex $port 2] [lindex $port 2] }]
+  puts $file "  $level view ([join $connections ", "]);"
+  puts $file "endmodule"
+  close $file
+}
+
+proc main {} {
+  global level corner view netlist work
+
+  if {![file readable $view]} {
+    error "$view is missing"
+  }
+  read_liberty $view
+  set library [get_libs -quiet ${level}_$corner]
+  if {$library eq ""} {
+    error "$view holds no library ${level}_$corner"
+  }
+  if {[get_lib_cells -quiet ${level}_$corner/$level] eq ""} {
+    error "$view holds no cell $level"
+  }
+
+  set ports [netlist_ports $netlist $level]
+  file mkdir $work
+  set wrapper $work/wrapper_${level}_$corner.v
+  write_wrapper $ports $level $wrapper
+  read_verilog $wrapper
+  link_design handoff_wrapper
+
+  # every port bit of the netlist is a pin of the view, in the same direction, and the view has no other
+  set wrong 0
+  set bits 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    incr bits
+    set pin [get_pins -quiet view/$name]
+    if {$pin eq "" || [get_property $pin direction] ne [get_property $port direction]} {
+      puts "  port $name: [expr {$pin eq "" ? "no pin on the view" : "direction [get_property $pin direction] on the view"}]"
+      incr wrong
+    }
+  }
+  # the supply pins of the view have no port in the netlist
+  set pins [llength [get_pins view/*]]
+  set supplies [llength [get_pins -quiet {view/VDD view/VSS}]]
+  check liberty_pins_${level}_$corner $wrong 0 [expr {$wrong == 0 && $pins == $bits + $supplies}]
+  puts "$level $corner: $bits netlist port bits, $pins view pins of which $supplies supply pins"
+
+  # inputs with a setup arc, for the comparison with the layout
+  set text [read [set file [open $view]]][close $file]
+  set checked {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {timing_type : setup_} $line] && [lindex $checked end] ne $pin} {
+      lappend checked $pin
+    }
+  }
+  set file [open $work/setup_${level}_$corner.txt w]
+  puts $file [join $checked "\n"]
+  close $file
+
+  # clock insertion of the final trees
+  set clock_paths [regexp -all {timing_type : max_clock_tree_path} $text]
+  check liberty_clock_insertion_${level}_$corner $clock_paths 1 [expr {$clock_paths >= 1}]
+
+  # Arrivals at the outputs from a rising edge at the view's clock pins, with the constraints' load. The
+  # clocks are propagated, or the view's clock insertion is taken off its clock-to-output arcs.
+  foreach clock [lsort -unique [regexp -all -inline {related_pin : "[^"]+"} $text]] {
+    regexp {"([^"]+)"} $clock -> name
+    create_clock -name $name -period 1000 [get_ports $name]
+  }
+  set_propagated_clock [all_clocks]
+  set_load $::env(HANDOFF_LOAD) [all_outputs]
+  sta::worst_slack_cmd max
+  set table [open $work/model_${level}_$corner.txt w]
+  set timed 0
+  foreach port [all_outputs] {
+    set pin [get_pins view/[get_full_name $port]]
+    set values [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      get_property $pin $property
+    }]
+    if {[lsearch -regexp $values {^-?[0-9.e+-]+$}] < 0} continue
+    puts $table "[get_full_name $port] $values"
+    incr timed
+  }
+  close $table
+  check liberty_output_arcs_${level}_$corner $timed 1 [expr {$timed >= 1}]
+}
+
+if {[catch main message]} {
+  puts stderr $message
+  check liberty_read_${level}_$corner unread - 0
+  exit 2
+}
+exit [expr {$failures ? 1 : 0}]
