@@ -181,6 +181,8 @@ ci-early-top: ci-top-synth
 
 # the views come from the routed partition, or from ABSTRACT_SOURCE (a stage name) where it is given
 ABSTRACT_SOURCE ?= 6_final
+# the top's last strip rail reaches 9 nm into the partitions' south edge; one M2 pitch clears it
+ABSTRACT_CLEARANCE = 0.036
 chan-views-only:
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
 	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
@@ -188,6 +190,9 @@ chan-views-only:
 	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical \
 	  'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+	$(PYTHON) flow/lecc_chan/abstract_clearance.py $(CHAN_RESULTS)/lecc_chan_abstract_source.def \
+	  $(CHAN_RESULTS)/lecc_chan.lef $(ABSTRACT_CLEARANCE)
 
 clean:
 	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*
+include flow/handoff.mk

@@ -53,6 +53,7 @@ export LECC_STRAP_M6 = 0.288 0.096 5.400 0.513
 export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_GLOBAL_PLACE_TCL = $(LECC_FLOW)/scan_stitch.tcl
 export LECC_SCAN_CHAINS = 4
+export LECC_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(LECC_FLOW)/supplies.tcl
 
 # clock tree, with timing repair in the hook once the constraints see the tree
@@ -63,6 +64,16 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # leaves of 30 sinks within 60 um gave up to 74.9 ps of clock slew at the typical corner (limit 60 ps)
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+export LECC_FLOW
+export LECC_CHANNEL_GATE_CELL = ICGx5_ASAP7_75t_SL
+export LECC_FREE_BUFFER_CELL = BUFx12_ASAP7_75t_SL
+export LECC_LEAF_GATE_CELL = ICGx5_ASAP7_75t_SL
+export LECC_LEAF_GATE_FLOPS = 16
+export LECC_LEAF_GATE_CLUSTER_SIZE = 12
+export LECC_LEAF_GATE_CLUSTER_DIAMETER = 40
+export LECC_CLOCK_SLEW_TARGET = 50
+export LECC_BALANCE_CELL = BUFx2_ASAP7_75t_SL
+export LECC_BALANCE_TOLERANCE = 8
 export HOLD_SLACK_MARGIN = 10
 # The second routed partition missed setup by 20.1 ps at sign-off (rst_ctl_n to a channel clock gate's
 # enable) and had 58 pins over the 320 ps slew limit, up to 361 ps (scan enable nets at SE pins), where the

@@ -45,7 +45,15 @@ proc port_input_net {port} {
       return [output_net $inst Y]
     }
   }
-  return $net
+
+  # port buffering skipped the port, which drove nothing before the stitch
+  set name "[string map {\[ _ \] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster $::env(LECC_PORT_BUFFER_CELL)] $name]
+  [$buffer findITerm A] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return [output_net $buffer Y]
 }
 
 # drive an output port, or its port buffer, from a net, and drop the tie cell that held it
@@ -59,6 +67,23 @@ proc drive_output {port net} {
       set load [$inst findITerm A]
     }
   }
+  # A port that a tie cell held got no buffer at port buffering, which runs ahead of the stitch.
+  if {$load eq $bterm} {
+    set name "[string map {\[ _ \] {}} $port]_buffer"
+    set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster $::env(LECC_PORT_BUFFER_CELL)] $name]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$port_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    return
+  }
+
   set old [$load getNet]
   $load disconnect
   $load connect $net

@@ -35,3 +35,8 @@ close $arrival
 
 write_timing_model -library_name lecc_chan_$corner $::env(RESULTS_DIR)/lecc_chan_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/lecc_chan.lef
+
+# the source's shapes, against which abstract_clearance.py trims the abstract
+if {$corner eq "slow"} {
+  write_def $::env(RESULTS_DIR)/lecc_chan_abstract_source.def
+}
