@@ -1,9 +1,11 @@
-# The tree builder builds each clock net alone (pre_cts.tcl gives it the list), so the trees of the
-# divider's three gates and of the SRAM clock gates are not balanced against each other. The top's own
-# sinks must meet the partitions' registers (DR-6), so each top branch gets delay stages at its root until
-# its mean arrival at the slow corner meets the partitions' mean register arrival: their clock pin arrival
-# plus the mean that their timing views give. A branch is the register tree of a divider gate or one SRAM
-# clock gate; the register block's clk_reg tree meets the clk_dfi target.
+# The tree builder builds each clock net alone (pre_cts.tcl gives it the list), so the top sinks' trees
+# of the divider's three gates and of the SRAM clock gates are not balanced against each other or against
+# the trunks. The top's own sinks must meet the partitions' registers (DR-6), so each top branch gets delay
+# stages at its root until its mean arrival at the slow corner meets the partitions' mean register
+# arrival: their clock pin arrival plus the mean that their timing views give. The whole top-sink tree of
+# a gate is first delayed behind its buffer until its latest branch meets the target, and then each earlier
+# branch on its own. A branch is the register tree of a divider gate or one SRAM clock gate; the register
+# block's clk_reg tree meets the clk_dfi target.
 
 # hooks are sourced inside a procedure, so the arrival file is read at global level
 namespace eval :: [list source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.tcl]
@@ -105,43 +107,67 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-foreach {clock gate} {clk_dfi u_clk_div.u_gate_dfi.u_icg clk_ctl u_clk_div.u_gate_ctl.u_icg} {
-  set pins {}
-  foreach partition $partitions { lappend pins $partition/$clock }
-  set target [expr {[lecc_mean_arrival $pins $clock] + $::chan_mean_arrival($clock)}]
-  set ::lecc_target($clock) $target
-
-  # the register tree: the loads of the gate's output with neither a partition nor a clock gate below
-  set root [[[$block findInst $gate] findITerm GCLK] getNet]
-  set branch_pins {}
+# the top sinks' buffer of a divider gate: the load of its output that reaches no partition
+proc lecc_sink_buffer {gate} {
+  set root [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
   foreach load [$root getITerms] {
-    if {![$load isInputSignal]} continue
-    if {![lecc_reaches $load partition] && ![lecc_reaches $load gate]} {
-      lappend branch_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    }
+    if {[$load isInputSignal] && ![lecc_reaches $load partition]} { return [$load getInst] }
   }
-  if {![llength $branch_pins]} { utl::error FLW 740 "$clock: no register branch at $gate" }
-  lecc_balance "$clock registers" $branch_pins [list mean_clock_arrival $clock slow] $target
+  utl::error FLW 748 "$gate: no top sinks' buffer on [$root getName]"
+}
 
-  # each SRAM clock gate, measured at its SRAMs' clock pins
-  set sram_gates {}
-  foreach pin [lecc_pins_below $root {ICG*}] { lappend sram_gates [$pin getInst] }
-  utl::info FLW 745 "$clock: [llength $sram_gates] clock gates below $gate"
-  foreach sram_gate $sram_gates {
+# the latest mean of a gate's branches: its registers and the SRAMs of each of its SRAM clock gates
+proc lecc_latest {clock registers sram_groups} {
+  set latest {}
+  if {$registers} { lappend latest [mean_clock_arrival $clock slow] }
+  foreach group $sram_groups { lappend latest [lecc_mean_arrival [lindex $group 1] $clock] }
+  return [tcl::mathfunc::max {*}$latest]
+}
+
+foreach {clock gate} {clk_dfi u_clk_div.u_gate_dfi.u_icg clk_ctl u_clk_div.u_gate_ctl.u_icg clk_reg u_clk_div.u_gate_reg.u_icg} {
+  if {$clock ne "clk_reg"} {
+    set pins {}
+    foreach partition $partitions { lappend pins $partition/$clock }
+    set ::lecc_target($clock) [expr {[lecc_mean_arrival $pins $clock] + $::chan_mean_arrival($clock)}]
+  } else {
+    set ::lecc_target($clock) $::lecc_target(clk_dfi)
+  }
+  set target $::lecc_target($clock)
+
+  # branches: the registers, with neither a partition nor a clock gate below, and each SRAM clock gate
+  set sink_buffer [lecc_sink_buffer $gate]
+  set sink_net [[$sink_buffer findITerm Y] getNet]
+  set register_pins {}
+  foreach load [$sink_net getITerms] {
+    if {![$load isInputSignal] || [lecc_reaches $load gate]} continue
+    lappend register_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  set sram_groups {}
+  foreach pin [lecc_pins_below $sink_net {ICG*}] {
+    set sram_gate [$pin getInst]
     set sram_pins {}
-    foreach pin [lecc_pins_below [[$sram_gate findITerm GCLK] getNet] $::env(SRAM_MASTER)] {
-      lappend sram_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    foreach sram_pin [lecc_pins_below [[$sram_gate findITerm GCLK] getNet] $::env(SRAM_MASTER)] {
+      lappend sram_pins "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
     }
-    if {![llength $sram_pins]} continue
-    lecc_balance [$sram_gate getName] [list "[$sram_gate getName]/CLK"] \
-      [list lecc_mean_arrival $sram_pins $clock] $target
+    if {[llength $sram_pins]} { lappend sram_groups [list $sram_gate $sram_pins] }
+  }
+  set registers [expr {[llength $register_pins] > 0}]
+  utl::info FLW 745 "$clock: [llength $register_pins] register branches and [llength $sram_groups] SRAM clock gates below [$sink_buffer getName]"
+
+  # The whole tree, behind the top sinks' buffer, until its latest branch meets the target. The stages go
+  # behind the buffer because the gate's own net is a trunk net, which repair may not touch.
+  set tree_pins {}
+  foreach load [$sink_net getITerms] {
+    if {[$load isInputSignal]} { lappend tree_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+  }
+  lecc_balance "$clock top sinks" $tree_pins [list lecc_latest $clock $registers $sram_groups] $target
+
+  # then each branch
+  if {[llength $register_pins]} {
+    lecc_balance "$clock registers" $register_pins [list mean_clock_arrival $clock slow] $target
+  }
+  foreach group $sram_groups {
+    lassign $group sram_gate sram_pins
+    lecc_balance [$sram_gate getName] [list "[$sram_gate getName]/CLK"] [list lecc_mean_arrival $sram_pins $clock] $target
   }
 }
-
-# the register block's divided clock meets the clk_dfi registers that it exchanges data with
-set root [[[$block findInst u_clk_div.u_gate_reg.u_icg] findITerm GCLK] getNet]
-set branch_pins {}
-foreach load [$root getITerms] {
-  if {[$load isInputSignal]} { lappend branch_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }
-}
-lecc_balance "clk_reg registers" $branch_pins [list mean_clock_arrival clk_reg slow] $::lecc_target(clk_dfi)

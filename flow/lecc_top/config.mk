@@ -70,7 +70,10 @@ export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
 export PARTITION_ROW_X = $(word 9,$(OUTLINE))
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
-export SCAN_EXCLUDE_INSTANCES = *u_sync*
+# The divider's phase counter stays out of the chains: clocked at the root, 300 to 350 ps ahead of the
+# balanced trees, its scan input missed functional setup from any neighbour (-225 ps behind a lock-up
+# latch in mid-chain), and at a chain's end it put the scan port 0.5 ns off the port budget (route 3).
+export SCAN_EXCLUDE_INSTANCES = *u_sync* u_clk_div.phase*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export SRAM_MASTER = fakeregfile_128x64
@@ -98,13 +101,22 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 
 # clock tree: port budgets follow the built tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-# Clock tree: pre_cts.tcl gives the builder each clock net (the mux output and every gate's output) as a
-# tree of its own, and clock_balance.tcl balances the trees against each other and against the partitions'
-# registers afterwards. Each partition clock pin and clock gate gets a leaf buffer of its own: clusters of
-# four partition pins on one leaf gave 210 ps (clk_dfi) and 650 ps (clk_ctl) of slew at the pins in the
-# first tree. A cluster size of one crashed the builder (signal 11 in checkUpstreamConnections).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+# Clock tree: clock_trunk.tcl builds a balanced trunk of each divider gate to the eight partitions' clock
+# pins and gives the gate's other loads one buffer. pre_cts.tcl gives the builder those top sinks' nets and
+# every other clock gate's output as trees of their own, and clock_balance.tcl balances them against the
+# partitions' registers afterwards. The builder's long-wire repair of clock nets is left off, because in
+# route 3 it put a BUFx16f on a 41 fF leaf of the clk_ctl registers (201 ps of slew at sign-off).
+# Trunk cell: at the trunk's loads of 10 to 25 fF BUFx12f is about 5 ps faster a stage than BUFx24, and an
+# INVx11 trunk was no faster than either, since each stage then loads the last with 6.3 fF.
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+# Longest wire (um) that a trunk cell drives to the next. The 111 um arms from the root gave 78 ps of slew
+# at the slow corner, and the 94 um from the clk_dfi pin to a repeater 68 ps.
+export CLOCK_TRUNK_SPAN = 65
+# The builder's clusters of 30 registers within 60 um left leaves up to 371 um long, with 393 ps of slew
+# at the slow corner. Each SRAM clock pin gets a leaf of its own; a macro cluster size of one crashed the
+# builder (signal 11 in checkUpstreamConnections).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 20 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -macro_clustering_size 4 -macro_clustering_max_diameter 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -118,3 +130,4 @@ export SKIP_REPORT_METRICS = 1
 # counted; the overflow is then a sign-off miss, not a stop.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl

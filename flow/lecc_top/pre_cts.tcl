@@ -36,14 +36,25 @@ while {[llength $pending]} {
   }
 }
 
-# Each clock net gets its own tree: the mux output and every clock gate's output. Without the list the tree
-# builder balanced the three gates' trees against each other through the divider, and put 25 delay stages
-# ahead of the clk_ctl gate and 39 behind it in the first tree. Balancing across the gates and to the
-# partitions' registers is done by clock_balance.tcl after the tree.
-set root_gate [[ord::get_db_block] findInst u_clk_div.u_gate_dfi.u_icg]
-set clock_nets [list [[[$root_gate findITerm CLK] getNet] getName]]
+# the divider's three gates take the SLVT gate of their size, and stay identical
+foreach gate {u_clk_div.u_gate_dfi.u_icg u_clk_div.u_gate_ctl.u_icg u_clk_div.u_gate_reg.u_icg} {
+  set master [[[[ord::get_db_block] findInst $gate] getMaster] getName]
+  set fast [regsub {_ASAP7_75t_[RLS]+$} $master _ASAP7_75t_SL]
+  if {$fast ne $master} {
+    replace_cell $gate $fast
+    utl::info FLW 726 "divider gate $gate: $master to $fast"
+  }
+}
+
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+
+# The builder gets the top sinks' net of each divider gate and the output of every other clock gate as
+# trees of their own, and never a trunk net, which it would buffer again. A gate's output left off the
+# list gets no tree. Balancing across the gates and to the partitions' registers is done by
+# clock_balance.tcl.
+set clock_nets $::clock_sink_nets
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+  if {![string match {ICG*} [[$inst getMaster] getName]] || [string match u_clk_div.* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} { lappend clock_nets [$net getName] }
 }

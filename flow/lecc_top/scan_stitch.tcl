@@ -98,6 +98,9 @@ foreach inst [$::scan_block getInsts] {
   lappend flops [list $inst $branch [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 if {[llength $flops] == 0} { error "scan: no scan flop" }
+foreach flop $flops {
+  if {[lindex $flop 1] eq "root"} { error "scan: [[lindex $flop 0] getName] is clocked at the clock root" }
+}
 set flops [lsort -real -index 2 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
 
