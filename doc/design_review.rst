@@ -4,7 +4,9 @@ Alkanet-LECC design review
 The plan was reviewed before design work against the requirements, and a
 second review of the plan followed. Rows DR-1 to DR-10 come from the first and
 rows SR-1 to SR-6 from the second. Row PM-1 is a hazard that the pipeline
-model found in the design. Each failing case is stated against the plan or the
+model found in the design. Rows CR-1 to CR-10 come from a review of the
+redesigned clock distribution, made against the requirements and the
+specification alone. Each failing case is stated against the plan or the
 design as it stood, and each fix is the one now in the specification. Checks
 marked not yet run are planned and have no result, and a check marked open
 has been run and does not yet pass.
@@ -159,3 +161,94 @@ has been run and does not yet pass.
        fallen because of the hold and the write pipe and row writes are
        clear. Every round, a restarted one too, starts only after it.
      - pipeline model, test=flags
+   * - CR-1
+     - The divider's phase counter is clocked at the root, about 350 ps ahead
+       of every balanced ``clk_dfi`` sink, so the phase-load path from the
+       reset registers and the counter's scan neighbours cross that skew.
+     - high
+     - No change to the structure: the counter's outputs enable the divider
+       gates at the root and must meet their gating check there. The counter
+       is part of the clock root and outside the skew figures, its paths are
+       timed in both modes, and it stays out of the scan chains like the reset
+       synchronisers. In mid-chain behind a lock-up latch its scan input
+       missed functional setup by 225 ps, and at a chain's end it put the scan
+       port 0.5 ns off the port budget.
+     - sign-off slack in func and shift, ``make scan-flush``
+   * - CR-2
+     - The trees are balanced on means, while the 80 ps and 100 ps targets
+       bound extremes, so two branches with equal means and wide spreads, or
+       a top tree at the edge of its 50 ps window, pass the balance and miss
+       the target.
+     - high
+     - The skew figures take the late arrival at every sink at the slow and
+       the fast corner (within each partition, across the hierarchy, the top's
+       registers and SRAMs against the partitions' mean, crossing flops), and
+       a miss stands in the open items.
+     - ``make own-checks`` on the final databases
+   * - CR-3
+     - The top has no port for ``clk_ctl``, ``clk_reg`` or the phase, so the
+       SoC cannot tell which ``clk_dfi`` edge is a ``clk_ctl`` edge, and the
+       top's timing view carries no arc at the ``ctl_`` and ``reg_`` ports.
+     - high
+     - The phase is fixed by the full reset, which the SoC sequences (the
+       Divider section and the integration notes give the edges), and the
+       top's constraints time those ports against the divided clocks at their
+       mean arrival. The top's timing view is open.
+     - ``make alignment`` on the final netlists, hand-off read-back (open)
+   * - CR-4
+     - If the tracker allocated at the request's clk_ctl edge on clk_dfi
+       flops, the first write to an idle channel would meet a closed
+       ``clk_dfi`` gate.
+     - high, if so
+     - Not a fault: the request opens the ``clk_ctl`` gate at the edge that
+       accepts it, and the ``clk_dfi`` gate opens from W0's valid before any
+       ``clk_dfi`` stage of the write path or the tracker takes the burst.
+     - every bench test starts from idle channels with closed gates
+       (test=workload, test=reset_min)
+   * - CR-5
+     - The budget table mixed means with the cap, which binds the latest
+       sink, and had no row for the top's own sinks or the delay stages.
+     - medium
+     - The segment check splits the insertion at the latest sink of each
+       clock at both corners, and the budget table gives worst-sink figures.
+     - ``make own-checks`` (segment check)
+   * - CR-6
+     - Partition ports are budgeted at the partition's mean arrival, so the
+       top's window of 50 ps and its spread fall on the top's hold repair in
+       the band.
+     - medium
+     - No change: the top repairs hold at both corners after the tree and
+       after global route, and flat timing times every boundary path.
+     - sign-off slack of the top, ``make own-checks`` (flat timing)
+   * - CR-7
+     - The balance is made at the slow corner only, and the top's delay
+       cells shrink faster than the trunk's wire toward the fast corner.
+     - medium
+     - The skew and hold figures are read at both corners.
+     - ``make own-checks`` at the slow and fast corners, sign-off slack
+   * - CR-8
+     - The specification did not state the 60 ps clock slew limit, the slew
+       step ran once, and the ``clk_scan`` leg from the west pin to the root
+       mux was not designed.
+     - medium
+     - The limit is stated. Each level reports the clock drivers still over
+       its slew target after the copies, and sign-off reads the slew at every
+       clock pin in both modes.
+     - sign-off clocks (slew in func and shift)
+   * - CR-9
+     - A leaf gate copied from a synthesis gate with its test enable tied low
+       would stop shift for its flops, and a gate whose enable left out a
+       flop's synchronous reset would keep the reset from it.
+     - medium
+     - Every input of the synthesis gate, the test enable too, is copied to
+       each leaf gate. The gates' enables come from synthesis, whose netlist
+       is proven equal to the RTL with the gates in it.
+     - sign-off equiv and gate-level runs, ``make scan-flush`` on the final
+       netlists
+   * - CR-10
+     - The Divider section placed the root at the band's centre, the clock
+       pins' layers were not given, and the divided clocks' waveforms were not
+       stated.
+     - low
+     - Corrected in the specification.
+     - the specification's Divider, Distribution and Pins and layers sections

@@ -620,9 +620,14 @@ register block decodes ``reg_addr`` at the clk_reg edge that samples
 32-bit counter word at that edge, beside its partition.
 
 Each retry unit holds its channel's event register, which takes the read events
-and the write error of each round. The log keeps a clk_dfi copy of every event
+and the write error of each round. The log keeps a clk_reg copy of every event
 register and selects from the copies, at most one event per clk_reg cycle,
-round robin over the channels, into its 16 entries. The round-robin choice
+round robin over the channels, into its 16 entries. The copy gives the
+selection and the write into the entries a whole clk_reg cycle. With a clk_dfi
+copy the selection had one clk_dfi period and missed setup by 115.2 ps at the
+slow corner (lecc_top route 3). The copy of the channel taken at an edge is
+cleared at that edge, because its event register is freed only two clk_dfi
+edges later. The round-robin choice
 rotates the requests so that the channel after the last one taken comes first,
 and a priority encoder then picks the first full copy. The take goes back to the
 retry unit through a clk_dfi register there, so that no logic follows the long
@@ -679,14 +684,17 @@ its reason written in the constraints, and none is a false path.
 Divider
 ~~~~~~~
 
-The clock root sits at the centre of the north band. It has the scan clock mux
+The clock root stands at the foot of the band, over the channel between
+``u_chan3`` and ``u_chan4`` where ``clk_dfi`` enters. It has the scan clock mux
 (``scan_mode`` selects ``clk_scan``), then a 2-bit phase counter on the root
 clock and three identical clock gates. The ``clk_ctl`` gate is enabled when
 phase bit 0 is 1 and the ``clk_reg`` gate when the phase is 3. The
 ``clk_dfi`` gate is always enabled, so that the three roots leave the divider
 through matched cells. ``clk_ctl`` thus rises on every clk_dfi edge at which
 the phase goes from 1 to 2 or from 3 to 0, and ``clk_reg`` where it goes from 3
-to 0. In shift mode the gates' test enable passes ``clk_scan`` to every branch.
+to 0. Each divided clock is high for one clk_dfi high phase
+(468.75 ps) in its period, so ``clk_ctl`` has a duty cycle of 25% and
+``clk_reg`` of 12.5%, and both rise with ``clk_dfi``. In shift mode the gates' test enable passes ``clk_scan`` to every branch.
 
 The phase counter is never held, so ``clk_ctl`` and ``clk_reg`` run through
 every reset. It is loaded with 0 only at the release of a full reset, on the
@@ -706,10 +714,21 @@ Distribution
 ~~~~~~~~~~~~
 
 ``clk_dfi`` enters at the south edge in the channel between ``u_chan3`` and
-``u_chan4`` and runs up that channel to the root. Balanced trunks of the three
-clocks run east and west along the band on M7 and M6, with a tap above each
-partition. Each partition has its ``clk_dfi`` and ``clk_ctl`` pins at the
-centre of its north edge, with a clock gate on each behind the pin.
+``u_chan4`` and runs up that channel, through repeaters at most 65 um apart,
+to the root at the foot of the band over the same channel. The root's mux and
+the three divider gates stand together there, fixed. Each divider gate drives
+only two loads: the first cell of its trunk and one buffer for the top's own
+sinks of that clock. The trunk is a binary tree of BUFx12f cells built by
+``flow/lecc_top/clock_trunk.tcl`` from the partitions' pin positions: a cell
+midway between the two halves at each branch point, a repeater halfway along
+every arm longer than 65 um, and a leaf cell straight over each partition pin,
+so that every pin sees the same stages and the same wire. The ``clk_dfi`` and
+``clk_ctl`` trunks stand in adjacent rows at the band's foot, and their nets
+carry a rule of double width and spacing on M6 and M7. The tree builder and
+repair leave the trunk alone. ``clk_reg`` reaches no partition and has only the
+buffer for its top sinks. Each partition has its ``clk_dfi`` and ``clk_ctl``
+pins at the centre of its north edge, with a clock gate on each behind the
+pin.
 
 A partition's gates are enabled while the channel is busy (tracker not empty,
 a read queued or outstanding, or any pipeline stage valid), while its
@@ -720,11 +739,33 @@ wakes the channel at the edge that accepts it. The reset term comes straight
 from the reset inputs, so a reset reaches every flop even when the channel is
 idle or has powered up looking idle.
 
+Inside a partition each clock pin drives its channel gate, placed in the row
+under the pin, and one buffer for the clock's few free flops (the gate's
+enable logic and the write-error sampler). Synthesis gates every group of four
+or more flops that share an enable. Ahead of the tree each such gate is split
+by location into leaf gates of at most 16 flops, copies with the same enable,
+so that a leaf gate stands where a leaf buffer would and no tree grows below
+it. The tree builder is given only the channel gates' outputs and the free
+buffers' outputs. After the tree every clock driver whose sinks see more than
+50 ps of slew at the slow corner gets a copy beside it, on the same inputs,
+which takes the half of its sinks farthest from it, so that no sink moves to
+another tree level. Then each branch at those outputs gets delay
+stages until its mean register arrival at the slow corner meets the latest
+branch of either clock, so that ``clk_dfi`` and ``clk_ctl`` reach their
+registers at one insertion. The tree's cells are then held in place while
+timing repair adds its buffers. In the first routed partitions the builder had
+grown a tree of two or three levels below each of the 123 synthesis gates and
+delayed every other branch to match, 319 ps (``clk_dfi``) and 355 ps
+(``clk_ctl``) from the pins on average.
+
 The top's own sinks are the SRAM clocks (one gate per channel for each SRAM
-port), the retry units and the register block. They are balanced to the
-partitions' mean register arrival, taken from the partitions' timing views,
-within 50 ps, because the 188-bit retry buses and the counter reads cross
-between them.
+port), the retry units and the register block. The tree builder grows their
+trees from the top-sink buffers and the SRAM gates, and
+``flow/lecc_top/clock_balance.tcl`` then adds delay stages at the head of each
+until its mean arrival meets the partitions' mean register arrival (the
+partition pin's arrival plus the mean that the partition's timing view gives).
+They must lie within 50 ps of that mean, because the 188-bit retry buses and
+the counter reads cross between them.
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +787,14 @@ between them.
 The total stays under the limits of 595 ps for ``clk_dfi`` and 714 ps for the
 divided clocks. Skew is at most 80 ps within a partition and 100 ps across the
 hierarchy, including ``clk_dfi`` against the divided clocks at crossing flops.
+The skew figures take the late arrival at every sink, at the slow and the fast
+corner, while the trees are balanced on means at the slow corner, so a branch
+whose spread is wide shows in the figures and not in the balance. The divider's
+phase counter is clocked at the root, ahead of the trees, because its outputs
+enable the divider gates there. It is part of the clock root and outside the
+skew figures, and its paths are timed like every other. Clock slew is at most
+60 ps at every pin of a tree, and the trees are built to meet it at the slow
+corner.
 
 Resets
 ------
@@ -988,7 +1037,7 @@ Pins and layers
      - retry buses, 384
    * - ``lecc_chan``
      - north, centre
-     -
+     - M5
      - ``clk_dfi``, ``clk_ctl``
    * - ``lecc_chan``
      - west and east, upper part
@@ -1004,11 +1053,12 @@ Pins and layers
      - controller ports, 4,864, and ``rst_ctl_n``
    * - ``lecc_top``
      - south
-     -
-     - DFI ports, ``clk_dfi``, ``rst_dfi_n``
+     - M5
+     - DFI ports, ``clk_dfi`` (over the channel between ``u_chan3`` and
+       ``u_chan4``), ``rst_dfi_n``
    * - ``lecc_top``
      - west
-     -
+     - M4
      - register port, ``rst_reg_n``, ``clk_scan``, scan ports
 
 A partition's north edge has 27.8 tracks per um on M3 (36 nm pitch) and 20.8
@@ -1038,8 +1088,12 @@ on this copy, which is a single typical view, are estimates.
 Scan
 ----
 
-The design has full scan. Every flop except the reset synchronisers' is an
-ASAP7 ``SDFH*`` scan flop. Chains are stitched by location inside each level,
+The design has full scan. Every flop except the reset synchronisers' and the
+divider's two-bit phase counter is an ASAP7 ``SDFH*`` scan flop. The counter is
+clocked at the root, 300 to 350 ps ahead of the balanced trees, so in a chain
+its scan input would miss functional setup from any neighbour, and at a chain's
+end it would put the scan port far off the port budget. In shift mode its
+outputs only enable the divider gates, whose test enable overrides them. Chains are stitched by location inside each level,
 four per partition and four of the top's own, with lock-up latches where a
 chain crosses from one clock branch to another. The top connects each
 partition's chains to its own ``scan_in`` and ``scan_out`` pins, 36 in all.
