@@ -130,4 +130,7 @@ export SKIP_REPORT_METRICS = 1
 # counted; the overflow is then a sign-off miss, not a stop.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 10
+# cells deeper than this under the band, in a channel that their partition pin does not face, move up
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export LECC_CHANNEL_CELL_DEPTH = 20
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
