@@ -60,17 +60,20 @@ before it.
 Port budgets
 ------------
 
-Each budget is the input and output delay outside the block, counted from the
-mean clock arrival at the port registers.
+Each budget is the delay outside the block at a port, counted from the mean
+clock arrival at the port registers. The least delay outside is 0 ps at every
+timed port. In sign-off every input is driven by a ``BUFx4_ASAP7_75t_R``
+(``clk_dfi`` and ``clk_scan`` by a ``BUFx8_ASAP7_75t_R``) and every output
+drives 10 fF.
 
-.. list-table::
+.. list-table:: Budgets of ``lecc_top`` in the functional mode (``func``)
    :header-rows: 1
-   :widths: 20 14 18 24 24
+   :widths: 30 12 14 20 24
 
    * - Ports
      - Edge
      - Clock
-     - Budget
+     - Delay outside
      - Share of the period
    * - ``ctl_*``
      - north
@@ -87,6 +90,104 @@ mean clock arrival at the port registers.
      - ``clk_reg``
      - 1,875 ps in and out
      - 50%
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - west
+     - ``clk_dfi``
+     - 94 ps in and out
+     - 10%
+   * - ``rst_dfi_n``, ``rst_ctl_n``, ``rst_reg_n``
+     - south, north, west
+     -
+     - 937.5 ps from the pin to the first synchroniser stage, no hold check
+     -
+   * - ``scan_mode``
+     - west
+     -
+     - held at 0
+     -
+
+.. list-table:: Budgets of ``lecc_top`` in scan shift (``shift``)
+   :header-rows: 1
+   :widths: 30 12 14 20 24
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay outside
+     - Share of the period
+   * - ``scan_in``, ``scan_out``
+     - west
+     - ``clk_scan``
+     - 2,000 ps in and out
+     - 20%
+   * - ``ctl_*``, ``dfi_*``, ``reg_*``
+     - north, south, west
+     - ``clk_scan``
+     - 2,000 ps in and out
+     - 20%
+   * - ``scan_mode``, ``scan_en``, the three resets
+     - west, south, north
+     -
+     - held at 1
+     -
+
+The functional ports carry no data in shift and get the scan ports' budget, so
+that every endpoint stays timed. ``clk_dfi`` is not a clock in shift.
+
+The partition's budgets belong to its own views and count from the
+partition's mean register arrival. At the controller and PHY ports they add
+the top's wiring from the die edge, 50 ps across the band and 10 ps across the
+core margin.
+
+.. list-table:: Budgets of ``lecc_chan`` in the functional mode (``func``)
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Ports
+     - Edge
+     - Clock
+     - Delay outside
+   * - ``ctl_*``
+     - north
+     - ``clk_ctl``
+     - 800 ps in and out
+   * - ``dfi_*``
+     - south
+     - ``clk_dfi``
+     - 340 ps in and out
+   * - ``rb_rd_data``
+     - north
+     - ``clk_dfi``
+     - 310 ps in
+   * - ``rb_wr_*``
+     - north
+     - ``clk_dfi``
+     - 150 ps out
+   * - ``seq_*``, ``ev_*``, ``cnt_*``, ``wlat``, ``busy``
+     - west and east
+     - ``clk_dfi``
+     - 250 ps in and out
+   * - ``scan_in``, ``scan_out``
+     - west
+     - ``clk_dfi``
+     - 250 ps in and out
+   * - ``rst_dfi_n``
+     - north
+     - ``clk_dfi``
+     - 300 ps in
+   * - ``rst_ctl_n``
+     - north
+     - ``clk_ctl``
+     - 300 ps in
+   * - ``scan_mode``, ``scan_en``
+     - west
+     -
+     - held at 0
+
+In shift, ``clk_scan`` (100 MHz) enters at both clock ports of the partition,
+``scan_mode`` and ``scan_en`` are held at 1, and every other port has 2,000 ps
+in and out. The partition's outputs drive 10 fF, and its inputs are driven by a
+``BUFx4_ASAP7_75t_R`` in sign-off.
 
 Controller and PHY duties
 -------------------------
@@ -158,42 +259,273 @@ and a partition's own drop from its pins is 0.38% (``lecc_chan`` route 4).
 Hand-off views
 --------------
 
-The Makefile builds the views below for each level. ``make chan-views`` and
-``make top-views`` write the LEF and the Liberty models, one corner in each
-session, from the routed databases.
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder for each level, from the final database (``6_final.odb``) of a routed
+partition and of the top that was built on it. ``HANDOFF_CHAN`` and
+``HANDOFF_TOP`` name the two results folders, and they default to the flow's
+own. The file ``manifest.tsv`` lists every view with its level, corner or mode,
+source database and the repository commit. None of the views is committed.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+of its own with one corner loaded, because with several corners loaded the
+fast model gets the slow corner's clock-to-output. The functional constraints
+are read without port drivers, since a driving cell would be counted into
+every arc, and with the clocks propagated, so that each model carries the
+insertion delay of its final clock trees. The top's models are written with
+the partition's models of the same corner. In the table, LEVEL stands for
+``lecc_chan`` or ``lecc_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 26 12 16 46
 
-   * - View
+   * - File
+     - Level
+     - Corner or mode
+     - Rests on
+   * - ``lecc_chan.gds``, ``lecc_top.gds``
+     - both
+     -
+     - the flow's GDS. The top's contains the partition merged in, and its 24
+       SRAMs are empty cells, because the kit has no layout of
+       ``fakeregfile_128x64``.
+   * - ``lecc_chan.lef``, ``lecc_top.lef``
+     - both
+     -
+     - abstract of the final database, with pins, supply straps and the
+       obstruction of every routing layer used
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - both
+     - slow, typical, fast
+     - the kit's SS, TT and FF cell views, the final parasitics and the
+       functional constraints. The top's also rest on the SRAM's typical view
+       at every corner and on the kit's sequential views with the clock gate's
+       held-open arc mended.
+   * - ``lecc_chan.v``, ``lecc_top.v``
+     - both
+     -
+     - final netlist without fill, tap and decap cells. The top's instantiates
+       ``lecc_chan`` and ``fakeregfile_128x64``.
+   * - ``lecc_chan.spef``, ``lecc_top.spef``
+     - both
+     - slow, typical, fast
+     - extraction of the final database with the kit's rules. The kit has one
+       set of extraction rules, so one file serves every corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - both
+     - func, shift
+     - the mode's constraints as sign-off reads them, written by OpenSTA on the
+       routed level, with each mean clock arrival resolved into a reference
+       pin. Times are in ps and capacitances in fF. The reasons for the
+       exceptions stand in the constraints of the repository
+       (``constraints/``), because the written file keeps no comment.
+
+The SDC of a mode has one reference pin for each clock, the register nearest
+the mean arrival at the slow and fast corners together, whereas sign-off reads
+the project's constraints one corner at a time and picks the nearest register
+at each. Timed at the slow corner alone, the handed-off SDC moved the worst
+setup slack of the partition in shift by 21.6 ps, the worst hold slack of the
+top in shift by 3.5 ps and both worst slacks of the partition in func by
+0.8 ps against the project's constraints (a trial of the constraints check
+with one corner loaded). The budget of a port can be off by as much.
+
+Figures that involve the SRAMs rest on the kit's single typical view of
+``fakeregfile_128x64`` (derated by 10% in the top's constraints) and are
+estimates.
+
+Clock insertion in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models carry the insertion delay of the final trees as clock tree paths at
+their clock pins. The partition's mean register arrival is the figure to which
+the top balances its own sinks.
+
+.. list-table:: Rising-edge insertion in the models (ps), from ``make handoff``
+   on ``lecc_chan`` route 4 and ``lecc_top`` route 3
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Corner
+     - ``clk_dfi`` least / mean / most
+     - ``clk_ctl`` least / mean / most
+     - Note
+   * - ``lecc_chan``
+     - slow
+     - 286.0 / 319.4 / 350.9
+     - 313.2 / 355.1 / 403.6
+     -
+   * - ``lecc_chan``
+     - typical
+     - 222.8 / 251.2 / 280.2
+     - 244.7 / 279.1 / 325.4
+     -
+   * - ``lecc_chan``
+     - fast
+     - 189.8 / 216.2 / 244.1
+     - 208.5 / 239.5 / 284.2
+     -
+   * - ``lecc_top``
+     - slow
+     - 135.8 / - / 804.5
+     -
+     - estimate
+   * - ``lecc_top``
+     - typical
+     - 110.0 / - / 649.0
+     -
+     - estimate
+   * - ``lecc_top``
+     - fast
+     - 96.2 / - / 566.6
+     -
+     - estimate
+
+The top's least figure is a scan lock-up latch clocked at the clock root,
+ahead of the divider's gates, and its most a register of the retry unit of
+channel 0. The clock tree paths of both
+models are without the 5% derate of the constraints.
+
+Pins
+~~~~
+
+The pin tables below are generated from the handed-off abstracts of
+``lecc_chan`` route 4 and ``lecc_top`` route 3 by ``make handoff-pins``.
+
+.. include:: integration_pins.rst
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads every view back and fails on any check that
+fails or cannot run. ``make handoff-selftest`` runs the same checks on broken
+copies in a scratch folder (an abstract one track too wide, a pin renamed or
+moved, a partition that differs from the one in the top's GDS, a missing model,
+a model without clock insertion or without one output's arc, every
+clock-to-output 25 ps late, the fast model in place of the slow one, and
+constraints without the late derate), and each of them must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Pass condition
+   * - outline
+     - the abstract's size equals the die area shape and the bounding box of
+       the GDS top cell
+   * - pin names and shapes
+     - every pin of the abstract has a label of its name on its layer in the
+       GDS, no label is missing from the abstract, and every pin rectangle is
+       a pin shape of the GDS
+   * - partition in the top
+     - the ``lecc_chan`` cell merged into the top's GDS has the bounding box
+       and the shape count on every layer of the partition's GDS
+   * - model pins
+     - a wrapper with every port of the level's netlist links to the model in
+       OpenSTA, and every port bit is a model pin of the same direction (the
+       model adds ``VDD`` and ``VSS``)
+   * - clock insertion
+     - the model has a clock tree path
+   * - model arcs
+     - every output that has an arrival in the routed level has a
+       clock-to-output arc, and every input with a slack has a setup arc
+       (clocks and inputs held by case analysis aside)
+   * - partition models in the top
+     - the eight partitions of the top's netlist link to the partition's model
+       of the same corner
+   * - arrivals
+     - with the clocks propagated and 10 fF at each output, the model's
+       rising and falling arrival at every output is within 30 ps of the
+       routed level's latest and earliest (final netlist, parasitics and
+       functional constraints without drivers), and the mean difference of
+       the latest within 10 ps
+   * - constraints
+     - with the slow and fast corners loaded, each mode's SDC gives the routed
+       level the worst and total setup and hold slack of the project's
+       constraints within 0.1 ps, and the same report of unconstrained
+       endpoints
+
+An arc of a model drives a lumped load, so it cannot follow a long resistive
+net inside the block. The latest arrivals at the partition's scan outputs,
+which are wired across the partition, therefore differ by up to 25.8 ps at the
+slow corner, and those at every other output by up to 16.1 ps. The mean shows a shift of every arc, such as the
+25 ps that a port driver adds.
+
+.. list-table:: Read-back of ``make handoff`` on ``lecc_chan`` route 4 and
+   ``lecc_top`` route 3 (``make handoff-check``)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
      - ``lecc_chan``
      - ``lecc_top``
-     - Note
-   * - GDS
-     - yes
-     - yes
-     - layout
-   * - LEF
-     - yes
-     - yes
-     - abstract
-   * - Liberty
-     - yes
-     - yes
-     - timing model at the slow and fast corners
-   * - netlist
-     - yes
-     - yes
-     - final Verilog netlist
-   * - SPEF
-     - yes
-     - yes
-     - parasitics of the routed design
-   * - SDC
-     - yes
-     - yes
-     - constraints for the modes ``func`` and ``shift``
+   * - outline, pin names and shapes
+     - pass (1,445 pins)
+     - pass (7,484 pins)
+   * - partition in the top
+     -
+     - pass
+   * - model pins, clock insertion, at each corner
+     - pass
+     - pass
+   * - model arcs, at each corner
+     - pass
+     - fail, 4,986 timed ports without an arc (every ``ctl_`` and ``reg_``
+       port, 35 ``scan_in`` and 4 ``scan_out`` bits)
+   * - partition models in the top
+     -
+     - pass at each corner
+   * - constraints, func and shift
+     - pass
+     - pass
+   * - latest arrivals, largest difference and mean (ps), slow
+     - 25.8 and -2.1, pass
+     - -59.3 and -19.2, fail (estimates)
+   * - same, typical
+     - -19.6 and -3.5, pass
+     - -51.2 and -17.2, fail (estimates)
+   * - same, fast
+     - -16.7 and -4.4, pass
+     - -47.1 and -16.4, fail (estimates)
+   * - earliest arrivals, largest difference and mean (ps), slow
+     - 99.9 and 74.4, fail
+     - 97.6 and 82.0, fail (estimates)
+   * - same, typical
+     - 70.6 and 53.1, fail
+     - 77.6 and 60.3, fail (estimates)
+   * - same, fast
+     - 54.1 and 41.2, fail
+     - 66.8 and 48.6, fail (estimates)
+
+A difference is the model's arrival less the routed level's. Both models have
+one fault in common, and the top's model two more. All three are open.
+
+* Each model has a single arc for each output and clock edge, written from
+  the latest path, and it serves for the earliest arrival too. The routed
+  levels' earliest arrivals, on the shortest paths and with the 5% early
+  derate, come 33 to 54 ps before the partition model's at the fast corner,
+  so a hold check at a receiver of these outputs is optimistic by that much
+  when it is timed from the models. Hold at the PHY and between the
+  partitions and the top must be timed from the netlists and parasitics.
+* The top's model has no arc at any ``ctl_`` or ``reg_`` port.
+  ``write_timing_model`` models the paths of clocks that enter at a port, and
+  ``clk_ctl`` and ``clk_reg`` are generated inside the block. The ports timed
+  against ``clk_dfi`` have arcs, except 35 of the 36 scan inputs and the scan
+  outputs of the top's own four chains. The controller and register
+  interfaces must be timed from the top's netlist, parasitics and
+  constraints, or held to the budgets above.
+* The top's clock-to-output arcs are earlier than the routed top's, by 12 to
+  28 ps at the DFI outputs and up to 59 ps at the scan outputs at the slow
+  corner, so setup at the PHY is optimistic by that much. In path reports of
+  the routed top at the slow corner, the difference at ``dfi_wr_data[0]`` and
+  ``dfi_wr_data[512]`` is within 1 ps of the 5% late derate on the top's clock
+  path to the partition's clock pin (420.4 and 313.4 ps), so the model
+  appears to leave that derate out. The same reports show the scan outputs of
+  the eastern partitions reaching the west edge over unbuffered nets (495.9 ps
+  of wire and 1,479 ps of slew at ``scan_out[28]``), which no lumped load can
+  follow. The arrivals of the routed top are estimates, since its clock tree
+  also drives the SRAMs.
 
 The divider alignment result, a simulation of ``clk_ctl`` and ``clk_reg``
 rising with ``clk_dfi`` after reset and after return from scan shift, is handed
