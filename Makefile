@@ -9,7 +9,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
-	own-checks own-checks-selftest top-views top-views-only
+	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test
 
 all: top-route
 
@@ -136,6 +136,13 @@ xprop:
 xprop-self-test:
 	tests/xprop/reset.sh --self-test $(SIM_NETLISTS)
 
+# the divided clocks' edges at the divider and the partition pins, after a full reset and after shift
+alignment:
+	tests/alignment/alignment.sh $(SIM_NETLISTS)
+
+alignment-self-test:
+	tests/alignment/self_test.sh $(SIM_NETLISTS)
+
 # flat timing, insertion delay, skew, divider alignment, SLVT share, utilization and channels
 # on the final databases; the self-test feeds each check a bad input
 own-checks:
@@ -146,7 +153,7 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-signoff: signoff-chan signoff-top scan-flush xprop feed-points own-checks top-views
+signoff: signoff-chan signoff-top scan-flush xprop alignment feed-points own-checks top-views handoff
 
 # documents must build without warnings
 docs:

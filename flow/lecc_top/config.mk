@@ -133,4 +133,6 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # cells deeper than this under the band, in a channel that their partition pin does not face, move up
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export LECC_CHANNEL_CELL_DEPTH = 20
+# output port buffers further than this from their port move next to it
+export LECC_PORT_BUFFER_REACH = 20
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl

@@ -53,10 +53,33 @@ foreach inst [$block getInsts] {
   if {!$stray} continue
   $inst setLocation $x $band_foot
   $inst setPlacementStatus PLACED
-  utl::info FLW 770 "[$inst getName] moved from [ord::dbu_to_microns $y] um to the band's foot"
+  utl::info FLW 776 "[$inst getName] moved from [ord::dbu_to_microns $y] um to the band's foot"
   incr moved
 }
-if {$moved} {
+utl::info FLW 777 "$moved cells moved out of channels that their partition pins do not face"
+
+# An output port's buffer far from its port moves next to it, so that the long wire lies on the net inside,
+# which repair buffers (route 4 trial: scan_out[25] behind a buffer beside u_chan6, 569 ps of wire and
+# 1.7 ns of slew to the west edge).
+set core [$block getCoreArea]
+set reach [expr {int($::env(LECC_PORT_BUFFER_REACH) * [$block getDbUnitsPerMicron])}]
+set ported 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+  set pin [$bterm getBBox]
+  lassign [$buffer getLocation] x y
+  if {abs($x - [$pin xMin]) + abs($y - [$pin yMin]) <= $reach} continue
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ported
+}
+utl::info FLW 778 "$ported output port buffers moved next to their ports"
+if {$moved || $ported} {
   detailed_placement
 }
-utl::info FLW 771 "$moved cells moved out of channels that their partition pins do not face"
