@@ -9,7 +9,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
-	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test
+	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco
 
 all: top-route
 
@@ -90,6 +90,12 @@ top-place: chan-views
 
 top-route: top-place
 	$(TOP) finish
+	$(MAKE) top-eco
+
+# the last repair on the routed database, then the final report and GDS again
+top-eco:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP) do-6_report do-gds
 
 # hand-off views of the routed top, one corner in each session
 top-views: top-route

@@ -113,6 +113,24 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 5,893 (routed)
+   * - ``lecc_chan`` route 5
+     - c93b7c9, flow in the working tree
+     - GDS, whole sign-off
+     - +18.0 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0
+     - 5,282 (routed)
+   * - ``lecc_chan`` route 6
+     - cbb47b7
+     - GDS, whole sign-off (recorded)
+     - +21.5 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 5,347 (routed)
    * - ``lecc_top`` clock tree 1
      - e46ee9b
      - clock tree, repair
@@ -150,6 +168,7 @@ Records:
 - ``lecc_chan_route_2.rst``: first routed partition, its GDS and whole sign-off.
 - ``lecc_chan_route_3.rst``: the partition on the packed wait masks, the gate-level miss that remains, and the engineering change that was set aside.
 - ``lecc_chan_route_4.rst``: the partition with repair margins, and the gate-level miss traced to the bench.
+- ``lecc_chan_route_5.rst``: the partition's clock tree rebuilt to its budget (trials, route 5 and route 6).
 - ``lecc_top_place_1.rst``: first placement of the top.
 - ``lecc_top_place_2.rst``: port buffer strip, SRAM order, register port and scan.
 - ``lecc_top_place_3.rst``: the depth-44 partition and the register block placed with the rest.

@@ -139,3 +139,51 @@ for outputs (``scan_out[0]`` in route 4).
    * - shift-mode hold at sign-off
      - -8.9 ps (fast)
      - met
+
+Route 6
+-------
+
+Route 6 (commit cbb47b7: leaf gates of 16 flops, ICGx5, leaf-gate clusters of
+12 within 40 um, slew copies, scan ports buffered) was built from global
+placement in 29 minutes on 8 threads. Eight clock drivers got a copy; two were
+still over 50 ps and none over 60 ps at the placement estimate. After the tree
+the means were 234.2 ps (``clk_dfi``) and 244.3 ps (``clk_ctl``) with the
+driving cell, setup +28.2 ps and hold +9.9 ps after repair. Global route ended
+with no overflow, detailed route with no violation in 17.9 minutes. The views
+give mean register arrivals from the pin of 203.6 ps (``clk_dfi``) and 220.2 ps
+(``clk_ctl``) at the slow corner, 146.0 and 156.0 ps at the fast corner.
+
+``signoff run signoff/lecc_chan.toml --record`` (build/signoff-chan, the run
+of record): 25 passed. The only fail was the pending row for the port buffer
+of route 4, which no longer fails and was removed, so every check of the
+partition passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route 4
+     - route 6
+   * - setup / hold at sign-off
+     - +15.1 / -8.9 ps (shift)
+     - +21.5 / +2.6 ps
+   * - clock slew, worst pin (typical)
+     - 51.3 ps
+     - 54.9 ps
+   * - static IR drop, worst rail
+     - 0.38%
+     - 0.39%
+   * - power at the sign-off workload (typical)
+     - 9.93 mW
+     - 9.31 mW
+   * - cell area, routed
+     - 5,845 um2
+     - 5,347 um2
+   * - mutants, all and control
+     - 90.0%, 100%
+     - 90.0%, 100%
+
+The three surviving mutants are those of route 4 (9, 14 and 15), which the
+record of route 4 explains. The self-tests of the scan flush, the four-state
+run and the own checks were not run again on this netlist.

@@ -275,6 +275,8 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr trunk_index
 }
 
+# the grid's global_connect ran before these cells existed, and skips them once they are dont_touch
+global_connect
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   $net setDoNotTouch 1

@@ -136,3 +136,6 @@ export LECC_CHANNEL_CELL_DEPTH = 20
 # output port buffers further than this from their port move next to it
 export LECC_PORT_BUFFER_REACH = 20
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+# hold margin of the last repair on the routed database (eco.tcl)
+export LECC_ECO_HOLD_MARGIN = 10
