@@ -724,7 +724,7 @@ midway between the two halves at each branch point, a repeater halfway along
 every arm longer than 65 um, and a leaf cell straight over each partition pin,
 so that every pin sees the same stages and the same wire. The ``clk_dfi`` and
 ``clk_ctl`` trunks stand in adjacent rows at the band's foot, and their nets
-carry a rule of double width and spacing on M6 and M7. The tree builder and
+carry a rule of double spacing on M6 and M7. The tree builder and
 repair leave the trunk alone. ``clk_reg`` reaches no partition and has only the
 buffer for its top sinks. Each partition has its ``clk_dfi`` and ``clk_ctl``
 pins at the centre of its north edge, with a clock gate on each behind the
@@ -769,23 +769,39 @@ the counter reads cross between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 20 36
 
-   * - Insertion delay segment
+   * - Insertion delay segment, latest sink
      - Budget (ps)
-   * - pin to root
-     - 130
-   * - root mux and gates
+     - Measured (ps)
+   * - pin to root, with the mux
+     - 100
+     - 80.6
+   * - root gates
      - 45
+     - 22.7 to 30.2
    * - trunk along the band
      - 150
+     - 149 (clock-tree stage)
    * - inside a partition
-     - 200
+     - 240
+     - 208.4 (``clk_dfi``), 226.0 (``clk_ctl``)
    * - total
-     - 525
+     - 535
+     - 502.0, 496.7, 505.4
+
+The figures are the segment check's (``make own-checks``) at the slow corner
+on ``lecc_chan`` route 6 inside ``lecc_top`` route 4, except the trunk's: the
+route 4 parasitics held no wire for the 39 trunk nets, so its trunk figure
+(79.6 ps) and its totals read low, and the trunk figure is the clock-tree
+stage's estimate with placement parasitics. The first budget gave a partition
+200 ps and the pin 130 ps. It was written against means, while the cap binds
+the latest sink, and a partition's latest register stands 20 to 35 ps after
+its mean (203.6 ps for ``clk_dfi``, 220.2 ps for ``clk_ctl`` in the views of
+route 6).
 
 The total stays under the limits of 595 ps for ``clk_dfi`` and 714 ps for the
-divided clocks. Skew is at most 80 ps within a partition and 100 ps across the
+divided clocks, with 60 ps left for ``clk_dfi``. Skew is at most 80 ps within a partition and 100 ps across the
 hierarchy, including ``clk_dfi`` against the divided clocks at crossing flops.
 The skew figures take the late arrival at every sink, at the slow and the fast
 corner, while the trees are balanced on means at the slow corner, so a branch

@@ -15,16 +15,15 @@ lecc_chan,timed_endpoints,34536
 lecc_chan,wire_length_um,240882
 lecc_top,bench_channel_gbps,136.53
 lecc_top,bench_read_latency_cycles,5
-lecc_top,cell_area_um2,3331.72
+lecc_top,cell_area_um2,3229.62
 lecc_top,core_area_um2,109847
 lecc_top,die_area_um2,112908
 lecc_top,excepted_endpoints,16
 lecc_top,exceptions,7
-lecc_top,hold_slack_ns,-0.091459
+lecc_top,hold_slack_ns,-0.013827
 lecc_top,max_delays_ns,0.9375
 lecc_top,period_ns,0.9375
-lecc_top,power_mw,101.031
-lecc_top,setup_slack_ns,-0.115236
-lecc_top,synth_cells,12821
-lecc_top,timed_endpoints,32230
-lecc_top,wire_length_um,656309
+lecc_top,setup_slack_ns,0.02333
+lecc_top,synth_cells,13289
+lecc_top,timed_endpoints,32224
+lecc_top,wire_length_um,632042

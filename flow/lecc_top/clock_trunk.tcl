@@ -6,10 +6,11 @@ set cell [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
 if {$cell eq "NULL"} { utl::error FLW 750 "no cell $::env(CLOCK_TRUNK_CELL)" }
 set span [expr {int($::env(CLOCK_TRUNK_SPAN) * $dbu)}]
 
-# Trunk nets take double width and spacing on M6 and M7, and
-# neither the tree builder nor repair may buffer or resize them.
+# Trunk nets take double spacing on M6 and M7, and neither the tree builder nor repair may buffer or
+# resize them. Double width broke M6.W.3 where a trunk turned on M6 (route 4: two vertical M6 jogs of
+# twice the minimum width).
 if {[$tech findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  create_ndr -name clock_trunk -spacing {M6:M7 *2}
 }
 set trunk_nets {}
 set trunk_buffers {}

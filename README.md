@@ -11,64 +11,66 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. Both levels are routed to their GDS and
-have a whole `signoff` run in both modes (runs `lecc_chan` route 4 and
-`lecc_top` route 3, RTL commit 7aeeb33). The partition passes every check but
-hold in shift mode (-8.9 ps at functional inputs) and a port buffer on
-`scan_out[0]`. The top passes the gate-level runs, the RTL comparison,
-equivalence, DRC, LVS, power and IR drop, and misses setup on the error log's
-store path (-115.2 ps), hold in shift (-91.5 ps), clock insertion, skew and
-slew, and has eight shorts at the partitions' south edges. Every miss stands in
-`signoff/pending` with its figure and cause. The link-ECC check matrix is the
-project's own table, because the device standard's table is not available
-here (see the integration notes).
+The design is **not signed off**. The partition `lecc_chan` passes every
+check of its whole `signoff` run (route 6, commit cbb47b7, recorded). The top
+`lecc_top` is routed with no overflow and no router violation (route 4, commit
+c44e264) and meets setup in every mode and corner. Its whole `signoff` run
+misses hold at the SRAMs' write data (-13.8 ps, fast), slew at six pins
+(337.7 ps against 320), clock slew at five leaves of the top's own register
+trees (96.2 ps against 60) and two M6 width markers on a clock trunk net, and
+seven checks could not read its final netlist, where the clock trunk script
+had named nets like their cells. The fixes for the netlist, the supply
+connections and the trunk's rule are in the flow, and a repair on the routed
+database (`make top-eco`) is written, but no run with them has been signed
+off. The project's own checks meet the insertion caps and the partition skew,
+and miss the skew across the hierarchy and the top's registers against the
+partitions' mean. Every miss stands in `signoff/pending` with its figure and
+cause. The link-ECC check matrix is the project's own table, because the
+device standard's table is not available here (see the integration notes).
 
-RTL freeze is declared at commit 7aeeb33. A later RTL change names, in its
-commit, the report, review finding or failing test that calls for it.
+RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
+log's copies of the event registers to `clk_reg`, because route 3's sign-off
+missed setup on the log's store path by 115.2 ps.
 
-![lecc_top routed, cells and macros](runs/lecc_top_route_3.png)
+![lecc_top route 4 with its clock wiring](runs/lecc_top_route_4.png)
 
 ## Targets and results
 
-Figures come from the runs named; the placement figures are at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates, 28 ps setup uncertainty, placement
-parasitics and ideal clocks, so they are not sign-off figures. The SRAM has a
-single typical view, so every figure that involves it is an estimate.
+Sign-off figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner
+is named, with 5% derates, 28 ps setup uncertainty and extracted parasitics.
+The SRAM has a single typical view, so every figure that involves it is an
+estimate.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench`, commit 88a9be5 |
+| throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench` |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches | at least 90% | 99.6%, 99.2% | `lecc_top` route 3, `signoff run` |
-| mutants caught, all and control | 85%, 70% | 96.7%, 100% on the top's bench (survivor: a tracker's allocate stuck at 1 in `u_chan5`, which the partition's bench catches); 90.0%, 100% on the partition's | same run; `lecc_chan` route 4, `signoff run` |
-| partition size | about 26,000 cells | 25,980 at `WINDOW_DEPTH` 44 | `lecc_chan` synthesis, commit 7a5e70d |
+| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | `lecc_top` route 4, `signoff run` |
+| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | `lecc_top` route 4; `lecc_chan` route 6 |
+| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | `lecc_chan` route 6 |
 | top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
 | partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
-| die outline | 2:1 | 475.200 x 237.600 um | `lecc_top` route 3 |
-| channels between partitions | at most 10 um | 7.776 and 8.208 um | same run, `make own-checks` |
-| setup at placement, partition | within about 5% of the period | clk_dfi +122.9 ps, clk_ctl +177.0 ps | `lecc_chan` place 3 |
-| setup at placement, top | within about 5% of the period | clk_dfi +199.1, clk_ctl +192.8, clk_reg -5.4 ps | `lecc_top` place 3 |
-| SLVT share | at most 35% | 7.8% of the partition's, 9.6% of the top's, 7.9% of all cells | `lecc_chan` route 4, `lecc_top` route 3, `make own-checks` |
-| global-route overflow in the band and channels (DR-5) | none | none (19.9% usage), after 916 in route 1 on the lower band | `lecc_top` route 3 |
-| setup and hold at sign-off, partition | met | setup +15.1 ps; hold +7.7 ps in func, -8.9 ps in shift (functional inputs, 100 endpoints at the fast corner) | `lecc_chan` route 4, `signoff run`, commit 7aeeb33 |
-| gate-level runs, partition | pass | every run passes, synthesized and final netlists | same run |
-| DRC, LVS, routing, partition | clean | clean, 0 router violations | same run |
-| partition power, sign-off workload | | 9.93 mW (typical) | same run |
-| static IR drop per rail, partition | 1.5% | 0.38% | same run |
-| clock slew, partition | 60 ps at typical | 51.3 ps | same run |
-| partition register arrival from its clock pin | about 200 ps budgeted | 319 ps clk_dfi, 355 ps clk_ctl, mean, slow | same run, views of `6_final` |
-| setup and hold at sign-off, top | met | setup -115.2 ps (log store, 562 endpoints); hold -30.2 ps in func (3 endpoints), -91.5 ps in shift (1,568 endpoints, fast) | `lecc_top` route 3, `signoff run` |
-| gate-level runs, RTL comparison, equivalence, top | pass | pass (24 of 24 gate-level runs) | same run |
-| DRC, LVS, routing, top | clean | DRC and LVS clean, 0 router violations; 8 shorts of the strip's VSS rail with the partitions' M2 obstruction | same run |
-| static IR drop per rail, top | 1.5% | 1.10% VDD, 1.43% VSS (estimate, SRAM view), fed at the SoC grid's M8 crossings | same run |
-| top power, sign-off workload | | 101.0 mW (typical, estimate) | same run |
-| clock slew, top | 60 ps at typical | 200.9 ps at the sequencers' clk_ctl registers (114 of 2,568 pins) | same run |
-| slew, top | 320 ps | 438.8 ps (7 pins, slow) | same run |
-| flat timing across the hierarchy | met | func setup -115.2 ps (slow); hold -78.7 ps func, -85.6 ps shift (fast) | `lecc_top` route 3, `make own-checks` |
-| top register and SRAM arrival against the partitions' registers (DR-6) | within 50 ps | top registers up to 165.8 ps off; SRAMs 9.7 to 64.5 ps (estimates) | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | clk_dfi 856.8 ps, clk_ctl 909.3 ps, clk_reg 777.7 ps (slow) | same run |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | 76.4 to 199.7 ps; 261.7 ps (slow), from the partitions' clock pins spread over 107 ps | same run |
-| scan flush, four-state reset run | pass | all 36 chains (65,917 flops); no control output unknown | `make scan-flush`, `make xprop`, same run |
+| die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | `lecc_top` route 3, `make own-checks` |
+| SLVT share | at most 35% | 7.4% of the partition's, 9.0% of the top's cells | `lecc_chan` route 6, `lecc_top` route 4, `make own-checks` |
+| global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 4 |
+| setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes | `lecc_chan` route 6, `signoff run --record` |
+| gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
+| clock slew, partition | 60 ps (typical) | 54.9 ps | same run |
+| static IR drop per rail, partition | 1.5% | 0.39% | same run |
+| partition power, sign-off workload | | 9.31 mW (typical) | same run |
+| partition register arrival from its clock pin | 200 ps budgeted | 203.6 ps clk_dfi, 220.2 ps clk_ctl (mean, views) | `lecc_chan` route 6 |
+| setup and hold at sign-off, top | met | setup +23.3 ps; hold -13.8 ps (fast, 142 SRAM write-data pins) | `lecc_top` route 4, `signoff run --record` |
+| gate-level runs, RTL comparison, equivalence, power, IR drop, top | pass | could not run on the final netlist (a cell and a net of one name); 12 of 12 runs on the synthesized netlist pass | same run |
+| slew, top | 320 ps | 337.7 ps (6 pins) | same run |
+| clock slew, top | 60 ps (typical) | 96.2 ps (5 of 2,567 clock pins) | same run |
+| routing, DRC, LVS, top | clean | 0 router violations, no shorts; 2 M6.W.3 markers on a trunk net; LVS clean | same run |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 502.0, 496.7 (clk_ctl), 505.4 ps (clk_reg); low by the trunk's wire, which the parasitics of route 4 left out (about 70 ps at the clock-tree stage) | `lecc_top` route 4, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | 54.1 ps; 142.1 ps | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 123.5 ps; SRAMs 60.0 to 99.6 ps (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 125.3 ps (slow), 99.2 ps (fast) | same run |
+| flat timing across the hierarchy | met | func setup -51.0 ps (a top reset register into a channel gate's enable); hold -64.3 ps (fast, at an SRAM, estimate) | same run |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | `make scan-flush`, `make xprop`, `make alignment`, same run |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
@@ -90,11 +92,12 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make depths` | full-rate replay at `WINDOW_DEPTH` 32 and 64 |
 | `make top-congestion` | global route of the placed top with a short congestion search |
 | `make chan-route` | partition through clock tree, routing, extraction and GDS |
-| `make top-route` | top through clock tree, routing and GDS on the routed partition's views |
-| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush and four-state simulation of the final netlists, feed-point check, the project's own checks and the top's hand-off views |
+| `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`) |
+| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies |
 | `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
 | `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
-| `make scan-flush`, `make xprop` | scan flush of all 36 chains (Verilator) and four-state reset run (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
+| `make scan-flush`, `make xprop`, `make alignment` | scan flush of all 36 chains (Verilator), four-state reset run and divider alignment (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
@@ -105,7 +108,8 @@ is not part of the repository, and OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`) and its ASAP7 platform, Yosys with `read_slang`, Verilator,
 Icarus Verilog, Rumur (Debian package `rumur`, for `make model` only), Python 3
 with pytest and docutils (Debian packages `python3-pytest`,
-`python3-docutils`). `.ci/run` installs the Debian packages it uses.
+`python3-docutils`), and the Python that has the KLayout module (`$PYTHON_EXE`)
+for the hand-off read-back. `.ci/run` installs the Debian packages it uses.
 
 ## Layout of the repository
 
