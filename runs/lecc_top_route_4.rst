@@ -175,3 +175,64 @@ tree from one buffer at the root across the whole band, and its spread does
 not fit 50 ps around the partitions' mean. Scan flush of all 36 chains (65,915
 flops), the four-state reset run and the divider alignment simulation pass on
 the final netlists; their self-tests were not run again.
+
+Repair on the routed database
+-----------------------------
+
+``flow/lecc_top/eco.tcl`` (``make top-eco``) ran on a copy of route 4: 80
+buffers and 28 resized cells for 127 slew misses, then 572 hold buffers at
+the fast corner, an incremental route that ended with no violation after 59
+minutes on 4 threads, and the final report with the new hook, which renamed
+the 39 trunk nets and connected the 36 trunk cells. Its sign-off
+(``signoff run signoff/lecc_top.toml --record``, build/signoff-top-eco) was
+still running when this record was written. The checks that the netlist's
+names had stopped now pass (structure, equiv, crossings, rtl, power,
+parasitics, grid), and so do LVS and routing. Hold at the SRAMs' write data is
+met. Three misses remain or are new:
+
+.. code-block:: text
+
+   fail slew/func/SS: 62 pins over; worst _18011_/A1 0.4819 ns (at most 0.32)
+   fail hold/func/FF: -0.008311 ns, dfi_rd_valid[0] to u_chan0/dfi_rd_valid; 6 of 12447 endpoints miss
+   fail hold/shift/FF: -0.014038 ns, ctl_req_wdata[703] to u_chan2/ctl_req_wdata[191]; 1181 of 12431 endpoints miss
+
+The stage repaired slew ahead of hold, so its hold delay cells on long nets
+broke the slew limit; it now repairs hold first, in a run not yet made. With
+the trunk's wire in the parasitics the partition pins are clocked later than
+the route 4 figures showed, and shift hold at the partitions' quiet inputs,
+which the stage does not repair, misses by 14.0 ps.
+
+The own checks on this database, at the slow corner (the fast corner's were
+not read before this record was written):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Limit
+     - after the repair
+   * - insertion ``clk_dfi``, ``clk_ctl``, ``clk_reg``
+     - 595, 714, 714 ps
+     - 538.5, 552.2, 542.7
+   * - flat func setup, hold; shift hold
+     - 0
+     - +19.0, +0.6; +0.6
+   * - skew within each partition
+     - 80 ps
+     - 45.2
+   * - crossing flops, worst pair
+     - 100 ps
+     - 91.6
+   * - skew across the hierarchy
+     - 100 ps
+     - 110.2
+   * - top registers from the partitions' mean
+     - 50 ps
+     - 73.8
+   * - partition segment, latest sink, ``clk_dfi`` and ``clk_ctl``
+     - 200 ps
+     - 220.3 and 262.7
+
+Scan flush (36 chains) and the four-state reset run pass on the repaired
+netlists; the alignment simulation was running.

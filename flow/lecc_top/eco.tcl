@@ -16,8 +16,10 @@ report_check_types -max_slew -violators
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Hold first: its delay cells on long nets broke the slew limit at 62 pins (up to 482 ps) when slew was
+# repaired ahead of them.
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion

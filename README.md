@@ -11,22 +11,24 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. The partition `lecc_chan` passes every
-check of its whole `signoff` run (route 6, commit cbb47b7, recorded). The top
-`lecc_top` is routed with no overflow and no router violation (route 4, commit
-c44e264) and meets setup in every mode and corner. Its whole `signoff` run
-misses hold at the SRAMs' write data (-13.8 ps, fast), slew at six pins
-(337.7 ps against 320), clock slew at five leaves of the top's own register
-trees (96.2 ps against 60) and two M6 width markers on a clock trunk net, and
-seven checks could not read its final netlist, where the clock trunk script
-had named nets like their cells. The fixes for the netlist, the supply
-connections and the trunk's rule are in the flow, and a repair on the routed
-database (`make top-eco`) is written, but no run with them has been signed
-off. The project's own checks meet the insertion caps and the partition skew,
-and miss the skew across the hierarchy and the top's registers against the
-partitions' mean. Every miss stands in `signoff/pending` with its figure and
-cause. The link-ECC check matrix is the project's own table, because the
-device standard's table is not available here (see the integration notes).
+The design is **not signed off**. The partition `lecc_chan` is signed off:
+its whole `signoff` run gives SIGNOFF PASS, 26 passed (route 6, commit
+cbb47b7). The top `lecc_top` is routed with no overflow and no router
+violation (route 4, commit c44e264, then the repair on the routed database,
+`make top-eco`) and meets setup in every mode and corner. Its last whole
+`signoff` run, begun on the repaired database, had reported before this was
+written: hold misses at the fast corner (-8.3 ps in func at six
+`dfi_rd_valid` pins, -14.0 ps in shift at quiet controller inputs), slew at 62
+pins behind the repair's own hold delay cells (481.9 ps against 320), and
+clock slew at five leaves of the top's register trees in route 4 (96.2 ps
+against 60); the checks that read the netlist, the parasitics, the supply pins,
+LVS and routing pass. The project's own checks meet the insertion caps, flat
+timing at the slow corner, the partition skew and the crossing skew, and miss
+the skew across the hierarchy (110.2 ps) and the top's registers against the
+partitions' mean (73.8 ps). Every miss stands in `signoff/pending` with its
+figure and cause. The link-ECC check matrix is the project's own table,
+because the device standard's table is not available here (see the
+integration notes).
 
 RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
@@ -54,23 +56,23 @@ estimate.
 | channels between partitions | at most 10 um | 7.776 and 8.208 um | `lecc_top` route 3, `make own-checks` |
 | SLVT share | at most 35% | 7.4% of the partition's, 9.0% of the top's cells | `lecc_chan` route 6, `lecc_top` route 4, `make own-checks` |
 | global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 4 |
-| setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes | `lecc_chan` route 6, `signoff run --record` |
+| setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes; SIGNOFF PASS | `lecc_chan` route 6, `signoff run --record` |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
 | clock slew, partition | 60 ps (typical) | 54.9 ps | same run |
 | static IR drop per rail, partition | 1.5% | 0.39% | same run |
 | partition power, sign-off workload | | 9.31 mW (typical) | same run |
 | partition register arrival from its clock pin | 200 ps budgeted | 203.6 ps clk_dfi, 220.2 ps clk_ctl (mean, views) | `lecc_chan` route 6 |
-| setup and hold at sign-off, top | met | setup +23.3 ps; hold -13.8 ps (fast, 142 SRAM write-data pins) | `lecc_top` route 4, `signoff run --record` |
-| gate-level runs, RTL comparison, equivalence, power, IR drop, top | pass | could not run on the final netlist (a cell and a net of one name); 12 of 12 runs on the synthesized netlist pass | same run |
-| slew, top | 320 ps | 337.7 ps (6 pins) | same run |
-| clock slew, top | 60 ps (typical) | 96.2 ps (5 of 2,567 clock pins) | same run |
+| setup and hold at sign-off, top | met | setup +23.3 ps; hold -13.8 ps (fast, 142 SRAM write-data pins); after `make top-eco`: hold -8.3 ps func, -14.0 ps shift (fast) | `lecc_top` route 4, `signoff run --record`; after the repair, build/signoff-top-eco |
+| gate-level runs, RTL comparison, equivalence, power, IR drop, top | pass | route 4: could not run on the final netlist (a cell and a net of one name); after the repair the RTL comparison, equivalence, crossings and power pass | same runs |
+| slew, top | 320 ps | 337.7 ps (6 pins); 481.9 ps (62 pins) after the repair | same runs |
+| clock slew, top | 60 ps (typical) | 96.2 ps (5 of 2,567 clock pins); 102.4 ps after the repair | same runs |
 | routing, DRC, LVS, top | clean | 0 router violations, no shorts; 2 M6.W.3 markers on a trunk net; LVS clean | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 502.0, 496.7 (clk_ctl), 505.4 ps (clk_reg); low by the trunk's wire, which the parasitics of route 4 left out (about 70 ps at the clock-tree stage) | `lecc_top` route 4, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | 54.1 ps; 142.1 ps | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 123.5 ps; SRAMs 60.0 to 99.6 ps (estimates) | same run |
-| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 125.3 ps (slow), 99.2 ps (fast) | same run |
-| flat timing across the hierarchy | met | func setup -51.0 ps (a top reset register into a channel gate's enable); hold -64.3 ps (fast, at an SRAM, estimate) | same run |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | `make scan-flush`, `make xprop`, `make alignment`, same run |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 538.5, 552.2 (clk_ctl), 542.7 ps (clk_reg) | `lecc_top` route 4 after `make top-eco`, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | 45.2 ps; 110.2 ps (slow) | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 73.8 ps; SRAMs up to 58.9 ps (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 91.6 ps (slow) | same run |
+| flat timing across the hierarchy | met | slow corner: func setup +19.0 ps, hold +0.6 ps, shift hold +0.6 ps | same run |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (alignment on route 4 before the repair) | `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
