@@ -202,8 +202,9 @@ the trunk's wire in the parasitics the partition pins are clocked later than
 the route 4 figures showed, and shift hold at the partitions' quiet inputs,
 which the stage does not repair, misses by 14.0 ps.
 
-The own checks on this database, at the slow corner (the fast corner's were
-not read before this record was written):
+The own checks on this database at the slow corner (at the fast corner: hold
+-14.2 ps in both modes, hierarchy skew 89.1 ps, top registers 63.9 ps from the
+mean, insertion 377.3, 379.2 and 379.5 ps):
 
 .. list-table::
    :header-rows: 1
@@ -235,4 +236,6 @@ not read before this record was written):
      - 220.3 and 262.7
 
 Scan flush (36 chains) and the four-state reset run pass on the repaired
-netlists; the alignment simulation was running.
+netlists, and so does the divider alignment simulation. Static IR drop on
+VSS reads 2.07% against 1.5% (estimate) at a leaf of the top-sink tree near
+the north edge, against 1.43% in route 3; its cause was not analysed.

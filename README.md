@@ -19,9 +19,9 @@ violation (route 4, commit c44e264, then the repair on the routed database,
 `signoff` run, begun on the repaired database, had reported before this was
 written: hold misses at the fast corner (-8.3 ps in func at six
 `dfi_rd_valid` pins, -14.0 ps in shift at quiet controller inputs), slew at 62
-pins behind the repair's own hold delay cells (481.9 ps against 320), and
-clock slew at five leaves of the top's register trees in route 4 (96.2 ps
-against 60); the checks that read the netlist, the parasitics, the supply pins,
+pins behind the repair's own hold delay cells (481.9 ps against 320),
+clock slew at five leaves of the top's register trees (102.4 ps against 60)
+and static IR drop on VSS (2.07% against 1.5%, estimate); the checks that read the netlist, the parasitics, the supply pins,
 LVS and routing pass. The project's own checks meet the insertion caps, flat
 timing at the slow corner, the partition skew and the crossing skew, and miss
 the skew across the hierarchy (110.2 ps) and the top's registers against the
@@ -68,11 +68,12 @@ estimate.
 | clock slew, top | 60 ps (typical) | 96.2 ps (5 of 2,567 clock pins); 102.4 ps after the repair | same runs |
 | routing, DRC, LVS, top | clean | 0 router violations, no shorts; 2 M6.W.3 markers on a trunk net; LVS clean | same run |
 | insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 538.5, 552.2 (clk_ctl), 542.7 ps (clk_reg) | `lecc_top` route 4 after `make top-eco`, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | 45.2 ps; 110.2 ps (slow) | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 73.8 ps; SRAMs up to 58.9 ps (estimates) | same run |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | 45.2 ps; 110.2 ps slow, 89.1 ps fast | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 73.8 ps slow, 63.9 ps fast; SRAMs up to 58.9 ps (estimates) | same run |
 | clk_dfi against the divided clocks at crossing flops | 100 ps | up to 91.6 ps (slow) | same run |
-| flat timing across the hierarchy | met | slow corner: func setup +19.0 ps, hold +0.6 ps, shift hold +0.6 ps | same run |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (alignment on route 4 before the repair) | `make scan-flush`, `make xprop`, `make alignment` |
+| flat timing across the hierarchy | met | slow corner met (func setup +19.0 ps, hold +0.6 ps, shift hold +0.6 ps); fast corner hold -14.2 ps | same run |
+| static IR drop per rail, top | 1.5% | VSS 2.07% after the repair (estimate, SRAM view); VDD met | `lecc_top` route 4 after `make top-eco` |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (route 4 before and after the repair) | `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
