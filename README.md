@@ -54,7 +54,7 @@ estimate.
 | partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
 | die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
 | channels between partitions | at most 10 um | 7.776 and 8.208 um | `lecc_top` route 3, `make own-checks` |
-| SLVT share | at most 35% | 7.4% of the partition's, 9.0% of the top's cells | `lecc_chan` route 6, `lecc_top` route 4, `make own-checks` |
+| SLVT share | at most 35% | 7.4% of the partition's, 8.8% of the top's cells | `lecc_chan` route 6, `lecc_top` route 4, `make own-checks` |
 | global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 4 |
 | setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes; SIGNOFF PASS | `lecc_chan` route 6, `signoff run --record` |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
