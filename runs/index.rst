@@ -167,6 +167,15 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 2 (M6.W.3)
      - 3,230 (routed, own logic)
+   * - ``lecc_top`` route 4, repaired
+     - 03d3307
+     - repair on the routed database, whole sign-off (recorded)
+     - met (sign-off)
+     - 0
+     - -14.0 (sign-off, shift, fast)
+     - 0
+     - 2 (M6.W.3)
+     - not read
 
 Records:
 

@@ -184,10 +184,13 @@ buffers and 28 resized cells for 127 slew misses, then 572 hold buffers at
 the fast corner, an incremental route that ended with no violation after 59
 minutes on 4 threads, and the final report with the new hook, which renamed
 the 39 trunk nets and connected the 36 trunk cells. Its sign-off
-(``signoff run signoff/lecc_top.toml --record``, build/signoff-top-eco) was
-still running when this record was written. The checks that the netlist's
-names had stopped now pass (structure, equiv, crossings, rtl, power,
-parasitics, grid), and so do LVS and routing. Hold at the SRAMs' write data is
+(``signoff run signoff/lecc_top.toml --record``, build/signoff-top-eco, the
+run of record): SIGNOFF FAIL, 16 passed, levels passing on the partition's
+SIGNOFF PASS. The checks that the netlist's names had stopped now pass their
+items (structure, equiv, crossings, rtl, power, parasitics, grid, gate-level
+runs); they show as failed in that run only because it read the pending rows
+of route 4, since removed. LVS, routing, mutants (100% / 100%) and coverage
+pass, and DRC keeps the two M6.W.3 markers of route 4. Hold at the SRAMs' write data is
 met. Three misses remain or are new:
 
 .. code-block:: text
