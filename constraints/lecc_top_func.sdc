@@ -74,6 +74,22 @@ set_input_delay {*}$dfi_clock -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$dfi_clock -max 94 [get_ports scan_out*]
 set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
 
+# Shift times the functional inputs, which carry no data there, against clk_scan's mean arrival over all the
+# top's registers; that mean lies between the three clocks' own means, and before clk_ctl's by the
+# partition's clk_ctl tree standing later than its clk_dfi tree (route 4 after the repair on the routed
+# database: 1,181 shift hold misses at the fast corner, -14.0 ps, from controller inputs into partition
+# pins). The implementation flow repairs hold in this mode alone, so there it also holds each functional
+# input, the scan inputs too, against the other clocks' means. Sign-off runs without that setting.
+if {[info exists ::env(LECC_TEST_PINS_FREE)]} {
+  foreach {ports references} [list $ctl_inputs [list $dfi_clock $reg_clock] \
+      $dfi_inputs [list $ctl_clock $reg_clock] $reg_inputs [list $dfi_clock $ctl_clock] \
+      [get_ports scan_in*] [list $ctl_clock $reg_clock]] {
+    foreach reference $references {
+      set_input_delay {*}$reference -min 0 -add_delay $ports
+    }
+  }
+}
+
 # resets are asynchronous pins: each reaches only the first stage of its own synchronizer, so the pin is
 # bounded to one clk_dfi period of wiring there and has no hold check
 set_max_delay -ignore_clock_latency 937.5 -from [get_ports {rst_dfi_n rst_ctl_n rst_reg_n}]

@@ -193,8 +193,12 @@ has been run and does not yet pass.
      - The phase is fixed by the full reset, which the SoC sequences (the
        Divider section and the integration notes give the edges), and the
        top's constraints time those ports against the divided clocks at their
-       mean arrival. The top's timing view is open.
-     - ``make alignment`` on the final netlists, hand-off read-back (open)
+       mean arrival. The top's timing view is written with the divided clocks
+       deleted, so those ports get arcs related to ``clk_dfi``, and the
+       integration notes give the SoC's multicycles and their reason. The
+       arcs leave out the derates, like every arc of the view.
+     - ``make alignment`` on the final netlists, hand-off read-back (input
+       constraints and model arcs of ``lecc_top``)
    * - CR-4
      - If the tracker allocated at the request's clk_ctl edge on clk_dfi
        flops, the first write to an idle channel would meet a closed

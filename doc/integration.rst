@@ -272,7 +272,11 @@ fast model gets the slow corner's clock-to-output. The functional constraints
 are read without port drivers, since a driving cell would be counted into
 every arc, and with the clocks propagated, so that each model carries the
 insertion delay of its final clock trees. The top's models are written with
-the partition's models of the same corner. In the table, LEVEL stands for
+the partition's models of the same corner. ``write_timing_model`` gives arcs
+only to clocks that enter at a port, so the top's models are written with
+``clk_ctl`` and ``clk_reg`` deleted. ``clk_dfi`` then reaches their registers
+through the divider gates with the same latency, and every arc of the top's
+models is related to ``clk_dfi``. In the table, LEVEL stands for
 ``lecc_chan`` or ``lecc_top``.
 
 .. list-table::
@@ -386,6 +390,139 @@ ahead of the divider's gates, and its most a register of the retry unit of
 channel 0. The clock tree paths of both
 models are without the 5% derate of the constraints.
 
+Controller and register ports in the top's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has no pin for ``clk_ctl`` or ``clk_reg``, so its models give the
+setup and hold of every ``ctl_`` and ``reg_`` input and the clock-to-output of
+every ``ctl_`` and ``reg_`` output against the rising ``clk_dfi`` edge at the
+block's pin. The values include the divider and the trunk of the divided
+clock. In the routed top every ``ctl_`` input reaches only ``clk_ctl``
+registers and every ``ctl_`` output is launched only from them, and the
+``reg_`` ports connect only to ``clk_reg`` registers (a path search on
+``lecc_top`` route 4 after ``make top-eco``, slow corner).
+``reg_wdata[31:8]`` drive nothing and have no arc.
+
+The block launches and samples these ports only on its ``clk_ctl`` and
+``clk_reg`` edges, which are every second and every fourth ``clk_dfi`` edge.
+The SoC must create its own ``clk_ctl`` and ``clk_reg`` from ``clk_dfi``,
+rising with it on those edges (``-edges {1 2 5}`` and ``-edges {1 2 9}``, as in
+the block's constraints), and must time the ports with the following
+multicycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Clocks
+     - Setup
+     - Hold
+   * - ``ctl_`` inputs
+     - from ``clk_ctl``
+     - 2, ``-end``
+     - 1, ``-end``
+   * - ``ctl_`` outputs
+     - to ``clk_ctl``
+     - 2, ``-start``
+     - 1, ``-start``
+   * - ``reg_`` inputs
+     - from ``clk_reg``
+     - 4, ``-end``
+     - 3, ``-end``
+   * - ``reg_`` outputs
+     - to ``clk_reg``
+     - 4, ``-start``
+     - 3, ``-start``
+
+For an instance ``u_lecc`` the controller ports are constrained as below, and
+the register port likewise with 4 and 3.
+
+.. code-block:: tcl
+
+   set lecc_ctl_in [get_pins -filter "direction == input" u_lecc/ctl_*]
+   set lecc_ctl_out [get_pins -filter "direction == output" u_lecc/ctl_*]
+   set_multicycle_path 2 -setup -end -from [get_clocks clk_ctl] -to $lecc_ctl_in
+   set_multicycle_path 1 -hold -end -from [get_clocks clk_ctl] -to $lecc_ctl_in
+   set_multicycle_path 2 -setup -start -through $lecc_ctl_out -to [get_clocks clk_ctl]
+   set_multicycle_path 1 -hold -start -through $lecc_ctl_out -to [get_clocks clk_ctl]
+
+The reason for the multicycles is that both ends of a ``ctl_`` transfer run
+on ``clk_ctl`` and both ends of a ``reg_`` transfer on ``clk_reg``, so a
+transfer has a whole period of the divided clock (1,875 ps and 3,750 ps)
+between the launching and the sampling edge, and its hold is checked at the
+launching edge. Without them the SoC would time these ports over one
+``clk_dfi`` period. They hold only while the SoC's divided clocks rise on the
+same ``clk_dfi`` edges as the block's. The block's phase is fixed by the full
+reset (``clk_ctl`` rises at edge 5 and ``clk_reg`` at edge 7, section Clocks),
+and the SoC must start its own divided clocks on those edges. ``make
+alignment`` is the simulation of the final netlists that shows ``clk_ctl`` and
+``clk_reg`` rising with ``clk_dfi`` after reset and after return from scan
+shift.
+
+Like every arc that ``write_timing_model`` writes, these arcs leave out the
+constraints' timing derates, clock uncertainty and reconvergence credit. The
+SoC must apply its own uncertainty and on-chip variation margin to them. With
+the 5% derates the routed top needs up to 80.7 ps more setup at the register
+port and up to 38.3 ps more hold at the controller inputs than the model
+gives, and its ``ctl_`` and ``reg_`` outputs arrive up to 21.3 ps later.
+
+.. list-table:: Arcs of ``lecc_top_slow.lib`` against the routed top at the
+   slow corner (ps), ``lecc_top`` route 4 after ``make top-eco``
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Arc
+     - Model
+     - Routed, no derates
+     - Routed, 5% derates
+     - Difference with derates
+   * - ``ctl_req_valid[0]`` setup, rising data
+     - 15.5
+     - 15.5
+     - 29.8
+     - -14.3
+   * - ``ctl_req_addr[142]`` hold, rising data
+     - 248.1
+     - 248.1
+     - 268.5
+     - -20.4
+   * - ``ctl_req_wdata[906]`` hold, rising data
+     - 329.0
+     - 329.0
+     - 345.4
+     - -16.4
+   * - ``reg_req`` setup, rising data
+     - 654.4
+     - 654.4
+     - 731.5
+     - -77.1
+   * - ``reg_addr[0]`` setup, falling data
+     - 726.4
+     - 726.4
+     - 807.1
+     - -80.7
+   * - ``reg_wdata[4]`` hold, falling data
+     - 132.8
+     - 132.8
+     - 174.5
+     - -41.8
+   * - ``ctl_rsp_rdata[771]`` clock to output, falling, 10 fF
+     - 896.5
+     -
+     - 917.8
+     - -21.3
+   * - ``ctl_rd_grant[1]`` clock to output, falling, 10 fF
+     - 920.8
+     -
+     - 941.6
+     - -20.7
+   * - ``reg_ack`` clock to output, falling, 10 fF
+     - 766.2
+     -
+     - 779.8
+     - -13.5
+
 Pins
 ~~~~
 
@@ -402,8 +539,10 @@ fails or cannot run. ``make handoff-selftest`` runs the same checks on broken
 copies in a scratch folder (an abstract one track too wide, a pin renamed or
 moved, a partition that differs from the one in the top's GDS, a missing model,
 a model without clock insertion or without one output's arc, every
-clock-to-output 25 ps late, the fast model in place of the slow one, and
-constraints without the late derate), and each of them must fail.
+clock-to-output 25 ps late, the fast model in place of the slow one, a top's
+model with the setup of ``ctl_req_valid[0]`` 2 ps off or without the arc of
+``reg_ack``, and constraints without the late derate), and each of them must
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +568,16 @@ constraints without the late derate), and each of them must fail.
      - the model has a clock tree path
    * - model arcs
      - every output that has an arrival in the routed level has a
-       clock-to-output arc, and every input with a slack has a setup arc
+       clock-to-output arc, and every input with a timed path has a setup arc
        (clocks and inputs held by case analysis aside)
+   * - input constraints
+     - the model's setup and hold at every input, for rising and falling
+       data, read from the model as a black box in OpenSTA, is within 0.5 ps
+       of the routed level's against the same rising clock edge at its pin,
+       timed without derates, clock uncertainty and reconvergence credit.
+       Inputs bounded by a path delay (the top's resets) and inputs with arcs
+       to two clock pins (six of the partition's, such as ``rst_ctl_n``) are
+       listed and not compared. The largest difference with the derates is reported.
    * - partition models in the top
      - the eight partitions of the top's netlist link to the partition's model
        of the same corner
@@ -508,13 +655,17 @@ one fault in common, and the top's model two more. All three are open.
   so a hold check at a receiver of these outputs is optimistic by that much
   when it is timed from the models. Hold at the PHY and between the
   partitions and the top must be timed from the netlists and parasitics.
-* The top's model has no arc at any ``ctl_`` or ``reg_`` port.
-  ``write_timing_model`` models the paths of clocks that enter at a port, and
-  ``clk_ctl`` and ``clk_reg`` are generated inside the block. The ports timed
-  against ``clk_dfi`` have arcs, except 35 of the 36 scan inputs and the scan
-  outputs of the top's own four chains. The controller and register
-  interfaces must be timed from the top's netlist, parasitics and
-  constraints, or held to the budgets above.
+* The top's model of that run had no arc at any ``ctl_`` or ``reg_`` port,
+  35 of the 36 scan inputs or the scan outputs of the top's own four chains,
+  because ``write_timing_model`` gives arcs only to clocks that enter at a
+  port. The models are now written with the divided clocks deleted (section
+  Controller and register ports in the top's model). In the read-back of
+  ``lecc_chan`` route 6 and ``lecc_top`` route 4 after ``make top-eco``, every
+  timed port of the top has its arc at the slow, typical and fast corners,
+  and the setup and hold of the 3,782 compared inputs of the top and 673 of
+  the partition match the routed levels without derates to 0.0 ps. With the
+  derates the top differs by up to 80.7, 58.6 and 46.2 ps at the three
+  corners (``reg_addr[0]`` setup).
 * The top's clock-to-output arcs are earlier than the routed top's, by 12 to
   28 ps at the DFI outputs and up to 59 ps at the scan outputs at the slow
   corner, so setup at the PHY is optimistic by that much. In path reports of

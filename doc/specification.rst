@@ -717,18 +717,22 @@ Distribution
 ``u_chan4`` and runs up that channel, through repeaters at most 65 um apart,
 to the root at the foot of the band over the same channel. The root's mux and
 the three divider gates stand together there, fixed. Each divider gate drives
-only two loads: the first cell of its trunk and one buffer for the top's own
-sinks of that clock. The trunk is a binary tree of BUFx12f cells built by
+only the first cell of its trunk. The trunk is a binary tree of BUFx12f cells built by
 ``flow/lecc_top/clock_trunk.tcl`` from the partitions' pin positions: a cell
 midway between the two halves at each branch point, a repeater halfway along
 every arm longer than 65 um, and a leaf cell straight over each partition pin,
-so that every pin sees the same stages and the same wire. The ``clk_dfi`` and
-``clk_ctl`` trunks stand in adjacent rows at the band's foot, and their nets
-carry a rule of double spacing on M6 and M7. The tree builder and
-repair leave the trunk alone. ``clk_reg`` reaches no partition and has only the
-buffer for its top sinks. Each partition has its ``clk_dfi`` and ``clk_ctl``
-pins at the centre of its north edge, with a clock gate on each behind the
-pin.
+so that every pin sees the same stages and the same wire. The three trunks are
+identical and stand in adjacent rows at the band's foot, and their nets carry a
+rule of double spacing on M6 and M7. The tree builder and repair leave the
+trunks alone. The band is divided into eight stretches, one over each
+partition, split midway across the channels. Every top sink in a stretch hangs
+on one buffer beside the trunk's leaf cell over that partition: on the leaf's
+net for ``clk_dfi`` and ``clk_ctl``, beside the partition pin, and as the leaf's
+only load for ``clk_reg``, which reaches no partition. A stretch without sinks
+of a clock has no such buffer, and the ``clk_reg`` trunk then has no leaf
+there. Each partition has its ``clk_dfi`` and
+``clk_ctl`` pins at the centre of its north edge, with a clock gate on each
+behind the pin.
 
 A partition's gates are enabled while the channel is busy (tracker not empty,
 a read queued or outstanding, or any pipeline stage valid), while its
@@ -759,11 +763,16 @@ delayed every other branch to match, 319 ps (``clk_dfi``) and 355 ps
 (``clk_ctl``) from the pins on average.
 
 The top's own sinks are the SRAM clocks (one gate per channel for each SRAM
-port), the retry units and the register block. The tree builder grows their
-trees from the top-sink buffers and the SRAM gates, and
-``flow/lecc_top/clock_balance.tcl`` then adds delay stages at the head of each
-until its mean arrival meets the partitions' mean register arrival (the
+port), the retry units, the register block, the reset synchronisers and the
+scan lock-up latches. The tree builder grows their trees from the sink buffers
+and the SRAM gates. Clock drivers of these trees
+get the partition's slew copies, and ``flow/lecc_top/clock_balance.tcl`` then
+adds delay stages behind each sink buffer, and then at the head of each
+register branch and SRAM gate below it, until each mean arrival at the slow
+corner lies within 8 ps below the partitions' mean register arrival (the
 partition pin's arrival plus the mean that the partition's timing view gives).
+In route 4 a single tree from each divider gate served all the top's sinks
+across the band, and single registers stood up to 73.8 ps from that mean.
 They must lie within 50 ps of that mean, because the 188-bit retry buses and
 the counter reads cross between them.
 

@@ -212,8 +212,8 @@ run_checks clock_segments {
   # figures, min/mean/max over sinks
   # The top's sinks are balanced to the partitions' registers, so below their divider gate they are held
   # to the trunk and partition budgets together.
-  set budgets {root 130 to_gate 45 trunk 150 inside 200 to_channel_gate - after_channel_gate - free -
-    below_gate 350}
+  set budgets {root 100 to_gate 45 trunk 150 inside 240 to_channel_gate - after_channel_gate - free -
+    below_gate 390}
   set caps {clk_dfi 595 clk_ctl 714 clk_reg 714}
   foreach clock $clocks {
     foreach group {partition top} {
@@ -238,13 +238,13 @@ run_checks clock_segments {
       puts "INFO pin_${partition}_${clock}_$corner [ps $pin_time($partition,$clock)] -"
       puts "INFO pin_wire_${partition}_${clock}_$corner [ps $pin_wire($partition,$clock)] -"
       puts "INFO channel_gate_${partition}_${clock}_$corner [ps $channel_gate_time($partition,$clock)] -"
-      puts "INFO inside_${partition}_${clock}_$corner [summary [dict get $segments $clock,$partition,inside]] 200"
+      puts "INFO inside_${partition}_${clock}_$corner [summary [dict get $segments $clock,$partition,inside]] 240"
     }
   }
 
   # The partition segment is a budget of the specification, held at its worst sink.
   foreach clock {clk_dfi clk_ctl} {
     set worst [tcl::mathfunc::max {*}[dict get $segments $clock,partition,inside]]
-    check segment_partition_${clock}_$corner [ps $worst] 200 [expr {$worst <= 200}]
+    check segment_partition_${clock}_$corner [ps $worst] 240 [expr {$worst <= 240}]
   }
 }

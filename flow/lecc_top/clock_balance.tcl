@@ -1,11 +1,12 @@
 # The tree builder builds each clock net alone (pre_cts.tcl gives it the list), so the top sinks' trees
-# of the divider's three gates and of the SRAM clock gates are not balanced against each other or against
-# the trunks. The top's own sinks must meet the partitions' registers (DR-6), so each top branch gets delay
-# stages at its root until its mean arrival at the slow corner meets the partitions' mean register
-# arrival: their clock pin arrival plus the mean that their timing views give. The whole top-sink tree of
-# a gate is first delayed behind its buffer until its latest branch meets the target, and then each earlier
-# branch on its own. A branch is the register tree of a divider gate or one SRAM clock gate; the register
-# block's clk_reg tree meets the clk_dfi target.
+# are not balanced against each other or against the trunks. The top's own sinks must meet the partitions'
+# registers (DR-6), so each top branch gets delay stages at its root until its mean arrival at the slow
+# corner meets the partitions' mean register arrival: their clock pin arrival plus the mean that their
+# timing views give. clock_trunk.tcl gives each divider gate sink buffers: one per retry unit on the trunk
+# over its partition, and one at the gate for the rest. The whole tree behind each sink buffer is first
+# delayed until its latest branch meets the target, and then each earlier branch on its own. A branch is
+# the registers below a sink buffer or one SRAM clock gate; clk_reg, which the partitions do not take,
+# meets the clk_dfi target. A mean ends within LECC_BALANCE_TOLERANCE below the target.
 
 # hooks are sourced inside a procedure, so the arrival file is read at global level
 namespace eval :: [list source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.tcl]
@@ -72,7 +73,7 @@ proc lecc_balance {label load_pins measure target} {
   set mean [{*}$measure]
   set stages 0
   set stage_delay 0.0
-  while {$mean < $target - 15.0} {
+  while {$mean < $target - $::env(LECC_BALANCE_TOLERANCE)} {
     if {$stages >= 60} { utl::error FLW 743 "$label: still [format %.1f [expr {$target - $mean}]] ps early after $stages stages" }
     # about two thirds of the stages still wanting, so that the mean closes on the target from below
     set count [expr {$stage_delay > 0 ? max(1, int(0.65 * ($target - $mean) / $stage_delay)) : 1}]
@@ -107,24 +108,52 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# the top sinks' buffer of a divider gate: the load of its output that reaches no partition
-proc lecc_sink_buffer {gate} {
-  set root [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
-  foreach load [$root getITerms] {
-    if {[$load isInputSignal] && ![lecc_reaches $load partition]} { return [$load getInst] }
+# the sink buffers of a divider gate's clock, which clock_trunk.tcl names after the clock
+proc lecc_sink_buffers {clock} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ${clock}_*_sinks_copy* $name]} {
+      utl::error FLW 747 "$name: the slew copy of a sink buffer would take sinks from behind its balance stages"
+    }
+    if {[string match ${clock}_top_sinks $name] || [regexp "^${clock}_u_chan\[0-9\]+_sinks\$" $name]} {
+      lappend found $inst
+    }
   }
-  utl::error FLW 748 "$gate: no top sinks' buffer on [$root getName]"
+  if {![llength $found]} { utl::error FLW 748 "$clock: no sink buffers" }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# the latest mean of a gate's branches: its registers and the SRAMs of each of its SRAM clock gates
-proc lecc_latest {clock registers sram_groups} {
+# the latest mean of a sink buffer's branches: its registers and the SRAMs of each of its SRAM clock gates
+proc lecc_latest {clock register_pins sram_groups} {
   set latest {}
-  if {$registers} { lappend latest [mean_clock_arrival $clock slow] }
+  if {[llength $register_pins]} { lappend latest [lecc_mean_arrival $register_pins $clock] }
   foreach group $sram_groups { lappend latest [lecc_mean_arrival [lindex $group 1] $clock] }
   return [tcl::mathfunc::max {*}$latest]
 }
 
-foreach {clock gate} {clk_dfi u_clk_div.u_gate_dfi.u_icg clk_ctl u_clk_div.u_gate_ctl.u_icg clk_reg u_clk_div.u_gate_reg.u_icg} {
+# the register clock pins below a net, through the tree's buffers, that no clock gate is between
+proc lecc_register_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {ICG*} $master]} continue
+    if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[lecc_register_pins [$output getNet]]
+        }
+      }
+    } else {
+      lappend pins "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+foreach clock {clk_dfi clk_ctl clk_reg} {
   if {$clock ne "clk_reg"} {
     set pins {}
     foreach partition $partitions { lappend pins $partition/$clock }
@@ -134,40 +163,44 @@ foreach {clock gate} {clk_dfi u_clk_div.u_gate_dfi.u_icg clk_ctl u_clk_div.u_gat
   }
   set target $::lecc_target($clock)
 
-  # branches: the registers, with neither a partition nor a clock gate below, and each SRAM clock gate
-  set sink_buffer [lecc_sink_buffer $gate]
-  set sink_net [[$sink_buffer findITerm Y] getNet]
-  set register_pins {}
-  foreach load [$sink_net getITerms] {
-    if {![$load isInputSignal] || [lecc_reaches $load gate]} continue
-    lappend register_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-  }
-  set sram_groups {}
-  foreach pin [lecc_pins_below $sink_net {ICG*}] {
-    set sram_gate [$pin getInst]
-    set sram_pins {}
-    foreach sram_pin [lecc_pins_below [[$sram_gate findITerm GCLK] getNet] $::env(SRAM_MASTER)] {
-      lappend sram_pins "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
+  foreach sink_buffer [lecc_sink_buffers $clock] {
+    set label [regsub {_sinks$} [$sink_buffer getName] { sinks}]
+    set sink_net [[$sink_buffer findITerm Y] getNet]
+    set register_pins [lecc_register_pins $sink_net]
+    set sram_groups {}
+    foreach pin [lecc_pins_below $sink_net {ICG*}] {
+      set sram_gate [$pin getInst]
+      set sram_pins {}
+      foreach sram_pin [lecc_pins_below [[$sram_gate findITerm GCLK] getNet] $::env(SRAM_MASTER)] {
+        lappend sram_pins "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
+      }
+      if {[llength $sram_pins]} { lappend sram_groups [list $sram_gate $sram_pins] }
     }
-    if {[llength $sram_pins]} { lappend sram_groups [list $sram_gate $sram_pins] }
-  }
-  set registers [expr {[llength $register_pins] > 0}]
-  utl::info FLW 745 "$clock: [llength $register_pins] register branches and [llength $sram_groups] SRAM clock gates below [$sink_buffer getName]"
+    if {![llength $register_pins] && ![llength $sram_groups]} { utl::error FLW 749 "[$sink_buffer getName]: no register or SRAM below" }
+    utl::info FLW 745 "$label: [llength $register_pins] registers and [llength $sram_groups] SRAM clock gates"
 
-  # The whole tree, behind the top sinks' buffer, until its latest branch meets the target. The stages go
-  # behind the buffer because the gate's own net is a trunk net, which repair may not touch.
-  set tree_pins {}
-  foreach load [$sink_net getITerms] {
-    if {[$load isInputSignal]} { lappend tree_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" }
-  }
-  lecc_balance "$clock top sinks" $tree_pins [list lecc_latest $clock $registers $sram_groups] $target
+    # the loads of the sink net, and those of them that head trees of registers alone
+    set tree_pins {}
+    set register_loads {}
+    foreach load [$sink_net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      lappend tree_pins $pin
+      if {![lecc_reaches $load gate]} { lappend register_loads $pin }
+    }
 
-  # then each branch
-  if {[llength $register_pins]} {
-    lecc_balance "$clock registers" $register_pins [list mean_clock_arrival $clock slow] $target
-  }
-  foreach group $sram_groups {
-    lassign $group sram_gate sram_pins
-    lecc_balance [$sram_gate getName] [list "[$sram_gate getName]/CLK"] [list lecc_mean_arrival $sram_pins $clock] $target
+    # The whole tree, behind the sink buffer, until its latest branch meets the target. The stages go
+    # behind the buffer because the net ahead of it is a trunk net, which repair may not touch.
+    lecc_balance $label $tree_pins [list lecc_latest $clock $register_pins $sram_groups] $target
+
+    # then each branch: the registers where the builder gave them trees of their own, each SRAM gate at
+    # its clock pin
+    if {[llength $register_loads] && [llength $register_loads] < [llength $tree_pins]} {
+      lecc_balance "$label registers" $register_loads [list lecc_mean_arrival $register_pins $clock] $target
+    }
+    foreach group $sram_groups {
+      lassign $group sram_gate sram_pins
+      lecc_balance [$sram_gate getName] [list "[$sram_gate getName]/CLK"] [list lecc_mean_arrival $sram_pins $clock] $target
+    }
   }
 }

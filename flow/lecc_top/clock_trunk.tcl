@@ -132,6 +132,21 @@ proc lecc_branch {prefix level index pins rows} {
   return [list [lecc_buffer $name [lindex $rows 0] $x $loads $cell] $x]
 }
 
+# a buffer for top sinks, driven from a clock net, whose tree the builder makes; returns its net's name
+proc lecc_sink_tree {name row x driver loads} {
+  global block cell
+  set buffer [lecc_place_buffer $name $row $x $cell]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $name
+}
+
 # the inverters between a pin and the net of a gate's output, should the trunk cell be an inverter
 proc lecc_inversions {pin root} {
   set count 0
@@ -226,53 +241,91 @@ if {[lecc_inversions $mux_input $port_net] % 2} {
   utl::error FLW 764 "the clock mux gets an inverted clk_dfi: the pin needs an even number of inverting repeaters"
 }
 
+# the partitions by channel number
+set partitions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst findITerm clk_dfi] eq "NULL"} continue
+  if {![regexp {^u_chan([0-9]+)$} [$inst getName] -> channel]} { utl::error FLW 765 "partition [$inst getName] is not named u_chanN" }
+  dict set partitions $channel $inst
+}
+if {[dict size $partitions] & ([dict size $partitions] - 1)} { utl::error FLW 755 "[dict size $partitions] partitions, not a power of two" }
+
+# each channel's stretch of the band, from midway across the channel west of its partition
+set regions {}
+set east_edge ""
+foreach channel [lsort -integer [dict keys $partitions]] {
+  set box [[dict get $partitions $channel] getBBox]
+  set start [expr {$east_edge eq "" ? [$box xMin] : ($east_edge + [$box xMin]) / 2}]
+  lappend regions [list $channel $start]
+  set east_edge [$box xMax]
+}
+
 set sink_nets {}
 set trunk_index 0
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set root [[$gate findITerm GCLK] getNet]
   set prefix [regsub {_root$} [$root getName] {}]
-  set pins {}
   set sinks {}
   foreach load [$root getITerms] {
-    if {![$load isInputSignal]} continue
-    if {[[[$load getInst] getMaster] isBlock] && [[$load getInst] findITerm clk_dfi] ne "NULL"} {
-      lappend pins $load
-    } else {
-      lappend sinks $load
-    }
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend sinks $load }
   }
   lappend trunk_nets $root
-  set gate_box [$gate getBBox]
-  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
 
-  # one buffer for the top's own sinks, whose tree the builder makes
-  set sink_buffer [lecc_place_buffer ${prefix}_top_sinks [lindex $rows [expr {3 + $trunk_index}]] $gate_x $cell]
-  set sink_net [odb::dbNet_create $block ${prefix}_top_sinks]
-  $sink_net setSigType CLOCK
-  [$sink_buffer findITerm A] connect $root
-  [$sink_buffer findITerm Y] connect $sink_net
+  # Every top sink hangs on a sink buffer of the channel whose stretch of the band it stands in, beside
+  # the trunk's leaf over that partition: on the leaf's net for clk_dfi and clk_ctl, next to the partition
+  # pin, and at the end of a trunk of its own for clk_reg, which the partitions do not take. In route 4 one
+  # builder tree from each gate served the whole band, and single registers stood up to 73.8 ps from the
+  # partitions' mean register arrival at the slow corner; by name, the retry units' clk_reg registers stood
+  # by the register block, up to 120 um from their partitions.
+  set channel_sinks {}
   foreach load $sinks {
-    $load disconnect
-    $load connect $sink_net
+    lassign [[$load getInst] getLocation] x y
+    set channel [lindex $regions 0 0]
+    foreach region $regions {
+      if {$x >= [lindex $region 1]} { set channel [lindex $region 0] }
+    }
+    dict lappend channel_sinks $channel $load
   }
-  lappend sink_nets [$sink_net getName]
+  set sink_row [lindex $rows [expr {2 * [llength $gates] + $trunk_index}]]
+  set leaves {}
+  foreach channel [lsort -integer [dict keys $partitions]] {
+    set partition [dict get $partitions $channel]
+    set pin [$partition findITerm $prefix]
+    if {$pin ne "NULL" && [$pin getNet] ne $root} {
+      utl::error FLW 768 "[$partition getName]/$prefix is not on [$root getName]"
+    }
+    if {$pin ne "NULL"} { lappend leaves $pin }
+    if {![dict exists $channel_sinks $channel]} {
+      utl::info FLW 766 "[$root getName]: no top sinks over [$partition getName]"
+      continue
+    }
+    set over [expr {$pin ne "NULL" ? $pin : [$partition findITerm clk_dfi]}]
+    set name [lecc_sink_tree ${prefix}_[$partition getName]_sinks $sink_row [lecc_pin_x $over] $root \
+      [dict get $channel_sinks $channel]]
+    lappend sink_nets $name
+    if {$pin eq "NULL"} { lappend leaves [[$block findInst $name] findITerm A] }
+  }
 
-  # the trunk to the partitions' clock pins, in the clock's own row
-  if {[llength $pins] == 0} {
-    utl::info FLW 754 "[$root getName]: no partition clock pin, [llength $sinks] top sinks"
-    continue
-  }
-  if {[llength $pins] & ([llength $pins] - 1)} { utl::error FLW 755 "[$root getName]: [llength $pins] partition pins, not a power of two" }
-  set pins [lsort -command {apply {{a b} {expr {[lecc_pin_x $a] - [lecc_pin_x $b]}}}} $pins]
+  # the trunk to the partition pins or the sink buffers, in the clock's own rows
   set count [llength $trunk_buffers]
-  set first [lecc_branch $prefix 0 0 $pins [list [lindex $rows $trunk_index] [lindex $rows [expr {$trunk_index + 2}]]]]
+  set leaves [lsort -command {apply {{a b} {expr {[lecc_pin_x $a] - [lecc_pin_x $b]}}}} $leaves]
+  set first [lecc_branch $prefix 0 0 $leaves [list [lindex $rows $trunk_index] [lindex $rows [expr {[llength $gates] + $trunk_index}]]]]
   [[lindex $first 0] findITerm A] connect $root
-  foreach pin $pins {
-    if {[lecc_inversions $pin $root] % 2} {
-      utl::error FLW 759 "[[$pin getInst] getName]/[[$pin getMTerm] getName] gets an inverted clock: the trunk needs an even number of inverting stages"
+  # the sink buffers of a clock that the partitions take join their partition pin's leaf net
+  foreach leaf $leaves {
+    if {![[[$leaf getInst] getMaster] isBlock]} continue
+    set channel [string range [[$leaf getInst] getName] 6 end]
+    set buffer [$block findInst ${prefix}_u_chan${channel}_sinks]
+    if {$buffer eq "NULL"} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [$leaf getNet]
+  }
+  foreach leaf $leaves {
+    if {[lecc_inversions $leaf $root] % 2} {
+      utl::error FLW 759 "[[$leaf getInst] getName]/[[$leaf getMTerm] getName] gets an inverted clock: the trunk needs an even number of inverting stages"
     }
   }
-  utl::info FLW 756 "[$root getName]: trunk of [expr {[llength $trunk_buffers] - $count}] cells to [llength $pins] partition pins, [llength $sinks] top sinks"
+  utl::info FLW 756 "[$root getName]: trunk of [expr {[llength $trunk_buffers] - $count}] cells to [llength $leaves] partition pins or sink buffers, [llength $sinks] top sinks"
   incr trunk_index
 }
 
@@ -283,6 +336,6 @@ foreach net $trunk_nets {
   $net setDoNotTouch 1
 }
 foreach inst $trunk_buffers {
-  if {![string match *_top_sinks [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {![string match *_sinks [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 set ::clock_sink_nets $sink_nets

@@ -119,6 +119,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 \
   -sink_clustering_max_diameter 20 -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -macro_clustering_size 4 -macro_clustering_max_diameter 10
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
+# a balanced mean ends within this many ps below its target; a BUFx4 stage gives about 12.5 ps at the slow corner
+export LECC_BALANCE_TOLERANCE = 8
+# slew target of the clock drivers' copies at the slow corner (the partition's clock_slew.tcl)
+export LECC_CLOCK_SLEW_TARGET = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,13 +1,23 @@
-# Last repair on the routed top: slew, and hold at the fast corner with the routed parasitics, then an
+# Last repair on the routed top: hold at the fast corner and then slew, with the routed parasitics, then an
 # incremental route. It writes 6_1_fill.odb again, from which the flow's final report and GDS are made.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the final report's renames, under which its SPEF names the nets
+source $::env(PRE_FINAL_REPORT_TCL)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the flow's own extraction of the routed wiring, one set of rules for both corners
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# The constraints are read from their source, not from the copy written at the tree, so that each port
+# budget counts from the register nearest the routed tree's mean arrival, as sign-off's does. The copy's
+# reference registers, chosen on the placed tree, left 6 dfi_rd_valid pins 8.3 ps short of hold at sign-off
+# after the repair of route 4.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
@@ -16,9 +26,63 @@ report_check_types -max_slew -violators
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
-# Hold first: its delay cells on long nets broke the slew limit at 62 pins (up to 482 ps) when slew was
-# repaired ahead of them.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
+
+# The hold repair leaves a few endpoints short (RSZ-0064; route 5: 16 endpoints, down to -0.4 ps at
+# u_chan0/dfi_rd_valid, with none repaired). Each one under the margin with 100 ps of setup room gets a
+# delay cell ahead of its pin. The partitions' dfi_rd_valid pins have about 30 ps between their setup (to
+# clk_ctl, through the channel gate's enable) and their hold (to clk_dfi), too little for a cell more, so
+# a buffer that drives one of them within 3 ps of hold, with 20 ps of setup room, takes the next slower
+# threshold voltage of its size (about 10 ps at the slow corner).
+set short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(LECC_ECO_HOLD_MARGIN)] {
+  lappend short [get_full_name [get_property $path endpoint]]
+}
+set mended 0
+foreach name $short {
+  if {[string first / $name] < 0} {
+    utl::warn FLW 792 "$name: a port short of hold, left to the report"
+    continue
+  }
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup >= 100} {
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_SL -load_pins $pin -buffer_name hold_mend_$mended \
+      -net_name hold_mend_net_$mended
+    utl::info FLW 793 "$name: hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, a delay cell ahead of it"
+    incr mended
+    continue
+  }
+  set driver [[[[ord::get_db_block] findITerm $name] getNet] getFirstOutput]
+  set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+  if {$hold < 3 && $setup > 20 && [string match BUF* $master] && $slower ne $master} {
+    replace_cell [[$driver getInst] getName] $slower
+    utl::info FLW 794 "$name: hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, its driver $master to $slower"
+    incr mended
+    continue
+  }
+  utl::warn FLW 791 "$name: hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, left as it is"
+}
+utl::info FLW 790 "$mended hold endpoints mended"
+report_worst_slack -min
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Setup in a round of its own: route 5 lost 15 ps of setup from global to detailed routing (-8.7 ps at
+# u_regs.log_lost_q).
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Slew once more, in a round of its own. The hold repair's delay cells on long nets broke the slew limit at
+# 62 pins (up to 482 ps) in route 4, and repair_design in the hold repair's round stopped with RSZ-0074 (a
+# net's global route reaching 1 of its 10 pins).
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose

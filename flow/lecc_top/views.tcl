@@ -18,6 +18,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 report_clock_latency -include_internal_latency
 
+# The model is written with clk_ctl and clk_reg deleted, so that clk_dfi runs on through the divider gates
+# to their registers with the same latency. write_timing_model gives arcs only to clocks that enter at a
+# port, and with the divided clocks in place the ctl_ and reg_ ports had none. Their arcs now relate to
+# clk_dfi, and the SoC times them over the multicycles given in the integration notes. No port delay may
+# be set after the deletion, because OpenSTA keeps the deleted clocks' reference-pin delays and crashed on
+# the next set_input_delay in a probe session.
+delete_generated_clock [get_clocks {clk_ctl clk_reg}]
+set_propagated_clock [all_clocks]
 write_timing_model -library_name lecc_top_$corner $::env(RESULTS_DIR)/lecc_top_$corner.lib
 utl::info FLW 761 "wrote lecc_top_$corner.lib"
 if {$corner eq "slow"} {

@@ -73,7 +73,9 @@ proc main {} {
     set name [get_full_name $port]
     set pin [sta::get_port_pin $port]
     if {[sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
-    if {[finite [get_property $pin slack_max]] && $name ni $checked} {
+    # an unloaded input has a finite slack too, so a path from it is looked for
+    if {[finite [get_property $pin slack_max]] && $name ni $checked
+        && [llength [find_timing_paths -from $port -path_delay max]]} {
       lappend missing $name
     }
   }
@@ -139,6 +141,122 @@ proc main {} {
     [expr {$compared(latest) > 0 && abs($mean(latest)) <= $bias}]
   check earliest_arrivals_${level}_$corner [format %.1f $worst(earliest)] $tolerance \
     [expr {$compared(earliest) > 0 && $over(earliest) == 0}]
+
+  # Setup and hold at every input with a setup arc in the view, against a rising edge at the clock pin.
+  # write_timing_model leaves out the clock uncertainty, the reconvergence credit and the timing derates,
+  # so the view is compared with the layout without them. The layout's figures with the derates are
+  # reported beside it. Every functional clock rises with clk_dfi, so a path's cycle is the shorter
+  # period of its launching and capturing clocks, and the hold check is at the launching edge.
+  set_clock_uncertainty 0 [all_clocks]
+  set ::sta_crpr_enabled 0
+  sta::worst_slack_cmd max
+  set file [open [file join [file dirname $::env(HANDOFF_MODEL)] constraints_${level}_$corner.txt]]
+  set model [split [string trim [read $file]] "\n"]
+  close $file
+  set kinds {setup_rise setup_fall hold_rise hold_fall}
+  set outside 0
+  set cycles {}
+  foreach line $model {
+    lassign $line name clock_pins
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "$name of the view is no port of the netlist"
+    }
+    if {[llength [split $clock_pins ,]] > 1} {
+      puts "  $name: not compared, the view has arcs to the clock pins $clock_pins"
+      continue
+    }
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    if {$path eq ""} {
+      puts "  $name: the view has a setup arc, the layout no path"
+      incr outside
+      continue
+    }
+    set start_clock [get_property $path startpoint_clock]
+    if {$start_clock in {"" NULL}} {
+      puts "  $name: not compared, the layout bounds it by a path delay and not from a clock"
+      continue
+    }
+    dict set cycles $name [expr {min([get_property $start_clock period],
+      [get_property [get_property $path endpoint_clock] period])}]
+  }
+
+  # the layout's setup and hold, with the derates and then without
+  foreach pass {derated nominal} {
+    if {$pass eq "nominal"} {
+      unset_timing_derate
+      sta::worst_slack_cmd max
+    }
+    dict for {name cycle} $cycles {
+      set pin [sta::get_port_pin [get_ports $name]]
+      foreach kind $kinds {
+        lassign [split $kind _] type edge
+        set side [expr {$type eq "setup" ? "max" : "min"}]
+        set arrival [get_property $pin arrival_${side}_$edge]
+        set slack [get_property $pin slack_${side}_$edge]
+        if {![finite $arrival] || ![finite $slack]} {
+          dict set layout $pass $name $kind -
+        } else {
+          dict set layout $pass $name $kind [expr {$type eq "setup" ? $cycle - $arrival - $slack : $arrival - $slack}]
+        }
+      }
+    }
+  }
+
+  # the view against the layout without derates, and the largest difference with them
+  set table [open $work/input_constraints_${level}_$corner.txt w]
+  set constraints 0
+  set largest 0.0
+  set largest_arc ""
+  set derated 0.0
+  set derated_arc ""
+  set groups {}
+  foreach line $model {
+    set name [lindex $line 0]
+    if {![dict exists $cycles $name]} continue
+    set group [regsub {\[\d+\]$} $name ""]
+    foreach kind $kinds expected [lrange $line 2 5] {
+      set nominal [dict get $layout nominal $name $kind]
+      if {$nominal eq "-" || $expected eq "-"} {
+        if {$nominal ne $expected} {
+          puts "  $name $kind: layout $nominal, view $expected"
+          incr outside
+        }
+        continue
+      }
+      set difference [expr {$expected - $nominal}]
+      set with_derates [expr {$expected - [dict get $layout derated $name $kind]}]
+      puts $table [format "%s %s %.1f %.1f %.1f %.1f" $name $kind $nominal $expected $difference $with_derates]
+      if {abs($difference) > abs($largest)} {
+        set largest $difference
+        set largest_arc "$name $kind"
+      }
+      if {abs($with_derates) > abs($derated)} {
+        set derated $with_derates
+        set derated_arc "$name $kind"
+      }
+      if {abs($difference) > $::env(HANDOFF_CONSTRAINT_TOLERANCE)} {
+        if {$outside < 10} {
+          puts "  $name $kind: layout [format %.1f $nominal], view $expected ps"
+        }
+        incr outside
+      }
+      if {![dict exists $groups $group] || abs($with_derates) > abs([lindex [dict get $groups $group] 3])} {
+        dict set groups $group [list $name $kind $difference $with_derates $nominal $expected]
+      }
+      incr constraints
+    }
+  }
+  close $table
+  dict for {group arc} $groups {
+    lassign $arc name kind difference with_derates nominal expected
+    puts "  $group: $name $kind view $expected, layout [format %.1f $nominal] ps, with the derates\
+      [format %.1f [expr {$expected - $with_derates}]] ps"
+  }
+  puts "$level $corner: $constraints input constraints compared with [dict size $cycles] inputs, largest difference\
+    (view - layout) [format %.1f $largest] ps at $largest_arc, with the derates [format %.1f $derated] ps at $derated_arc"
+  check input_constraints_${level}_$corner [format %.1f $largest] $::env(HANDOFF_CONSTRAINT_TOLERANCE) \
+    [expr {$constraints > 0 && $outside == 0}]
 }
 
 if {[catch main message]} {

@@ -87,15 +87,21 @@ proc main {} {
   check liberty_pins_${level}_$corner $wrong 0 [expr {$wrong == 0 && $pins == $bits + $supplies}]
   puts "$level $corner: $bits netlist port bits, $pins view pins of which $supplies supply pins"
 
-  # inputs with a setup arc, for the comparison with the layout
+  # inputs with a setup arc and the clock pins of those arcs, for the comparison with the layout
   set text [read [set file [open $view]]][close $file]
   set checked {}
+  set related {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       continue
     }
-    if {[regexp {timing_type : setup_} $line] && [lindex $checked end] ne $pin} {
+    regexp {related_pin : "([^"]+)"} $line -> clock_pin
+    if {![regexp {timing_type : setup_} $line]} continue
+    if {[lindex $checked end] ne $pin} {
       lappend checked $pin
+    }
+    if {![dict exists $related $pin] || $clock_pin ni [dict get $related $pin]} {
+      dict lappend related $pin $clock_pin
     }
   }
   set file [open $work/setup_${level}_$corner.txt w]
@@ -128,6 +134,25 @@ proc main {} {
   }
   close $table
   check liberty_output_arcs_${level}_$corner $timed 1 [expr {$timed >= 1}]
+
+  # Setup and hold of each input against a rising edge at its arc's clock pin. The input is launched at 0
+  # on that clock, so the setup is the period less the setup slack and the hold is the hold slack negated.
+  # An input without a hold arc (the resets) has a dash there, and one with arcs to two clock pins gets
+  # the larger of each.
+  dict for {name clock_pins} $related {
+    set_input_delay 0 -clock [get_clocks [lindex $clock_pins 0]] [get_ports $name]
+  }
+  set table [open $work/constraints_${level}_$corner.txt w]
+  dict for {name clock_pins} $related {
+    set pin [sta::get_port_pin [get_ports $name]]
+    set values [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} offset {1000 1000 0 0} {
+      set slack [get_property $pin $property]
+      expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.3f [expr {$offset - $slack}]] : "-"}
+    }]
+    puts $table "$name [join $clock_pins ,] $values"
+  }
+  close $table
+  check liberty_input_arcs_${level}_$corner [dict size $related] 1 [expr {[dict size $related] >= 1}]
 }
 
 if {[catch main message]} {

@@ -16,6 +16,10 @@ failed=0
 # the 25 ps of a port driver counted in.
 export HANDOFF_TOLERANCE=30 HANDOFF_BIAS=10 HANDOFF_LOAD=10
 
+# Setup and hold at the inputs come from the same timing as the layout's, so the view may differ by the
+# rounding of its five decimals and of the comparison's three.
+export HANDOFF_CONSTRAINT_TOLERANCE=0.5
+
 # write_sdc keeps four decimals of a ps
 export HANDOFF_SDC_TOLERANCE=0.1
 

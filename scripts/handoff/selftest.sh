@@ -10,7 +10,7 @@ chan=$handoff/lecc_chan
 rm -rf "$out"
 mkdir -p "$out"
 missed=0
-export HANDOFF_TOLERANCE=30 HANDOFF_BIAS=10 HANDOFF_LOAD=10 HANDOFF_WORK=$out
+export HANDOFF_TOLERANCE=30 HANDOFF_BIAS=10 HANDOFF_LOAD=10 HANDOFF_CONSTRAINT_TOLERANCE=0.5 HANDOFF_WORK=$out
 
 # each case must exit non-zero and print the named failure
 expect_fail() {
@@ -104,6 +104,44 @@ open(sys.argv[2], "w").write(text)
 END
 liberty "$out/no_arc.lib" >"$out/no_arc_model.log" 2>&1
 expect_fail liberty_no_arc view_arcs_lecc_chan_slow arrivals
+
+# The top's model with one controller input's setup 2 ps off, and without the register port's acknowledge
+# arc. The top is timed with the kit's sequential views mended, as its flow does.
+top=$handoff/lecc_top
+$PYTHON_EXE flow/lecc_top/mend_liberty.py $kit/lib/NLDM "$out/liberty" >"$out/mend.log" 2>&1
+top_liberty() {
+  env HANDOFF_LEVEL=lecc_top CHECK_CORNER=slow HANDOFF_LIBERTY="$1" HANDOFF_NETLIST="$top/lecc_top.v" \
+    sta -no_splash -threads 1 -exit scripts/handoff/liberty.tcl
+}
+top_arrivals() {
+  env HANDOFF_LEVEL=lecc_top CHECK_CORNER=slow MENDED_LIB_DIR="$out/liberty" \
+    HANDOFF_PARTITION_VIEWS="$chan/lecc_chan_slow.lib" HANDOFF_NETLIST="$top/lecc_top.v" \
+    HANDOFF_SPEF="$top/lecc_top.spef" HANDOFF_SDC_SOURCE=constraints/lecc_top_func.sdc \
+    HANDOFF_MODEL="$out/model_lecc_top_slow.txt" sta -no_splash -threads 1 -exit scripts/handoff/arrivals.tcl
+}
+$PYTHON_EXE - "$top/lecc_top_slow.lib" "$out/top_setup.lib" <<'END'
+import re
+import sys
+text = open(sys.argv[1]).read()
+pattern = r'(pin\("ctl_req_valid\[0\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([^"]+)'
+text, count = re.subn(pattern, lambda match: match.group(1) + f"{float(match.group(2)) + 2:.5f}", text, count=1, flags=re.S)
+if not count:
+    sys.exit("no setup arc of ctl_req_valid[0] found")
+open(sys.argv[2], "w").write(text)
+END
+top_liberty "$out/top_setup.lib" >"$out/top_setup_model.log" 2>&1
+expect_fail top_setup_off input_constraints_lecc_top_slow top_arrivals
+$PYTHON_EXE - "$top/lecc_top_slow.lib" "$out/top_no_arc.lib" <<'END'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r'(pin\("reg_ack"\) \{\n[^{]*?)timing\(\) \{.*?\n      \}\n', r"\1", text, count=1, flags=re.S)
+if not count:
+    sys.exit("no arc of reg_ack found")
+open(sys.argv[2], "w").write(text)
+END
+top_liberty "$out/top_no_arc.lib" >"$out/top_no_arc_model.log" 2>&1
+expect_fail top_no_arc view_arcs_lecc_top_slow top_arrivals
 
 # the late derate left out of the partition's functional constraints
 sdc_check() {
