@@ -22,10 +22,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
+# Each round repairs on the global route's parasitics. Without them the resizer fell back to wire-load
+# models (EST-0027), and route 6's first repair put 74 buffers on long nets that left 54 pins at up to
+# 475.5 ps of slew at sign-off.
+
 # repair, with the hold delay cells that the platform bars
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
 
@@ -75,6 +80,7 @@ global_route -end_incremental -allow_congestion
 # Setup in a round of its own: route 5 lost 15 ps of setup from global to detailed routing (-8.7 ps at
 # u_regs.log_lost_q).
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -83,6 +89,7 @@ global_route -end_incremental -allow_congestion
 # 62 pins (up to 482 ps) in route 4, and repair_design in the hold repair's round stopped with RSZ-0074 (a
 # net's global route reaching 1 of its 10 pins).
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
