@@ -785,32 +785,33 @@ the counter reads cross between them.
      - Measured (ps)
    * - pin to root, with the mux
      - 100
-     - 80.6
+     - 107.2
    * - root gates
      - 45
-     - 22.7 to 30.2
+     - 23.0 to 23.7
    * - trunk along the band
      - 150
-     - 149 (clock-tree stage)
+     - 158.5 to 198.6
    * - inside a partition
      - 240
-     - 208.4 (``clk_dfi``), 226.0 (``clk_ctl``)
+     - 220.4 (``clk_dfi``), 262.5 (``clk_ctl``)
    * - total
      - 535
-     - 502.0, 496.7, 505.4
+     - 549.1, 561.9, 583.2
 
 The figures are the segment check's (``make own-checks``) at the slow corner
-on ``lecc_chan`` route 6 inside ``lecc_top`` route 4, except the trunk's: the
-route 4 parasitics held no wire for the 39 trunk nets, so its trunk figure
-(79.6 ps) and its totals read low, and the trunk figure is the clock-tree
-stage's estimate with placement parasitics. The first budget gave a partition
-200 ps and the pin 130 ps. It was written against means, while the cap binds
-the latest sink, and a partition's latest register stands 20 to 35 ps after
-its mean (203.6 ps for ``clk_dfi``, 220.2 ps for ``clk_ctl`` in the views of
-route 6).
+on ``lecc_chan`` route 6 inside ``lecc_top`` route 6 after the repair on the
+routed database, for the latest sink of each segment. The routed root and trunk
+exceed their budgets by 7 and 49 ps, and the partition's ``clk_ctl`` tree by
+23 ps. The totals still meet the caps, with 46 ps left for ``clk_dfi``. At the
+clock-tree stage the trunk read 149 ps on placement parasitics. The first
+budget gave a partition 200 ps and the pin 130 ps. It was written against
+means, while the cap binds the latest sink, and a partition's latest register
+stands 20 to 35 ps after its mean (203.6 ps for ``clk_dfi``, 220.2 ps for
+``clk_ctl`` in the views of route 6).
 
 The total stays under the limits of 595 ps for ``clk_dfi`` and 714 ps for the
-divided clocks, with 60 ps left for ``clk_dfi``. Skew is at most 80 ps within a partition and 100 ps across the
+divided clocks. Skew is at most 80 ps within a partition and 100 ps across the
 hierarchy, including ``clk_dfi`` against the divided clocks at crossing flops.
 The skew figures take the late arrival at every sink, at the slow and the fast
 corner, while the trees are balanced on means at the slow corner, so a branch

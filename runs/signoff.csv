@@ -15,16 +15,16 @@ lecc_chan,timed_endpoints,34536
 lecc_chan,wire_length_um,240882
 lecc_top,bench_channel_gbps,136.53
 lecc_top,bench_read_latency_cycles,5
-lecc_top,cell_area_um2,3293.17
+lecc_top,cell_area_um2,3747.86
 lecc_top,core_area_um2,109847
 lecc_top,die_area_um2,112908
 lecc_top,excepted_endpoints,16
 lecc_top,exceptions,7
-lecc_top,hold_slack_ns,-0.014038
+lecc_top,hold_slack_ns,0.003797
 lecc_top,max_delays_ns,0.9375
 lecc_top,period_ns,0.9375
-lecc_top,power_mw,97.3239
-lecc_top,setup_slack_ns,0.01901
+lecc_top,power_mw,97.8911
+lecc_top,setup_slack_ns,0.047063
 lecc_top,synth_cells,13289
 lecc_top,timed_endpoints,32224
-lecc_top,wire_length_um,633084
+lecc_top,wire_length_um,634022

@@ -13,28 +13,30 @@ go-back-N.
 
 The design is **not signed off**. The partition `lecc_chan` is signed off:
 its whole `signoff` run gives SIGNOFF PASS, 26 passed (route 6, commit
-cbb47b7). The top `lecc_top` is routed with no overflow and no router
-violation (route 4, commit c44e264, then the repair on the routed database,
-`make top-eco`) and meets setup in every mode and corner. Its last whole
-`signoff` run, begun on the repaired database, had reported before this was
-written: hold misses at the fast corner (-8.3 ps in func at six
-`dfi_rd_valid` pins, -14.0 ps in shift at quiet controller inputs), slew at 62
-pins behind the repair's own hold delay cells (481.9 ps against 320),
-clock slew at five leaves of the top's register trees (102.4 ps against 60)
-and static IR drop on VSS (2.07% against 1.5%, estimate); the checks that read the netlist, the parasitics, the supply pins,
-LVS and routing pass. The project's own checks meet the insertion caps, flat
-timing at the slow corner, the partition skew and the crossing skew, and miss
-the skew across the hierarchy (110.2 ps) and the top's registers against the
-partitions' mean (73.8 ps). Every miss stands in `signoff/pending` with its
-figure and cause. The link-ECC check matrix is the project's own table,
-because the device standard's table is not available here (see the
-integration notes).
+cbb47b7). The top `lecc_top` (route 6, flow of commit 08ae971, repaired on its
+routed database with `make top-eco`) has a whole `signoff` run of record
+with SIGNOFF FAIL, 23 passed, in which the slack, IR and DRC checks failed
+only on route 4's pending rows, since removed. It meets setup and hold in both modes at every
+corner (setup +47.1 ps, hold +3.8 ps), IR drop (1.46% on VDD, estimate), DRC,
+LVS and the checks that read the netlist, and misses slew at 54 pins behind buffers that the repair put on long nets
+while it had no parasitic estimate (475.5 ps against 320; the repair now
+estimates them from the global route, in a run not yet made), clock slew at one
+synchroniser (93.4 ps against 60) and one end-of-line keep-out at an SRAM pin
+that the router left. The project's own checks meet the insertion caps, the
+skew within the partitions, across the hierarchy and at crossing flops, and
+flat timing at the slow corner; they miss the top's registers against the
+partitions' mean (58.2 ps against 50), the partition's `clk_ctl` segment
+(262.5 ps against 240) and flat hold at the fast corner inside the partitions
+(-14.7 ps, at crossings whose two clocks take separate trunks at the top).
+Every miss stands in `signoff/pending` with its figure and cause. The link-ECC
+check matrix is the project's own table, because the device standard's table
+is not available here (see the integration notes).
 
 RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
 missed setup on the log's store path by 115.2 ps.
 
-![lecc_top route 4 with its clock wiring](runs/lecc_top_route_4.png)
+![lecc_top route 6 with its clock wiring](runs/lecc_top_route_6.png)
 
 ## Targets and results
 
@@ -47,32 +49,33 @@ estimate.
 |---|---|---|---|
 | throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench` |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | `lecc_top` route 4, `signoff run` |
-| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | `lecc_top` route 4; `lecc_chan` route 6 |
+| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | `lecc_top` route 6, `signoff run --record` |
+| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | `lecc_top` route 6; `lecc_chan` route 6 |
 | partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | `lecc_chan` route 6 |
 | top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
 | partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
 | die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
 | channels between partitions | at most 10 um | 7.776 and 8.208 um | `lecc_top` route 3, `make own-checks` |
-| SLVT share | at most 35% | 7.4% of the partition's, 8.8% of the top's cells | `lecc_chan` route 6, `lecc_top` route 4, `make own-checks` |
-| global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 4 |
+| SLVT share | at most 35% | 7.4% of the partition's, 8.4% of the top's cells | `lecc_chan` route 6, `lecc_top` route 6 after `make top-eco`, `make own-checks` |
+| global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 6 |
 | setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes; SIGNOFF PASS | `lecc_chan` route 6, `signoff run --record` |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
 | clock slew, partition | 60 ps (typical) | 54.9 ps | same run |
 | static IR drop per rail, partition | 1.5% | 0.39% | same run |
 | partition power, sign-off workload | | 9.31 mW (typical) | same run |
 | partition register arrival from its clock pin | 200 ps budgeted | 203.6 ps clk_dfi, 220.2 ps clk_ctl (mean, views) | `lecc_chan` route 6 |
-| setup and hold at sign-off, top | met | setup +23.3 ps; hold -13.8 ps (fast, 142 SRAM write-data pins); after `make top-eco`: hold -8.3 ps func, -14.0 ps shift (fast) | `lecc_top` route 4, `signoff run --record`; after the repair, build/signoff-top-eco |
-| gate-level runs, RTL comparison, equivalence, power, IR drop, top | pass | route 4: could not run on the final netlist (a cell and a net of one name); after the repair the RTL comparison, equivalence, crossings and power pass | same runs |
-| slew, top | 320 ps | 337.7 ps (6 pins); 481.9 ps (62 pins) after the repair | same runs |
-| clock slew, top | 60 ps (typical) | 96.2 ps (5 of 2,567 clock pins); 102.4 ps after the repair | same runs |
-| routing, DRC, LVS, top | clean | 0 router violations, no shorts; 2 M6.W.3 markers on a trunk net; LVS clean | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 538.5, 552.2 (clk_ctl), 542.7 ps (clk_reg) | `lecc_top` route 4 after `make top-eco`, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | 45.2 ps; 110.2 ps slow, 89.1 ps fast | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 73.8 ps slow, 63.9 ps fast; SRAMs up to 58.9 ps (estimates) | same run |
-| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 91.6 ps (slow) | same run |
-| flat timing across the hierarchy | met | slow corner met (func setup +19.0 ps, hold +0.6 ps, shift hold +0.6 ps); fast corner hold -14.2 ps | same run |
-| static IR drop per rail, top | 1.5% | VSS 2.07% after the repair (estimate, SRAM view); VDD met | `lecc_top` route 4 after `make top-eco` |
+| setup and hold at sign-off, top | met | setup +47.1 ps (SS), hold +3.8 ps (FF), both modes | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
+| gate-level runs, RTL comparison, equivalence, crossings, power, top | pass | 24 of 24 gate-level runs; pass | same run |
+| top power, sign-off workload | | 97.9 mW (typical, estimate), of which 83.6 mW in the partitions (9.31 mW each) and the SRAMs' stated power | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
+| slew, top | 320 ps | 475.5 ps at 54 pins, behind the repair's buffers on long nets | same run |
+| clock slew, top | 60 ps (typical) | 93.4 ps at 1 of 2,567 clock pins (a reset synchroniser) | same run |
+| routing, DRC, LVS, top | clean | one M4 end-of-line keep-out at an SRAM pin (routing check); DRC clean; LVS clean | same run |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 549.1, 561.9 (clk_ctl), 583.2 ps (clk_reg) | `lecc_top` route 6 after `make top-eco`, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 51.7 ps; 88.1 ps slow, 65.5 ps fast | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 58.2 ps slow, 37.5 ps fast; SRAMs up to 15.0 ps slow (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 82.9 ps (slow) | same run |
+| flat timing across the hierarchy | met | slow corner met (func setup +9.8 ps, hold +5.2 ps, shift hold +5.2 ps); fast corner hold -14.7 ps inside the partitions at clk_dfi to clk_ctl crossings | same run |
+| static IR drop per rail, top | 1.5% | VDD 1.46%, VSS 1.24% (estimates, SRAM view) | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
 | scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (route 4 before and after the repair) | `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
