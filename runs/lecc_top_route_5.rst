@@ -185,7 +185,9 @@ coverage pass.
 
 The slack, IR and DRC checks fail only on route 4's pending rows, which the run
 read at its start and which are now removed; the end-of-line keep-out now
-has a pending row of its own. The clock slew miss is one
+has a pending row of its own. With the new rows, ``signoff run --only
+routing,slack,ir`` (build/signoff-top-pending) gives slack and IR PASS and
+routing OPEN. The clock slew miss is one
 reset synchroniser at the east end of the stretch over ``u_chan3``, 42 um from
 the builder's leaf buffer that drives it; at the clock-tree stage it stood
 under the slew copies' 50 ps at the slow corner. The end-of-line keep-out lies
@@ -236,8 +238,9 @@ late, of which the reconvergence credit returns 10.3 ps. The partition needs
 that much hold margin between its two clocks, or the trunks need common
 cells nearer the partitions. Neither was done in this session.
 
-On route 6's final netlists scan flush of all 36 chains and the four-state
-reset run pass (``make scan-flush``, ``make xprop``), and the own checks'
+On route 6's final netlists scan flush of all 36 chains, the four-state
+reset run and the divider alignment simulation pass (``make scan-flush``,
+``make xprop``, ``make alignment``), and the own checks'
 self-test passes with the segment check's new limit (``make
 own-checks-selftest``: the weakened clock buffers raise the partition segment
 past 240 ps). The hand-off views were not rebuilt from route 6.

@@ -76,7 +76,7 @@ estimate.
 | clk_dfi against the divided clocks at crossing flops | 100 ps | up to 82.9 ps (slow) | same run |
 | flat timing across the hierarchy | met | slow corner met (func setup +9.8 ps, hold +5.2 ps, shift hold +5.2 ps); fast corner hold -14.7 ps inside the partitions at clk_dfi to clk_ctl crossings | same run |
 | static IR drop per rail, top | 1.5% | VDD 1.46%, VSS 1.24% (estimates, SRAM view) | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (route 4 before and after the repair) | `make scan-flush`, `make xprop`, `make alignment` |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (`lecc_top` route 6 after the repair) | `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
