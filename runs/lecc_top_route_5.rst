@@ -243,4 +243,10 @@ reset run and the divider alignment simulation pass (``make scan-flush``,
 ``make xprop``, ``make alignment``), and the own checks'
 self-test passes with the segment check's new limit (``make
 own-checks-selftest``: the weakened clock buffers raise the partition segment
-past 240 ps). The hand-off views were not rebuilt from route 6.
+past 240 ps). ``make handoff`` builds the hand-off views from route 6 and
+``make handoff-check`` reads them back: the views' arcs, the top's input
+constraints against the routed top (within 0.5 ps, without derates) and the
+SDC per mode pass, and 12 items fail as on earlier routes: the earliest
+arrivals at both levels (up to 108.6 ps against 30 at the top, slow corner),
+and the top's output arrivals (-54.1 ps against 30, slow) and their mean bias
+(-13.5 ps against 10).
