@@ -9,7 +9,8 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
-	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco
+	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco \
+	signoff-chan-only top-route-only signoff-top-only final-checks
 
 all: top-route
 
@@ -159,7 +160,30 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-signoff: signoff-chan signoff-top scan-flush xprop alignment feed-points own-checks top-views handoff
+# Whole sign-off from the RTL, in three steps: the partition and its views; the partition's sign-off
+# beside the top's flow; the top's sign-off beside the checks on the final databases. Each step goes on
+# past a failed part (-k) and the target fails if any part failed.
+signoff:
+	$(MAKE) chan-views
+	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only || rc=1; \
+	  $(MAKE) -j 2 -k signoff-top-only final-checks || rc=1; exit $$rc
+
+signoff-chan-only:
+	signoff run signoff/lecc_chan.toml --out $(BUILD)/signoff-chan
+
+top-route-only:
+	$(TOP) place place_repair_timing
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_STAGE=3_6_place_repair_timing
+	$(TOP) finish
+	$(MAKE) top-eco
+
+signoff-top-only: $(SRAM_VIEW)
+	signoff run signoff/lecc_top.toml --out $(BUILD)/signoff-top
+
+# the project's checks on the final databases, one after another, each run even if one before failed
+final-checks:
+	$(MAKE) -k scan-flush xprop alignment feed-points own-checks top-views-only handoff
 
 # documents must build without warnings
 docs:

@@ -8,6 +8,17 @@ create_clock -name clk_ctl -period 1875 -waveform {0 468.75} [get_ports clk_ctl]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Implementation margin, not a sign-off limit: hold between the two clocks is repaired with
+# LECC_CROSSING_HOLD_MARGIN more uncertainty. At the top each clock reaches its pin over a trunk of its own
+# of about 250 ps, which shares no cell with the other's after the clock root, so the 5% derates on both
+# trunks escape the reconvergence credit; flat timing of route 6 read hold -14.7 ps at the fast corner at
+# crossing flops (u_rd_path.r3_data to ctl_rsp_rdata) that the partition met alone.
+if {[info exists ::env(LECC_CROSSING_HOLD_MARGIN)]} {
+  set crossing_hold [expr {8 + $::env(LECC_CROSSING_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk_dfi] -to [get_clocks clk_ctl]
+  set_clock_uncertainty -hold $crossing_hold -from [get_clocks clk_ctl] -to [get_clocks clk_dfi]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -2,8 +2,13 @@
 # it, on the same inputs, which takes the half of its sinks farthest from it. The copy keeps every sink at
 # its tree level, where a buffer in series would add one. The builder sized its clusters by count and
 # diameter only, and some of its nets of 16 sinks passed 60 ps.
+# A caller that has loaded routed parasitics sets ::lecc_clock_slew_routed: the sinks' slews are then read
+# on them, and only the tree builder's buffers (clkbuf_*) are copied, never a designed trunk's.
 set block [ord::get_db_block]
-estimate_parasitics -placement
+set lecc_routed [expr {[info exists ::lecc_clock_slew_routed] && $::lecc_clock_slew_routed}]
+if {!$lecc_routed} {
+  estimate_parasitics -placement
+}
 
 proc lecc_worst_sink_slew {net} {
   set worst 0.0
@@ -19,6 +24,7 @@ proc lecc_worst_sink_slew {net} {
 set over {}
 foreach inst [$block getInsts] {
   if {[string match u_clock.u_gate_* [$inst getName]] || [string match *_free_buffer [$inst getName]]} continue
+  if {$lecc_routed && ![string match clkbuf_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
@@ -63,6 +69,10 @@ foreach entry $over {
   $copy setPlacementStatus PLACED
   utl::info FLW 784 "[$inst getName]: [llength $far] of [llength $sinks] sinks on [$copy getName]"
   incr index
+}
+if {$lecc_routed} {
+  utl::info FLW 785 "[llength $over] clock drivers over $::env(LECC_CLOCK_SLEW_TARGET) ps on the routed parasitics copied"
+  return
 }
 estimate_parasitics -placement
 set left 0

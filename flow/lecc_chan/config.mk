@@ -75,6 +75,9 @@ export LECC_CLOCK_SLEW_TARGET = 50
 export LECC_BALANCE_CELL = BUFx2_ASAP7_75t_SL
 export LECC_BALANCE_TOLERANCE = 8
 export HOLD_SLACK_MARGIN = 10
+# more hold margin between clk_dfi and clk_ctl, for the derates on the top's two trunks (the functional
+# constraints' comment); sign-off keeps the specification's 8 ps
+export LECC_CROSSING_HOLD_MARGIN = 25
 # The second routed partition missed setup by 20.1 ps at sign-off (rst_ctl_n to a channel clock gate's
 # enable) and had 58 pins over the 320 ps slew limit, up to 361 ps (scan enable nets at SE pins), where the
 # flow's repair had passed them on its own estimates: repair now aims 20 ps and 20% inside the limits.

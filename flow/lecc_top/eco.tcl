@@ -30,6 +30,14 @@ report_check_types -max_slew -violators
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
+
+# Clock slew on the routed parasitics, with the slew copies of the clock-tree stage (the partition's
+# clock_slew.tcl, at the same slow-corner target). Route 6 left 93.4 ps at the typical corner at
+# u_rst.u_sync_ctl.q/CLK, 42 um from its leaf buffer, on a leaf net under the target at the placement
+# estimate of the tree stage. Only the tree builder's buffers are copied, never the designed trunks.
+set ::lecc_clock_slew_routed 1
+source $::env(PROJECT_DIR)/flow/lecc_chan/clock_slew.tcl
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
