@@ -168,8 +168,9 @@ signoff:
 	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only || rc=1; \
 	  $(MAKE) -j 2 -k signoff-top-only final-checks || rc=1; exit $$rc
 
+# the whole sign-off runs write their figures into runs/signoff.csv
 signoff-chan-only:
-	signoff run signoff/lecc_chan.toml --out $(BUILD)/signoff-chan
+	signoff run signoff/lecc_chan.toml --record --out $(BUILD)/signoff-chan
 
 top-route-only:
 	$(TOP) place place_repair_timing
@@ -179,7 +180,7 @@ top-route-only:
 	$(MAKE) top-eco
 
 signoff-top-only: $(SRAM_VIEW)
-	signoff run signoff/lecc_top.toml --out $(BUILD)/signoff-top
+	signoff run signoff/lecc_top.toml --record --out $(BUILD)/signoff-top
 
 # the project's checks on the final databases, one after another, each run even if one before failed
 final-checks:

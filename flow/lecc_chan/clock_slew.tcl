@@ -3,7 +3,9 @@
 # its tree level, where a buffer in series would add one. The builder sized its clusters by count and
 # diameter only, and some of its nets of 16 sinks passed 60 ps.
 # A caller that has loaded routed parasitics sets ::lecc_clock_slew_routed: the sinks' slews are then read
-# on them, and only the tree builder's buffers (clkbuf_*) are copied, never a designed trunk's.
+# on them, and only the tree builder's buffers (clkbuf_*) are copied, never a designed trunk's. With
+# ::lecc_clock_slew_find_only set as well, the script only lists the drivers in ::lecc_clock_slew_over,
+# and a later run without it copies those.
 set block [ord::get_db_block]
 set lecc_routed [expr {[info exists ::lecc_clock_slew_routed] && $::lecc_clock_slew_routed}]
 if {!$lecc_routed} {
@@ -21,8 +23,10 @@ proc lecc_worst_sink_slew {net} {
 }
 
 # the channel gates and free buffers drive the heads that clock_balance.tcl balances, and stay single
-set over {}
-foreach inst [$block getInsts] {
+set given [expr {[info exists ::lecc_clock_slew_over] && ![info exists ::lecc_clock_slew_find_only]}]
+set over [expr {$given ? $::lecc_clock_slew_over : {}}]
+set candidates [expr {$given ? {} : [$block getInsts]}]
+foreach inst $candidates {
   if {[string match u_clock.u_gate_* [$inst getName]] || [string match *_free_buffer [$inst getName]]} continue
   if {$lecc_routed && ![string match clkbuf_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -32,6 +36,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[info exists ::lecc_clock_slew_find_only]} {
+  set ::lecc_clock_slew_over $over
+  return
+}
 set index 0
 foreach entry $over {
   lassign $entry inst net

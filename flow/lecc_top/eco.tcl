@@ -29,15 +29,21 @@ report_check_types -max_slew -violators
 # repair, with the hold delay cells that the platform bars
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
-global_route -start_incremental
 
 # Clock slew on the routed parasitics, with the slew copies of the clock-tree stage (the partition's
 # clock_slew.tcl, at the same slow-corner target). Route 6 left 93.4 ps at the typical corner at
 # u_rst.u_sync_ctl.q/CLK, 42 um from its leaf buffer, on a leaf net under the target at the placement
 # estimate of the tree stage. Only the tree builder's buffers are copied, never the designed trunks.
+# The drivers are found here, on the routed parasitics, and copied in a round of their own after the
+# repairs, which leave the clock nets as they are. Copied in or ahead of a repair's round, the estimate of
+# the parasitics stopped (EST-0005 ahead of it, EST-0104 after it), and a repair in the round after theirs
+# stopped with RSZ-0074 (net _09231_ routed to 1 of its 10 pins).
 set ::lecc_clock_slew_routed 1
+set ::lecc_clock_slew_find_only 1
 source $::env(PROJECT_DIR)/flow/lecc_chan/clock_slew.tcl
+unset ::lecc_clock_slew_find_only
 
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
@@ -100,6 +106,22 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+# the clock drivers' copies, legalized with every other cell held
+global_route -start_incremental
+set before [lmap inst [[ord::get_db_block] getInsts] { list $inst [$inst getPlacementStatus] }]
+source $::env(PROJECT_DIR)/flow/lecc_chan/clock_slew.tcl
+foreach entry $before {
+  lassign $entry inst status
+  if {$status ne "NONE" && $status ne "UNPLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach entry $before {
+  lassign $entry inst status
+  if {$status ne "NONE" && $status ne "UNPLACED"} { $inst setPlacementStatus $status }
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
