@@ -184,7 +184,7 @@ signoff-top-only: $(SRAM_VIEW)
 
 # the project's checks on the final databases, one after another, each run even if one before failed
 final-checks:
-	$(MAKE) -k scan-flush xprop alignment feed-points own-checks top-views-only handoff
+	$(MAKE) -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
 
 # documents must build without warnings
 docs:
