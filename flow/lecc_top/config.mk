@@ -143,3 +143,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
 # hold margin of the last repair on the routed database (eco.tcl)
 export LECC_ECO_HOLD_MARGIN = 10
+# the library's default max transition, which sign-off takes as the slew limit, and the buffer that the
+# repair on the routed database puts beside a driver whose net is over it
+export LECC_SLEW_LIMIT = 320
+export LECC_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L

@@ -43,9 +43,55 @@ set ::lecc_clock_slew_find_only 1
 source $::env(PROJECT_DIR)/flow/lecc_chan/clock_slew.tcl
 unset ::lecc_clock_slew_find_only
 
+# Slew on the routed parasitics. The global route's estimate under-reads some routed nets: route 6's second
+# repair read its 11 slew misses of the detailed route (up to 371 ps at _13206_/Y) as within the target and
+# left them. Each net with a pin over the repair's target here gets a buffer beside its driver in the
+# first round, which then drives only that buffer. Nets driven by a partition or a port are listed only.
+set slew_target [expr {$::env(LECC_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set slow_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst <= $slew_target} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    utl::warn FLW 796 "[$net getName]: [format %.1f $worst] ps, driven by a port or a partition, left as it is"
+    continue
+  }
+  lappend slow_nets [list [$net getName] [[$driver getInst] getName] $worst]
+}
+utl::info FLW 797 "[llength $slow_nets] nets over [format %.1f $slew_target] ps of slew on the routed parasitics"
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set mended 0
+foreach entry $slow_nets {
+  lassign $entry name driver_name worst
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver_name} {
+    utl::info FLW 798 "$name: changed by the repair, left to it"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {![llength $loads] || [llength [$net getBTerms]]} {
+    utl::warn FLW 799 "$name: drives a port or no cell, left as it is"
+    continue
+  }
+  lassign [[[ord::get_db_block] findInst $driver_name] getLocation] x y
+  insert_buffer -buffer_cell $::env(LECC_ECO_SLEW_BUFFER) -load_pins [get_pins $loads] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name slew_mend_$mended -net_name slew_mend_net_$mended
+  utl::info FLW 789 "$name: [format %.1f $worst] ps, a buffer beside its driver $driver_name"
+  incr mended
+}
 repair_timing -hold -hold_margin $::env(LECC_ECO_HOLD_MARGIN) -skip_pin_swap
 
 # The hold repair leaves a few endpoints short (RSZ-0064; route 5: 16 endpoints, down to -0.4 ps at
