@@ -182,9 +182,11 @@ top-route-only:
 signoff-top-only: $(SRAM_VIEW)
 	signoff run signoff/lecc_top.toml --record --out $(BUILD)/signoff-top
 
-# the project's checks on the final databases, one after another, each run even if one before failed
+# the project's checks on the final databases, one after another (-j 1: under make signoff's -j 2 the
+# read-back ran beside the hand-off build and read the top's views before they were written), each run
+# even if one before failed
 final-checks:
-	$(MAKE) -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
+	$(MAKE) -j 1 -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
 
 # documents must build without warnings
 docs:

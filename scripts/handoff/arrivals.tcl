@@ -48,7 +48,7 @@ proc main {} {
   }
   read_spef $::env(HANDOFF_SPEF)
   set ::env(LECC_TIMING_VIEWS) 1
-  unset -nocomplain ::env(LECC_TEST_PINS_FREE)
+  unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_CROSSING_HOLD_MARGIN)
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC_SOURCE)
   set_propagated_clock [all_clocks]

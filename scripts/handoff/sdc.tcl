@@ -5,7 +5,9 @@ set database $::env(RESULTS_DIR)/6_final.odb
 read_db $database
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_TIMING_VIEWS)
+# the constraints as signed off: without the implementation's free test pins and its hold margin between
+# the partition's clocks (release 1.0's first hand-off build carried that margin, 4.2 ps off in the read-back)
+unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_TIMING_VIEWS) ::env(LECC_CROSSING_HOLD_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC_SOURCE)
 write_sdc -no_timestamp $::env(HANDOFF_SDC)

@@ -65,7 +65,7 @@ proc main {} {
   read_verilog $::env(HANDOFF_NETLIST)
   link_design $level
   read_spef $::env(HANDOFF_SPEF)
-  unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_TIMING_VIEWS)
+  unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_TIMING_VIEWS) ::env(LECC_CROSSING_HOLD_MARGIN)
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
