@@ -252,9 +252,9 @@ M6 supply pins. The SRAM view used for power is the kit's typical view scaled
 to 1.5 mW per SRAM at full rate by ``scripts/scale_sram_power.py``, a run-time
 copy that is not part of the repository.
 
-With those sources the top's static drop is 1.10% on VDD and 1.43% on VSS
-(``lecc_top`` route 3, an estimate, since it rests on the scaled SRAM view),
-and a partition's own drop from its pins is 0.38% (``lecc_chan`` route 4).
+With those sources the top's static drop is at most 1.46% on either rail
+(release 1.0, an estimate, since it rests on the scaled SRAM view), and a
+partition's own drop from its pins is 0.40% (release 1.0).
 
 Hand-off views
 --------------
@@ -344,8 +344,9 @@ The models carry the insertion delay of the final trees as clock tree paths at
 their clock pins. The partition's mean register arrival is the figure to which
 the top balances its own sinks.
 
-.. list-table:: Rising-edge insertion in the models (ps), from ``make handoff``
-   on ``lecc_chan`` route 4 and ``lecc_top`` route 3
+.. list-table:: Rising-edge insertion in the models (ps), from ``make handoff``:
+   ``lecc_chan`` rows of release 1.0, ``lecc_top`` rows of route 3 (not
+   tabled again for release 1.0)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -356,18 +357,18 @@ the top balances its own sinks.
      - Note
    * - ``lecc_chan``
      - slow
-     - 286.0 / 319.4 / 350.9
-     - 313.2 / 355.1 / 403.6
+     - 174.6 / 201.0 / 233.2
+     - 190.0 / 217.8 / 259.1
      -
    * - ``lecc_chan``
      - typical
-     - 222.8 / 251.2 / 280.2
-     - 244.7 / 279.1 / 325.4
+     - 141.3 / 163.1 / 190.3
+     - 149.5 / 175.8 / 209.8
      -
    * - ``lecc_chan``
      - fast
-     - 189.8 / 216.2 / 244.1
-     - 208.5 / 239.5 / 284.2
+     - 123.8 / 143.4 / 168.9
+     - 124.8 / 154.0 / 184.2
      -
    * - ``lecc_top``
      - slow
@@ -526,8 +527,9 @@ gives, and its ``ctl_`` and ``reg_`` outputs arrive up to 21.3 ps later.
 Pins
 ~~~~
 
-The pin tables below are generated from the handed-off abstracts of
-``lecc_chan`` route 4 and ``lecc_top`` route 3 by ``make handoff-pins``.
+The pin tables below are generated from the handed-off abstracts by ``make
+handoff-pins``; those of release 1.0 give the same tables as those of
+``lecc_chan`` route 4 and ``lecc_top`` route 3.
 
 .. include:: integration_pins.rst
 
@@ -595,12 +597,13 @@ fail.
 
 An arc of a model drives a lumped load, so it cannot follow a long resistive
 net inside the block. The latest arrivals at the partition's scan outputs,
-which are wired across the partition, therefore differ by up to 25.8 ps at the
-slow corner, and those at every other output by up to 16.1 ps. The mean shows a shift of every arc, such as the
+which are wired across the partition, therefore differed by up to 25.8 ps at
+the slow corner on route 4, and those at every other output by up to 16.1 ps;
+in release 1.0 every output is within 14.1 ps. The mean shows a shift of every arc, such as the
 25 ps that a port driver adds.
 
-.. list-table:: Read-back of ``make handoff`` on ``lecc_chan`` route 4 and
-   ``lecc_top`` route 3 (``make handoff-check``)
+.. list-table:: Read-back of ``make handoff`` of release 1.0 (``make
+   handoff-check``)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -608,8 +611,8 @@ slow corner, and those at every other output by up to 16.1 ps. The mean shows a 
      - ``lecc_chan``
      - ``lecc_top``
    * - outline, pin names and shapes
-     - pass (1,445 pins)
-     - pass (7,484 pins)
+     - pass (47.52 x 181.44 um)
+     - pass (475.2 x 237.6 um)
    * - partition in the top
      -
      - pass
@@ -617,33 +620,35 @@ slow corner, and those at every other output by up to 16.1 ps. The mean shows a 
      - pass
      - pass
    * - model arcs, at each corner
-     - pass
-     - fail, 4,986 timed ports without an arc (every ``ctl_`` and ``reg_``
-       port, 35 ``scan_in`` and 4 ``scan_out`` bits)
+     - pass (760 output and 679 input arcs)
+     - pass (3,669 output and 3,785 input arcs)
    * - partition models in the top
      -
      - pass at each corner
+   * - input setup and hold against the routed level, without derates
+     - pass, within 0.5 ps
+     - pass, within 0.5 ps
    * - constraints, func and shift
      - pass
      - pass
    * - latest arrivals, largest difference and mean (ps), slow
-     - 25.8 and -2.1, pass
-     - -59.3 and -19.2, fail (estimates)
+     - 14.1 and 3.9, pass
+     - -53.7 and -13.3, fail (estimates)
    * - same, typical
-     - -19.6 and -3.5, pass
-     - -51.2 and -17.2, fail (estimates)
+     - 6.4 and 1.0, pass
+     - -41.6 and -12.4, fail (estimates)
    * - same, fast
-     - -16.7 and -4.4, pass
-     - -47.1 and -16.4, fail (estimates)
-   * - earliest arrivals, largest difference and mean (ps), slow
-     - 99.9 and 74.4, fail
-     - 97.6 and 82.0, fail (estimates)
+     - -6.2 and -0.8, pass
+     - -34.7 and -12.1, fail (estimates)
+   * - earliest arrivals, largest difference (ps), slow
+     - 84.9, fail
+     - 108.6, fail (estimates)
    * - same, typical
-     - 70.6 and 53.1, fail
-     - 77.6 and 60.3, fail (estimates)
+     - 60.8, fail
+     - 77.8, fail (estimates)
    * - same, fast
-     - 54.1 and 41.2, fail
-     - 66.8 and 48.6, fail (estimates)
+     - 47.4, fail
+     - 60.9, fail (estimates)
 
 A difference is the model's arrival less the routed level's. Both models have
 one fault in common, and the top's model two more. All three are open.

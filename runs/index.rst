@@ -194,6 +194,33 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0 (1 router end-of-line keep-out)
      - not read
+   * - ``lecc_top`` route 6, second repair
+     - 7dae56e
+     - repair on the routed database, sign-off in parts
+     - met (sign-off)
+     - 0
+     - -1.7 (sign-off, fast)
+     - 0
+     - 0 (2 router end-of-line keep-outs)
+     - not read
+   * - ``lecc_chan`` release 1.0
+     - a8f3496
+     - clean checkout, GDS, whole sign-off (recorded)
+     - +18.0 (sign-off)
+     - 0
+     - -0.9 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 5,399 (routed)
+   * - ``lecc_top`` release 1.0
+     - a8f3496
+     - clean checkout, GDS, repair, whole sign-off (recorded)
+     - +61.2 (sign-off)
+     - 0
+     - -0.6 (sign-off, fast)
+     - 0
+     - 0
+     - 3,765 (routed, own logic)
 
 Records:
 
@@ -217,3 +244,4 @@ Records:
 - ``lecc_top_route_4.rst``: the designed clock trunk, the log's clk_reg copies, the failed trial runs, and the whole sign-off of record with the project's own checks.
 - ``lecc_top_route_5.rst``: the top's sinks hung on the trunk's leaves, by retry unit (route 5) and by stretch of the band (route 6), the repair on the routed database in rounds, and the whole sign-off of record.
 - ``lecc_clock_segments.rst``: the insertion delay of route 4 inside route 3 split into the specification's segments, and a proposed split.
+- ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean checkout at both levels, with the project's checks and the hand-off views.

@@ -250,3 +250,76 @@ SDC per mode pass, and 12 items fail as on earlier routes: the earliest
 arrivals at both levels (up to 108.6 ps against 30 at the top, slow corner),
 and the top's output arrivals (-54.1 ps against 30, slow) and their mean bias
 (-13.5 ps against 10).
+
+Route 6, second repair
+----------------------
+
+The repair was run again on route 6's database from before the first repair
+(``6_1_fill.odb`` of the detailed route), with the repair script of commit
+7dae56e on 4 threads: global-route parasitics in every round, and the slew
+copies of the clock-tree stage made on the routed parasitics (the tree
+builder's buffers only, at the same 50 ps target at the slow corner). On the
+routed parasitics three leaf buffers stood over it:
+``clkbuf_2_0__f_clk_ctl_u_chan3_sinks`` at 96.2 ps (the synchroniser's leaf of
+route 6's clock slew miss), 69.3 ps and 61.2 ps; the placement estimate of
+the clock-tree stage had read the first at 38.8 ps whichever layer the clock
+wires were given (M2 to M5), so the miss comes from the routed wire, not from
+the estimate's resistance.
+
+Three placings of the copies failed before one ran through, each on a tool
+message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Copies made
+     - Result
+   * - in the first round, ahead of the parasitic estimate
+     - ``EST-0005`` (run global_route before estimating parasitics)
+   * - in a round of their own, ahead of the repair's round
+     - ``RSZ-0074`` in the next round's repair (net ``_09231_`` routed to 1
+       of its 10 pins), also with every other cell held while the copies
+       were legalized
+   * - in the first round, after the parasitic estimate
+     - ``EST-0104`` (inconsistent parasitics state) in the repair
+   * - in a round of their own after the repairs, every other cell held
+     - ran through: copies legalized within 5.6 um, detailed route to 2
+       violations
+
+Whole-group sign-off of the result (``signoff --only
+electrical,clocks,slack,routing``, against route 6's pending rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - first repair (wire-load models)
+     - second repair
+   * - clock slew, typical
+     - 93.4 ps at 1 pin
+     - passes
+   * - slew, slow
+     - 54 pins, up to 475.5 ps
+     - 11 pins, up to 371.0 ps (``_13206_/Y``)
+   * - hold, fast, func
+     - +3.8 ps
+     - -1.7 ps at 2 ``dfi_rd_valid`` pins
+   * - routing
+     - 1 end-of-line keep-out
+     - 2, both at ``u_retry3.u_ram2`` read-data pins
+
+The 11 slew misses are the detailed route's own, present before either
+repair (the same pins, within 1 ps): the repair read them on the global
+route's estimate as within its 256 ps target and left them. The repair of
+commit a8f3496 therefore reads the slews on the routed parasitics first and
+puts a buffer beside the driver of each net over the target. A probe of its
+first round on this database found 161 such nets (40 more, driven by a
+partition or a port, are listed and left), buffered them, and left no pin
+over 320 ps on the global route's estimate; it was not run to a detailed
+route here, since the whole sign-off run of the release carries it. The two
+``dfi_rd_valid`` pins stood at 7.2 ps of setup room and 7.4 ps of hold after
+the hold repair, too little for the mend, and missed hold by 1.7 ps at
+sign-off. The keep-outs at ``u_retry3.u_ram2`` survived a third detailed
+route.

@@ -1,30 +1,30 @@
 name,figure,value
 lecc_chan,bench_channel_gbps,136.53
 lecc_chan,bench_read_latency_cycles,5
-lecc_chan,cell_area_um2,5346.73
+lecc_chan,cell_area_um2,5398.62
 lecc_chan,core_area_um2,8132.14
 lecc_chan,die_area_um2,8622.03
 lecc_chan,excepted_endpoints,0
 lecc_chan,exceptions,4
-lecc_chan,hold_slack_ns,0.002585
+lecc_chan,hold_slack_ns,-0.000928
 lecc_chan,period_ns,0.9375
-lecc_chan,power_mw,9.30749
-lecc_chan,setup_slack_ns,0.021461
+lecc_chan,power_mw,9.35733
+lecc_chan,setup_slack_ns,0.017999
 lecc_chan,synth_cells,26039
 lecc_chan,timed_endpoints,34536
-lecc_chan,wire_length_um,240882
+lecc_chan,wire_length_um,241416
 lecc_top,bench_channel_gbps,136.53
 lecc_top,bench_read_latency_cycles,5
-lecc_top,cell_area_um2,3747.86
+lecc_top,cell_area_um2,3764.76
 lecc_top,core_area_um2,109847
 lecc_top,die_area_um2,112908
 lecc_top,excepted_endpoints,16
 lecc_top,exceptions,7
-lecc_top,hold_slack_ns,0.003797
+lecc_top,hold_slack_ns,-0.000603
 lecc_top,max_delays_ns,0.9375
 lecc_top,period_ns,0.9375
-lecc_top,power_mw,97.8911
-lecc_top,setup_slack_ns,0.047063
+lecc_top,power_mw,98.1805
+lecc_top,setup_slack_ns,0.061196
 lecc_top,synth_cells,13289
 lecc_top,timed_endpoints,32224
-lecc_top,wire_length_um,634022
+lecc_top,wire_length_um,633342

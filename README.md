@@ -11,32 +11,41 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-The design is **not signed off**. The partition `lecc_chan` is signed off:
-its whole `signoff` run gives SIGNOFF PASS, 26 passed (route 6, commit
-cbb47b7). The top `lecc_top` (route 6, flow of commit 08ae971, repaired on its
-routed database with `make top-eco`) has a whole `signoff` run of record
-with SIGNOFF FAIL, 23 passed, in which the slack, IR and DRC checks failed
-only on route 4's pending rows, since removed. It meets setup and hold in both modes at every
-corner (setup +47.1 ps, hold +3.8 ps), IR drop (1.46% on VDD, estimate), DRC,
-LVS and the checks that read the netlist, and misses slew at 54 pins behind buffers that the repair put on long nets
-while it had no parasitic estimate (475.5 ps against 320; the repair now
-estimates them from the global route, in a run not yet made), clock slew at one
-synchroniser (93.4 ps against 60) and one end-of-line keep-out at an SRAM pin
-that the router left. The project's own checks meet the insertion caps, the
-skew within the partitions, across the hierarchy and at crossing flops, and
-flat timing at the slow corner; they miss the top's registers against the
-partitions' mean (58.2 ps against 50), the partition's `clk_ctl` segment
-(262.5 ps against 240) and flat hold at the fast corner inside the partitions
-(-14.7 ps, at crossings whose two clocks take separate trunks at the top).
-Every miss stands in `signoff/pending` with its figure and cause. The link-ECC
-check matrix is the project's own table, because the device standard's table
-is not available here (see the integration notes).
+Release 1.0 is declared at commit 0ea2738: a clean-checkout `make signoff`
+of commit a8f3496 and the hand-off build and read-back at 0ea2738, which
+changes only the hand-off scripts and the order of the final checks, are
+recorded in `runs/release_1_0.rst`, with release notes in
+`doc/release_notes.rst`. The
+design is **not signed off**: neither level gives SIGNOFF PASS.
+
+- `lecc_chan`: SIGNOFF FAIL, 23 passed. It misses hold in shift at the fast
+  corner by 0.9 ps at four controller inputs, and clock slew by 0.8 ps at one
+  register (60.8 ps against 60, typical). Both misses came with the hold
+  margin between its two clocks that this release added for the top's flat
+  timing; route 6 without the margin was signed off (SIGNOFF PASS, 26 passed).
+- `lecc_top`: SIGNOFF FAIL, 23 passed. It misses hold by 0.6 ps at one
+  `dfi_rd_valid` partition pin at the fast corner, and the levels check fails
+  on the partition's verdict; the routing, clock and electrical checks failed
+  only on pending rows of route 6 under which nothing failed, since removed.
+  Setup +61.2 ps, clock slew, slew, DRC, LVS, IR drop (estimate) and the
+  checks that read the netlist pass.
+- `signoff run --release` gives SIGNOFF FAIL at both levels, on the same
+  misses (an open item fails under the release bars).
+- The project's own checks pass except the partition's `clk_ctl` insertion
+  segment (261.4 ps against 240) and flat hold in shift at the fast corner
+  (-4.3 ps at seven `dfi_rd_valid` endpoints); flat func hold at the fast
+  corner, which route 6 missed by 14.7 ps, passes (+3.4 ps), and the top's
+  registers stand within 50 ps of the partitions' mean (48.1 ps).
+
+Every miss stands in `signoff/pending` with its figure and cause. The
+link-ECC check matrix is the project's own table, because the device
+standard's table is not available here (see the integration notes).
 
 RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
 missed setup on the log's store path by 115.2 ps.
 
-![lecc_top route 6 with its clock wiring](runs/lecc_top_route_6.png)
+![lecc_top of release 1.0 with its clock wiring](runs/release_1_0.png)
 
 ## Targets and results
 
@@ -49,34 +58,34 @@ estimate.
 |---|---|---|---|
 | throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench` |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | `lecc_top` route 6, `signoff run --record` |
-| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | `lecc_top` route 6; `lecc_chan` route 6 |
-| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | `lecc_chan` route 6 |
-| top's own logic | about 15,500 cells | 12,821 | `lecc_top` synthesis, commit 88a9be5 |
-| partition utilization at start | 58% | 57.2% (47.520 x 181.440 um) | `lecc_chan` place 3 |
+| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | release 1.0, `lecc_top` whole sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | release 1.0, whole sign-off of each level |
+| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | release 1.0, `lecc_chan` whole sign-off |
+| top's own logic | about 15,500 cells | 13,289 | release 1.0, `lecc_top` synthesis (sign-off's count) |
+| partition utilization at start | 58% | 57.1% (47.520 x 181.440 um) | release 1.0, `make own-checks` |
 | die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
-| channels between partitions | at most 10 um | 7.776 and 8.208 um | `lecc_top` route 3, `make own-checks` |
-| SLVT share | at most 35% | 7.4% of the partition's, 8.4% of the top's cells | `lecc_chan` route 6, `lecc_top` route 6 after `make top-eco`, `make own-checks` |
-| global-route overflow (DR-5) | none | none in both levels | `lecc_chan` route 6, `lecc_top` route 6 |
-| setup and hold at sign-off, partition | met | setup +21.5 ps, hold +2.6 ps, both modes; SIGNOFF PASS | `lecc_chan` route 6, `signoff run --record` |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | release 1.0, `make own-checks` |
+| SLVT share | at most 35% | 7.3% of the partition's, 8.3% of the top's cells | release 1.0, `make own-checks` |
+| global-route overflow (DR-5) | none | none in both levels | release 1.0 |
+| setup and hold at sign-off, partition | met | setup +18.0 ps; hold -0.9 ps in shift at the fast corner (4 endpoints), +6.1 ps in func; SIGNOFF FAIL (route 6: +21.5, +2.6 ps, SIGNOFF PASS) | release 1.0, `lecc_chan` whole sign-off |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
-| clock slew, partition | 60 ps (typical) | 54.9 ps | same run |
-| static IR drop per rail, partition | 1.5% | 0.39% | same run |
-| partition power, sign-off workload | | 9.31 mW (typical) | same run |
-| partition register arrival from its clock pin | 200 ps budgeted | 203.6 ps clk_dfi, 220.2 ps clk_ctl (mean, views) | `lecc_chan` route 6 |
-| setup and hold at sign-off, top | met | setup +47.1 ps (SS), hold +3.8 ps (FF), both modes | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
+| clock slew, partition | 60 ps (typical) | 60.8 ps at one pin (route 6: 54.9 ps) | same run |
+| static IR drop per rail, partition | 1.5% | 0.40% | same run |
+| partition power, sign-off workload | | 9.36 mW (typical) | same run |
+| partition register arrival from its clock pin | 200 ps budgeted | 201.0 ps clk_dfi, 217.8 ps clk_ctl (mean, views) | release 1.0, `lecc_chan` views |
+| setup and hold at sign-off, top | met | setup +61.2 ps (SS); hold -0.6 ps (FF, func) at one `dfi_rd_valid` pin, +1.6 ps in shift | release 1.0, `lecc_top` whole sign-off |
 | gate-level runs, RTL comparison, equivalence, crossings, power, top | pass | 24 of 24 gate-level runs; pass | same run |
-| top power, sign-off workload | | 97.9 mW (typical, estimate), of which 83.6 mW in the partitions (9.31 mW each) and the SRAMs' stated power | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
-| slew, top | 320 ps | 475.5 ps at 54 pins, behind the repair's buffers on long nets | same run |
-| clock slew, top | 60 ps (typical) | 93.4 ps at 1 of 2,567 clock pins (a reset synchroniser) | same run |
-| routing, DRC, LVS, top | clean | one M4 end-of-line keep-out at an SRAM pin (routing check); DRC clean; LVS clean | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 549.1, 561.9 (clk_ctl), 583.2 ps (clk_reg) | `lecc_top` route 6 after `make top-eco`, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 51.7 ps; 88.1 ps slow, 65.5 ps fast | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 58.2 ps slow, 37.5 ps fast; SRAMs up to 15.0 ps slow (estimates) | same run |
-| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 82.9 ps (slow) | same run |
-| flat timing across the hierarchy | met | slow corner met (func setup +9.8 ps, hold +5.2 ps, shift hold +5.2 ps); fast corner hold -14.7 ps inside the partitions at clk_dfi to clk_ctl crossings | same run |
-| static IR drop per rail, top | 1.5% | VDD 1.46%, VSS 1.24% (estimates, SRAM view) | `lecc_top` route 6 after `make top-eco`, `signoff run --record` |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift (`lecc_top` route 6 after the repair) | `make scan-flush`, `make xprop`, `make alignment` |
+| top power, sign-off workload | | 98.2 mW (typical, estimate), with the partitions (9.36 mW each) and the SRAMs' stated power | same run |
+| slew, top | 320 ps | met | same run |
+| clock slew, top | 60 ps (typical) | 35.3 ps | same run |
+| routing, DRC, LVS, top | clean | clean | same run |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 543.3, 560.2 (clk_ctl), 569.1 ps (clk_reg) | release 1.0, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 63.1 ps; 80.6 ps slow, 62.7 ps fast | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 48.1 ps slow, 35.0 ps fast; SRAMs up to 16.2 ps slow, 27.1 ps fast (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 73.3 ps (slow) | same run |
+| flat timing across the hierarchy | met | slow corner met (func setup +29.5 ps, hold +23.6 ps, shift hold +23.6 ps); fast corner func hold +3.4 ps (route 6: -14.7 ps); fast shift hold -4.3 ps at 7 `dfi_rd_valid` endpoints | same run |
+| static IR drop per rail, top | 1.5% | 1.46% (estimate, SRAM view) | release 1.0, `lecc_top` whole sign-off |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.0, `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
