@@ -311,3 +311,15 @@ slew misses and the clock slew and routing misses gone, insertion 583.2 to
 569.1 ps (``clk_reg``), top registers 58.2 to 48.1 ps from the partitions'
 mean, flat fast hold -14.7 to +3.4 ps in func. Figures that this run did not
 make keep their run (throughput and latency from the bench, the die outline).
+
+Self-tests
+----------
+
+After the run, on its final databases: ``make scan-flush-self-test``, ``make
+xprop-self-test`` and ``make own-checks-selftest`` pass (each broken input
+fails its check). ``make alignment-self-test`` first failed on the run's
+netlist: it broke the phase register ``u_clk_div.phase[0]`` only where it was
+a scan flop, and since the clock-root registers left the scan chains that
+register is a plain flop. The test now finds it as either; it then passes,
+with the tied and the unloaded phase each failing the alignment simulation.
+It had not been run on route 6.

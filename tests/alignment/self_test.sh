@@ -18,11 +18,12 @@ fail() {
 rm -rf "$work"
 mkdir -p "$work"
 
-# Copy the top netlist with the D input of phase bit 0 replaced. QN stands for the flop's own output,
+# Copy the top netlist with the D input of phase bit 0 replaced; the flop is a scan flop or, since the
+# clock-root registers left the scan chains, a plain one. QN stands for the flop's own output,
 # which drops the load and leaves the counter running.
 break_phase() {
   awk -v value="$2" '
-    !inside && $1 ~ /^SDF/ && index($2, "\\u_clk_div.phase[0]") == 1 { inside = 1; block = "" }
+    !inside && $1 ~ /^(SDF|DFF)/ && index($2, "\\u_clk_div.phase[0]") == 1 { inside = 1; block = "" }
     inside {
       block = block $0 "\n"
       if ($0 ~ /\);/) {
