@@ -36,6 +36,13 @@ design is **not signed off**: neither level gives SIGNOFF PASS.
   (-4.3 ps at seven `dfi_rd_valid` endpoints); flat func hold at the fast
   corner, which route 6 missed by 14.7 ps, passes (+3.4 ps), and the top's
   registers stand within 50 ps of the partitions' mean (48.1 ps).
+- The hand-off views build (`make handoff`), and their read-back passes 60
+  items and fails 12: the models' earliest arrivals at both levels and the
+  top's latest arrivals and their mean (see the integration notes).
+
+Closed by this release against route 6: the top's slew (54 pins), clock slew
+and routing misses, flat func hold at the fast corner, and the top's
+registers against the partitions' mean.
 
 Every miss stands in `signoff/pending` with its figure and cause. The
 link-ECC check matrix is the project's own table, because the device
