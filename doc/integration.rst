@@ -464,12 +464,14 @@ shift.
 Like every arc that ``write_timing_model`` writes, these arcs leave out the
 constraints' timing derates, clock uncertainty and reconvergence credit. The
 SoC must apply its own uncertainty and on-chip variation margin to them. With
-the 5% derates the routed top needs up to 80.7 ps more setup at the register
-port and up to 38.3 ps more hold at the controller inputs than the model
-gives, and its ``ctl_`` and ``reg_`` outputs arrive up to 21.3 ps later.
+the 5% derates the routed top of release 1.0 needs up to 80.7 ps more setup at the
+register port and up to 47.4 ps more setup and 43.1 ps more hold at the
+controller inputs than the model gives. Its ``ctl_`` and ``reg_`` outputs
+arrived up to 21.3 ps later than the model with the derates on route 4 (not
+tabled again).
 
-.. list-table:: Arcs of ``lecc_top_slow.lib`` against the routed top at the
-   slow corner (ps), ``lecc_top`` route 4 after ``make top-eco``
+.. list-table:: Worst arcs of ``lecc_top_slow.lib`` against the routed top at
+   the slow corner (ps), release 1.0 (``make handoff-check``, inputs)
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -478,46 +480,26 @@ gives, and its ``ctl_`` and ``reg_`` outputs arrive up to 21.3 ps later.
      - Routed, no derates
      - Routed, 5% derates
      - Difference with derates
-   * - ``ctl_req_valid[0]`` setup, rising data
-     - 15.5
-     - 15.5
-     - 29.8
-     - -14.3
-   * - ``ctl_req_addr[142]`` hold, rising data
-     - 248.1
-     - 248.1
-     - 268.5
-     - -20.4
-   * - ``ctl_req_wdata[906]`` hold, rising data
-     - 329.0
-     - 329.0
-     - 345.4
-     - -16.4
-   * - ``reg_req`` setup, rising data
-     - 654.4
-     - 654.4
-     - 731.5
-     - -77.1
-   * - ``reg_addr[0]`` setup, falling data
-     - 726.4
-     - 726.4
-     - 807.1
+   * - ``ctl_rpl_ready[6]`` setup, falling data
+     - 1.3
+     - 1.3
+     - 48.7
+     - -47.4
+   * - ``ctl_rpl_ready[6]`` hold, falling data
+     - 130.8
+     - 130.8
+     - 173.9
+     - -43.1
+   * - ``reg_addr[7]`` setup, falling data
+     - 638.7
+     - 638.7
+     - 719.4
      - -80.7
-   * - ``reg_wdata[4]`` hold, falling data
-     - 132.8
-     - 132.8
-     - 174.5
-     - -41.8
-   * - ``ctl_rsp_rdata[771]`` clock to output, falling, 10 fF
-     - 896.5
-     -
-     - 917.8
-     - -21.3
-   * - ``ctl_rd_grant[1]`` clock to output, falling, 10 fF
-     - 920.8
-     -
-     - 941.6
-     - -20.7
+   * - ``reg_addr[6]`` hold, falling data
+     - 59.3
+     - 59.3
+     - 108.1
+     - -48.8
    * - ``reg_ack`` clock to output, falling, 10 fF
      - 766.2
      -
