@@ -56,8 +56,8 @@ between its two clocks (25 ps more uncertainty between ``clk_dfi`` and
 which the tree stage's hold repair met with 3,531 hold buffers instead of
 3,084; every figure before it is the same as route 6's. Its whole sign-off
 gives SIGNOFF FAIL, 23 passed, with slack and clocks failed; with
-``--release`` it gives the same verdict (24 passed, the record check not
-applying there).
+``--release`` it gives the same verdict (24 passed: there the record check
+compares the figures with those recorded and passes).
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +116,10 @@ Both misses are new with the margin:
   single, since the balance delays its branch as a whole.
 
 The margin's purpose was the top's flat timing: the partition of this run
-inside route 6's top, with both netlists and parasitics (``scripts/
-flat_timing.tcl``, func mode, fast corner), gives flat hold +5.3 ps, where
-route 6's partition gave -14.7 ps at the crossings.
+inside route 6's top, with both netlists and parasitics
+(``scripts/flat_timing.tcl``, func mode, fast corner, run beside the release
+run), gives flat hold +5.3 ps, where route 6's partition gave -14.7 ps at the
+crossings; the release run's own top gives +3.4 ps (below).
 
 Top
 ---
@@ -249,8 +250,9 @@ Release bars
 ``signoff run signoff/NAME.toml --release`` on the same databases, with the
 pending rows of this record: ``lecc_chan`` SIGNOFF FAIL, 24 passed (slack and
 clocks failed); ``lecc_top`` SIGNOFF FAIL, 27 passed (slack and levels
-failed). Under the release bars an open item fails, so both verdicts follow
-from the listed misses. The top's levels check read the partition's
+failed); at both levels the record check compares the figures with those
+that the run recorded and passes. Under the release bars an open item fails,
+so both verdicts follow from the listed misses. The top's levels check read the partition's
 ``--release`` report, which was the latest.
 
 Hand-off
