@@ -44,12 +44,40 @@ source /opt/signoff/sdc.tcl
 set ctl_clock [at_mean_arrival clk_ctl]
 set dfi_clock [at_mean_arrival clk_dfi]
 
+# Implementation only, not sign-off budgets: two inputs get hold repair against an earlier launch.
+# - Shift times the controller inputs from clk_scan's mean arrival over all registers, which lies before
+#   clk_ctl's mean by the clk_dfi registers' share of the gap between the two means (release 1.0: 18 ps at
+#   the fast corner, -0.9 ps of shift hold at ctl_req_wdata). The flow repairs hold in this mode alone, so
+#   here each controller input is also held from that earlier mean, the largest lead over the corners. An
+#   input delay against clk_dfi would carry the crossing margin above as well.
+#   (An input delay with a reference pin can't be replaced, so the values are found first.)
+# - dfi_rd_valid enables the read path's clock gate and reaches the first read register. In release 1.0 the
+#   partition read 24.3 ps of hold there at the fast corner against its own mean, but the top launched it
+#   from its registers' mean, which the top balances to the partitions' at the slow corner and which stood
+#   earlier at the fast one: the top missed hold by 0.6 ps at one pin (its repair on the routed database had
+#   read +10.5 ps there), flat timing in shift by 4.3 ps behind it, while the top's setup to that pin had
+#   61 ps to spare at the slow corner. The partition holds it LECC_RD_VALID_HOLD_MARGIN earlier.
+set ctl_hold 0
+set rd_valid_hold 0
+if {[info exists ::env(LECC_TEST_PINS_FREE)]} {
+  set dfi_count [llength [all_registers -clock clk_dfi]]
+  set ctl_count [llength [all_registers -clock clk_ctl]]
+  set scan_lead 0.0
+  foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list ""]}] {
+    set gap [expr {[mean_clock_arrival clk_ctl $corner] - [mean_clock_arrival clk_dfi $corner]}]
+    set scan_lead [expr {max($scan_lead, $gap * $dfi_count / max(1, $dfi_count + $ctl_count))}]
+  }
+  puts [format "lecc_chan_func.sdc: controller inputs held %.1f ps before clk_ctl's mean" $scan_lead]
+  set ctl_hold [expr {-$scan_lead}]
+  set rd_valid_hold [expr {-$::env(LECC_RD_VALID_HOLD_MARGIN)}]
+}
+
 # controller interface, north edge
 # 750 ps at the die edge and about 50 ps of band wiring (40 to 60 um and one buffer) to this edge
 set ctl_inputs [get_ports -filter "direction == input" ctl_*]
 set ctl_outputs [get_ports -filter "direction == output" ctl_*]
 set_input_delay {*}$ctl_clock -max 800 $ctl_inputs
-set_input_delay {*}$ctl_clock -min 0 $ctl_inputs
+set_input_delay {*}$ctl_clock -min $ctl_hold $ctl_inputs
 set_output_delay {*}$ctl_clock -max 800 $ctl_outputs
 set_output_delay {*}$ctl_clock -min 0 $ctl_outputs
 
@@ -66,7 +94,12 @@ set_input_delay {*}$ctl_clock -min 0 [get_ports rst_ctl_n]
 set dfi_inputs [get_ports -filter "direction == input" dfi_*]
 set dfi_outputs [get_ports -filter "direction == output" dfi_*]
 set_input_delay {*}$dfi_clock -max 340 $dfi_inputs
-set_input_delay {*}$dfi_clock -min 0 $dfi_inputs
+set dfi_other_inputs {}
+foreach port $dfi_inputs {
+  if {[get_full_name $port] ne "dfi_rd_valid"} { lappend dfi_other_inputs $port }
+}
+set_input_delay {*}$dfi_clock -min 0 $dfi_other_inputs
+set_input_delay {*}$dfi_clock -min $rd_valid_hold [get_ports dfi_rd_valid]
 set_output_delay {*}$dfi_clock -max 340 $dfi_outputs
 set_output_delay {*}$dfi_clock -min 0 $dfi_outputs
 
@@ -93,3 +126,4 @@ set_input_delay {*}$dfi_clock -max 250 [get_ports {scan_in* scan_en scan_mode}]
 set_input_delay {*}$dfi_clock -min 0 [get_ports {scan_in* scan_en scan_mode}]
 set_output_delay {*}$dfi_clock -max 250 [get_ports scan_out*]
 set_output_delay {*}$dfi_clock -min 0 [get_ports scan_out*]
+

@@ -1,6 +1,6 @@
 # The partition's tree is built from its two channel gates down. Each channel gate stands at its clock
 # pin, the few free flops of a clock (the gate's enable logic and the write-error sampler) hang on a
-# buffer of their own beside it, and every synthesis clock gate is split into leaf gates of at most
+# buffer of their own at their centre, and every synthesis clock gate is split into leaf gates of at most
 # LECC_LEAF_GATE_FLOPS flops that are near each other. The tree builder then gets only the channel
 # gates' outputs and the free buffers' outputs, and sees each leaf gate as one sink, so that a leaf
 # gate stands where a leaf buffer would. Route 4's builder grew a tree of two or three levels below
@@ -59,9 +59,13 @@ foreach {port gate} {clk_dfi u_clock.u_gate_dfi.u_icg clk_ctl u_clock.u_gate_ctl
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
 
+  # The free buffer stands at its flops' centre, so that the pin's net carries the long wire to them.
+  # Release 1.0 stood it at the pin: clk_ctl's drove 80 um to its one flop, 60.8 ps of slew at the typical
+  # corner against 60 ps.
+  lassign [lecc_centre [lmap pin $free_pins { sta::sta_to_db_pin $pin }]] free_x free_y
   insert_buffer -buffer_cell $::env(LECC_FREE_BUFFER_CELL) -load_pins $free_pins \
     -buffer_name ${port}_free_buffer -net_name ${port}_free -location [list \
-    [expr {double($x) / $dbu + 1.0}] [expr {double($y - $row_height) / $dbu}]]
+    [expr {double($free_x) / $dbu}] [expr {double($free_y) / $dbu}]]
   # insert_buffer appends a number to the names
   set free_net [[sta::sta_to_db_pin [lindex $free_pins 0]] getNet]
   $free_net rename ${port}_free

@@ -11,7 +11,7 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 
 # the functional constraints as signed off, without port drivers
 # After the tree the clocks are propagated, so the views carry the partition's own insertion delay.
-unset -nocomplain ::env(LECC_TEST_PINS_FREE)
+unset -nocomplain ::env(LECC_TEST_PINS_FREE) ::env(LECC_CROSSING_HOLD_MARGIN)
 set ::env(LECC_TIMING_VIEWS) 1
 set ::clock_tree_built [expr {[string index $stem 0] >= 4}]
 source $::env(PLATFORM_DIR)/setRC.tcl
