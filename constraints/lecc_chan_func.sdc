@@ -44,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set ctl_clock [at_mean_arrival clk_ctl]
 set dfi_clock [at_mean_arrival clk_dfi]
 
-# Implementation only, not sign-off budgets: two inputs get hold repair against an earlier launch.
+# Implementation only, not sign-off budgets: two input groups get hold repair against an earlier launch.
 # - Shift times the controller inputs from clk_scan's mean arrival over all registers, which lies before
 #   clk_ctl's mean by the clk_dfi registers' share of the gap between the two means (release 1.0: 18 ps at
 #   the fast corner, -0.9 ps of shift hold at ctl_req_wdata). The flow repairs hold in this mode alone, so
@@ -56,9 +56,11 @@ set dfi_clock [at_mean_arrival clk_dfi]
 #   from its registers' mean, which the top balances to the partitions' at the slow corner and which stood
 #   earlier at the fast one: the top missed hold by 0.6 ps at one pin (its repair on the routed database had
 #   read +10.5 ps there), flat timing in shift by 4.3 ps behind it, while the top's setup to that pin had
-#   61 ps to spare at the slow corner. The partition holds it LECC_RD_VALID_HOLD_MARGIN earlier.
+#   61 ps to spare at the slow corner; dfi_rd_check[15] passed the top by 2.9 ps and missed flat timing by
+#   3.1 ps. The partition holds the read inputs (dfi_rd_*) LECC_READ_HOLD_MARGIN earlier; setup takes
+#   them at 340 ps of the 937.5 ps period.
 set ctl_hold 0
-set rd_valid_hold 0
+set rd_hold 0
 if {[info exists ::env(LECC_TEST_PINS_FREE)]} {
   set dfi_count [llength [all_registers -clock clk_dfi]]
   set ctl_count [llength [all_registers -clock clk_ctl]]
@@ -69,7 +71,7 @@ if {[info exists ::env(LECC_TEST_PINS_FREE)]} {
   }
   puts [format "lecc_chan_func.sdc: controller inputs held %.1f ps before clk_ctl's mean" $scan_lead]
   set ctl_hold [expr {-$scan_lead}]
-  set rd_valid_hold [expr {-$::env(LECC_RD_VALID_HOLD_MARGIN)}]
+  set rd_hold [expr {-$::env(LECC_READ_HOLD_MARGIN)}]
 }
 
 # controller interface, north edge
@@ -94,12 +96,8 @@ set_input_delay {*}$ctl_clock -min 0 [get_ports rst_ctl_n]
 set dfi_inputs [get_ports -filter "direction == input" dfi_*]
 set dfi_outputs [get_ports -filter "direction == output" dfi_*]
 set_input_delay {*}$dfi_clock -max 340 $dfi_inputs
-set dfi_other_inputs {}
-foreach port $dfi_inputs {
-  if {[get_full_name $port] ne "dfi_rd_valid"} { lappend dfi_other_inputs $port }
-}
-set_input_delay {*}$dfi_clock -min 0 $dfi_other_inputs
-set_input_delay {*}$dfi_clock -min $rd_valid_hold [get_ports dfi_rd_valid]
+set_input_delay {*}$dfi_clock -min 0 [get_ports -filter "direction == input" dfi_wr_*]
+set_input_delay {*}$dfi_clock -min $rd_hold [get_ports -filter "direction == input" dfi_rd_*]
 set_output_delay {*}$dfi_clock -max 340 $dfi_outputs
 set_output_delay {*}$dfi_clock -min 0 $dfi_outputs
 

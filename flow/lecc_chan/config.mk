@@ -78,9 +78,9 @@ export HOLD_SLACK_MARGIN = 10
 # more hold margin between clk_dfi and clk_ctl, for the derates on the top's two trunks (the functional
 # constraints' comment); sign-off keeps the specification's 8 ps
 export LECC_CROSSING_HOLD_MARGIN = 25
-# implementation only: dfi_rd_valid held this much earlier, about what the top's fast-corner launch took
-# from the partition's own 24.3 ps of hold there (constraints/lecc_chan_func.sdc)
-export LECC_RD_VALID_HOLD_MARGIN = 25
+# implementation only: the read inputs (dfi_rd_*) held this much earlier, about what the top's fast-corner
+# launch took from the partition's own 24.3 ps of hold at dfi_rd_valid (constraints/lecc_chan_func.sdc)
+export LECC_READ_HOLD_MARGIN = 25
 # The second routed partition missed setup by 20.1 ps at sign-off (rst_ctl_n to a channel clock gate's
 # enable) and had 58 pins over the 320 ps slew limit, up to 361 ps (scan enable nets at SE pins), where the
 # flow's repair had passed them on its own estimates: repair now aims 20 ps and 20% inside the limits.
