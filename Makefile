@@ -9,7 +9,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	top-congestion depths docs ci-checks ci-bench ci-flow ci-place ci-views ci-top-synth \
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
-	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco \
+	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco chan-eco \
 	signoff-chan-only top-route-only signoff-top-only final-checks
 
 all: top-route
@@ -72,9 +72,15 @@ chan-synth:
 chan-place:
 	$(CHAN) place
 
-# clock tree, routing, fill, extraction and the GDS
+# clock tree, routing, fill, extraction and the GDS, then the last repair on the routed database
 chan-route:
 	$(CHAN) finish
+	$(MAKE) chan-eco
+
+# hold on the routed parasitics, a new detailed route, then the final report and GDS again
+chan-eco:
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(CHAN) do-6_report do-gds
 
 # one corner in each session, so the fast view keeps its own clock-to-output
 chan-views: chan-route
