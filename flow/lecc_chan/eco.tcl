@@ -36,23 +36,5 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# Every signal net is routed again from its global route: at the top, routing only the touched nets stopped
-# with DRT-1231 on a net that the repair had not touched.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-utl::info FLW 771 "wires of $destroyed nets removed ahead of the detailed route"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
-if {![design_is_routed]} { utl::error FLW 772 "the repaired partition has unrouted nets" }
-filler_placement $::env(FILL_CELLS)
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source [file dirname $::env(LECC_FLOW)]/eco_route.tcl
+lecc_eco_route

@@ -171,18 +171,5 @@ foreach entry $before {
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# Every signal net is routed again from its global route. Routing only the touched nets stopped in route 5
-# with DRT-1231 (SI of u_retry3.event_addr[19] without an access point), on a net the repair had not touched.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-utl::info FLW 795 "wires of $destroyed nets removed ahead of the detailed route"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
-filler_placement $::env(FILL_CELLS)
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(PROJECT_DIR)/flow/eco_route.tcl
+lecc_eco_route
