@@ -1,14 +1,30 @@
-Alkanet-LECC release 1.0
+Alkanet-LECC release 1.1
 ========================
 
-Release 1.0 is commit 0ea2738. One ``make signoff`` from a clean checkout of
-commit a8f3496 built both levels from the RTL to GDS, ran the whole sign-off
-at each level and the project's checks on the final databases; the hand-off
-build and its read-back were run again at commit 0ea2738, which changes only
-the hand-off scripts and the order of the final checks. The runs and their
-figures are recorded in ``runs/release_1_0.rst``. **The design is
-not signed off**: neither level gives SIGNOFF PASS, and the misses below are
-open.
+Release 1.1 is commit d314de6. One ``make signoff`` from a clean checkout of
+commit f7f8d55, brought forward to commit 73fc90e during the top's detailed
+route, built both levels from the RTL to GDS; the partition's new repair on
+its routed database (``make chan-eco``, commit 438f63c) ran on that run's
+partition in a separate folder and was put into the run before the top's
+repair, and the partition's whole sign-off was run again on it. Release 1.0
+(commit 0ea2738) is recorded in ``runs/release_1_0.rst``. The runs
+and their figures are recorded in ``runs/release_1_1.rst``. The partition
+``lecc_chan`` is signed off (SIGNOFF PASS, also under ``--release``); **the
+top is not**: it misses the slew limit at four pins of one net, listed below.
+
+Changes against release 1.0
+---------------------------
+
+* Partition constraints, for the implementation only: the controller inputs
+  get hold repair from the shift mode's reference (``clk_scan``'s mean), and
+  the PHY's read inputs 25 ps earlier than their budget, for the top's
+  earlier launch at the fast corner. The signed-off and handed-off
+  constraints are unchanged.
+* Partition clock tree: each free buffer stands at its flops' centre.
+* Partition flow: a last repair on the routed database, hold on the routed
+  parasitics and every net routed again (``make chan-eco``).
+* The partition's timing views are written without the implementation's
+  crossing hold margin.
 
 Views
 -----
@@ -56,63 +72,62 @@ All from the release run, at the slow corner unless a corner is named.
      - ``lecc_top``
    * - sign-off verdict
      - SIGNOFF PASS
-     - FAIL, 23 passed
-     - FAIL, 23 passed
+     - PASS, 25 passed
+     - FAIL, 26 passed
    * - setup
      - 0
-     - +18.0 ps
-     - +61.2 ps
+     - +30.8 ps
+     - +61.6 ps
    * - hold, worst mode and corner
      - 0
-     - -0.9 ps (shift, fast)
-     - -0.6 ps (func, fast)
+     - +6.5 ps (fast)
+     - +10.4 ps (fast)
    * - clock slew, typical
      - 60 ps
-     - 60.8 ps
-     - 35.3 ps
-   * - slew, DRC, LVS, routing
-     - met, clean
-     - met, clean
-     - met, clean
+     - 41.4 ps
+     - 36.5 ps
+   * - slew
+     - 320 ps
+     - met
+     - 4 pins over, up to 328.0 ps
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
    * - static IR drop
      - 1.5%
-     - 0.40%
-     - 1.46% (estimate)
+     - 0.39%
+     - 1.26% (estimate)
    * - power, sign-off workload, typical
      -
-     - 9.36 mW
-     - 98.2 mW (estimate)
+     - 9.41 mW
+     - 98.4 mW (estimate)
    * - insertion ``clk_dfi``, ``clk_ctl``, ``clk_reg``
      - 595, 714, 714 ps
      -
-     - 543.3, 560.2, 569.1 ps
+     - 519.8, 549.7, 550.0 ps
    * - skew across the hierarchy
      - 100 ps
      -
-     - 80.6 ps
+     - 75.1 ps
    * - flat timing, fast corner hold, func and shift
      - 0
      -
-     - +3.4 ps, -4.3 ps
+     - +6.2 ps, +6.2 ps
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its cause.
+Each stands in ``signoff/pending`` with its cause, or below.
 
-* ``lecc_chan``: hold in shift at the fast corner, -0.9 ps at four
-  controller inputs; clock slew 60.8 ps at one register on the ``clk_ctl``
-  free buffer. Both came with the hold margin between the partition's clocks
-  that this release added for the top's flat timing.
-* ``lecc_top``: hold -0.6 ps at one ``dfi_rd_valid`` partition pin, whose
-  setup and hold window is about 30 ps wide; the levels check fails on the
-  partition's verdict.
-* Own checks: the partition's ``clk_ctl`` insertion segment, 261.4 ps against
-  240; flat hold in shift at the fast corner, -4.3 ps at seven endpoints
-  behind ``dfi_rd_valid`` inputs.
+* ``lecc_top``: slew over 320 ps at four pins of one net
+  (``u_retry0.count_word[18]`` to ``_18667_/A``, up to 328.0 ps). The repair
+  on the routed top measures slew before it routes every net again, and does
+  not measure it after.
+* The partition's ``clk_ctl`` insertion segment meets its 240 ps by 0.4 ps.
 * Hand-off read-back: the models' earliest arrivals (a single arc per output
   serves both the latest and the earliest path) differ from the routed levels
-  by more than the read-back allows; the top's model carries no derates. See
-  the integration notes.
+  by more than the read-back allows, and the top's latest arrivals and their
+  mean; the models carry no derates. See the integration notes.
 * The link-ECC check matrix is the project's own table; the device standard's
   table is not available here.

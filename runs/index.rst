@@ -221,6 +221,33 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 3,765 (routed, own logic)
+   * - ``lecc_chan`` release 1.1, before the repair
+     - f7f8d55
+     - clean checkout, GDS, whole sign-off
+     - met (sign-off)
+     - 0
+     - -5.1 (sign-off, shift, fast)
+     - 0
+     - 0
+     - not read
+   * - ``lecc_chan`` release 1.1
+     - 73fc90e
+     - repair on the routed database, whole sign-off (recorded)
+     - +30.8 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - 0
+     - 0
+     - 5,425 (routed)
+   * - ``lecc_top`` release 1.1
+     - 73fc90e
+     - clean checkout, GDS, repair, whole sign-off (recorded)
+     - +61.6 (sign-off)
+     - 0
+     - +10.4 (sign-off, fast)
+     - 0
+     - 0
+     - 3,700 (routed, own logic)
 
 Records:
 
@@ -245,3 +272,4 @@ Records:
 - ``lecc_top_route_5.rst``: the top's sinks hung on the trunk's leaves, by retry unit (route 5) and by stretch of the band (route 6), the repair on the routed database in rounds, and the whole sign-off of record.
 - ``lecc_clock_segments.rst``: the insertion delay of route 4 inside route 3 split into the specification's segments, and a proposed split.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean checkout at both levels, with the project's checks and the hand-off views.
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.

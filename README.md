@@ -11,38 +11,39 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-Release 1.0 is declared at commit 0ea2738: a clean-checkout `make signoff`
-of commit a8f3496 and the hand-off build and read-back at 0ea2738, which
-changes only the hand-off scripts and the order of the final checks, are
-recorded in `runs/release_1_0.rst`, with release notes in
-`doc/release_notes.rst`. The
-design is **not signed off**: neither level gives SIGNOFF PASS.
+Release 1.1 is declared at commit d314de6: a clean-checkout `make signoff`
+of commit f7f8d55, brought forward to 73fc90e during the top's detailed route,
+with the partition's new repair on its routed database (`make chan-eco`) run
+on that run's partition and put into it before the top's repair, is recorded
+in `runs/release_1_1.rst`, with release notes in `doc/release_notes.rst`.
+Release 1.0 (commit 0ea2738) is recorded in `runs/release_1_0.rst`. The
+design is **not signed off** as a whole: the partition gives SIGNOFF PASS,
+the top does not.
 
-- `lecc_chan`: SIGNOFF FAIL, 23 passed. It misses hold in shift at the fast
-  corner by 0.9 ps at four controller inputs, and clock slew by 0.8 ps at one
-  register (60.8 ps against 60, typical). Both misses came with the hold
-  margin between its two clocks that this release added for the top's flat
-  timing; route 6 without the margin was signed off (SIGNOFF PASS, 26 passed).
-- `lecc_top`: SIGNOFF FAIL, 23 passed. It misses hold by 0.6 ps at one
-  `dfi_rd_valid` partition pin at the fast corner, and the levels check fails
-  on the partition's verdict; the routing, clock and electrical checks failed
-  only on pending rows of route 6 under which nothing failed, since removed.
-  Setup +61.2 ps, clock slew, slew, DRC, LVS, IR drop (estimate) and the
-  checks that read the netlist pass.
-- `signoff run --release` gives SIGNOFF FAIL at both levels, on the same
-  misses (an open item fails under the release bars).
-- The project's own checks pass except the partition's `clk_ctl` insertion
-  segment (261.4 ps against 240) and flat hold in shift at the fast corner
-  (-4.3 ps at seven `dfi_rd_valid` endpoints); flat func hold at the fast
-  corner, which route 6 missed by 14.7 ps, passes (+3.4 ps), and the top's
-  registers stand within 50 ps of the partitions' mean (48.1 ps).
+- `lecc_chan`: **SIGNOFF PASS**, 25 passed, and SIGNOFF PASS under
+  `--release` (26 passed). Setup +30.8 ps, hold +6.5 ps (fast), clock slew
+  41.4 ps.
+- `lecc_top`: SIGNOFF FAIL, 26 passed. It misses the slew limit at four pins
+  of one net, up to 328.0 ps against 320 (`u_retry0.count_word[18]` to
+  `_18667_/A`, 80 um away), and failed on the pending row of release 1.0's
+  hold miss, under which nothing fails any more (row since removed). With the
+  current rows, `--only slack,electrical,levels` gives slack and levels
+  passed and electrical open. Setup +61.6 ps, hold +10.4 ps (fast, both
+  modes), clock slew 36.5 ps; DRC, LVS, routing, IR drop (estimate), levels
+  and the checks that read the netlist pass.
+- The project's own checks pass, all 115 items: flat timing of both netlists
+  at both corners and modes (fast hold +6.2 ps), insertion 519.8 / 549.7 /
+  550.0 ps, the partition's `clk_ctl` segment 239.6 ps against 240, the
+  top's registers 45.4 ps from the partitions' mean. Scan flush, the
+  four-state reset run, the divider alignment and the feed points pass.
 - The hand-off views build (`make handoff`), and their read-back passes 60
-  items and fails 12: the models' earliest arrivals at both levels and the
-  top's latest arrivals and their mean (see the integration notes).
+  items and fails 12, the same as in release 1.0: the models' earliest
+  arrivals at both levels and the top's latest arrivals and their mean (see
+  the integration notes).
 
-Closed by this release against route 6: the top's slew (54 pins), clock slew
-and routing misses, flat func hold at the fast corner, and the top's
-registers against the partitions' mean.
+Closed by this release against release 1.0: the partition's shift hold and
+clock slew misses, the top's hold miss at `dfi_rd_valid`, the levels check,
+flat shift hold at the fast corner and the partition's `clk_ctl` segment.
 
 Every miss stands in `signoff/pending` with its figure and cause. The
 link-ECC check matrix is the project's own table, because the device
@@ -52,7 +53,7 @@ RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
 missed setup on the log's store path by 115.2 ps.
 
-![lecc_top of release 1.0 with its clock wiring](runs/release_1_0.png)
+![lecc_top of release 1.1 with its clock wiring](runs/release_1_1.png)
 
 ## Targets and results
 
@@ -65,34 +66,34 @@ estimate.
 |---|---|---|---|
 | throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench` |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | release 1.0, `lecc_top` whole sign-off |
-| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | release 1.0, whole sign-off of each level |
-| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | release 1.0, `lecc_chan` whole sign-off |
-| top's own logic | about 15,500 cells | 13,289 | release 1.0, `lecc_top` synthesis (sign-off's count) |
-| partition utilization at start | 58% | 57.1% (47.520 x 181.440 um) | release 1.0, `make own-checks` |
+| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | release 1.1, `lecc_top` whole sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | release 1.1, whole sign-off of each level |
+| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | release 1.1, `lecc_chan` whole sign-off |
+| top's own logic | about 15,500 cells | 13,289 | release 1.1, `lecc_top` synthesis (sign-off's count) |
+| partition utilization at start | 58% | 57.1% (47.520 x 181.440 um) | release 1.1, `make own-checks` |
 | die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
-| channels between partitions | at most 10 um | 7.776 and 8.208 um | release 1.0, `make own-checks` |
-| SLVT share | at most 35% | 7.3% of the partition's, 8.3% of the top's cells | release 1.0, `make own-checks` |
-| global-route overflow (DR-5) | none | none in both levels | release 1.0 |
-| setup and hold at sign-off, partition | met | setup +18.0 ps; hold -0.9 ps in shift at the fast corner (4 endpoints), +6.1 ps in func; SIGNOFF FAIL (route 6: +21.5, +2.6 ps, SIGNOFF PASS) | release 1.0, `lecc_chan` whole sign-off |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | release 1.1, `make own-checks` |
+| SLVT share | at most 35% | 7.2% of the partition's, 8.5% of the top's cells | release 1.1, `make own-checks` |
+| global-route overflow (DR-5) | none | none in both levels | release 1.1 |
+| setup and hold at sign-off, partition | met | setup +30.8 ps; hold +6.5 ps (fast, both modes); SIGNOFF PASS (release 1.0: +18.0 ps, -0.9 ps in shift) | release 1.1, `lecc_chan` whole sign-off after `make chan-eco` |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
-| clock slew, partition | 60 ps (typical) | 60.8 ps at one pin (route 6: 54.9 ps) | same run |
-| static IR drop per rail, partition | 1.5% | 0.40% | same run |
-| partition power, sign-off workload | | 9.36 mW (typical) | same run |
-| partition register arrival from its clock pin | 200 ps budgeted | 201.0 ps clk_dfi, 217.8 ps clk_ctl (mean, views) | release 1.0, `lecc_chan` views |
-| setup and hold at sign-off, top | met | setup +61.2 ps (SS); hold -0.6 ps (FF, func) at one `dfi_rd_valid` pin, +1.6 ps in shift | release 1.0, `lecc_top` whole sign-off |
+| clock slew, partition | 60 ps (typical) | 41.4 ps (release 1.0: 60.8 ps) | same run |
+| static IR drop per rail, partition | 1.5% | 0.39% | same run |
+| partition power, sign-off workload | | 9.41 mW (typical) | same run |
+| partition register arrival from its clock pin | 200 ps budgeted | 200.4 ps clk_dfi, 218.8 ps clk_ctl (mean, views) | release 1.1, `lecc_chan` views after `make chan-eco` |
+| setup and hold at sign-off, top | met | setup +61.6 ps (SS); hold +10.4 ps (FF, both modes) (release 1.0: -0.6 ps at one `dfi_rd_valid` pin) | release 1.1, `lecc_top` whole sign-off |
 | gate-level runs, RTL comparison, equivalence, crossings, power, top | pass | 24 of 24 gate-level runs; pass | same run |
-| top power, sign-off workload | | 98.2 mW (typical, estimate), with the partitions (9.36 mW each) and the SRAMs' stated power | same run |
-| slew, top | 320 ps | met | same run |
-| clock slew, top | 60 ps (typical) | 35.3 ps | same run |
+| top power, sign-off workload | | 98.4 mW (typical, estimate), with the partitions (9.41 mW each) and the SRAMs' stated power | same run |
+| slew, top | 320 ps | **missed**: 4 pins of one net, up to 328.0 ps (listed in `signoff/pending`) | same run |
+| clock slew, top | 60 ps (typical) | 36.5 ps | same run |
 | routing, DRC, LVS, top | clean | clean | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 543.3, 560.2 (clk_ctl), 569.1 ps (clk_reg) | release 1.0, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 63.1 ps; 80.6 ps slow, 62.7 ps fast | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 48.1 ps slow, 35.0 ps fast; SRAMs up to 16.2 ps slow, 27.1 ps fast (estimates) | same run |
-| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 73.3 ps (slow) | same run |
-| flat timing across the hierarchy | met | slow corner met (func setup +29.5 ps, hold +23.6 ps, shift hold +23.6 ps); fast corner func hold +3.4 ps (route 6: -14.7 ps); fast shift hold -4.3 ps at 7 `dfi_rd_valid` endpoints | same run |
-| static IR drop per rail, top | 1.5% | 1.46% (estimate, SRAM view) | release 1.0, `lecc_top` whole sign-off |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.0, `make scan-flush`, `make xprop`, `make alignment` |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 519.8, 549.7 (clk_ctl), 550.0 ps (clk_reg) | release 1.1, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 66.0 ps; 75.1 ps slow, 67.7 ps fast | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 45.4 ps slow, 32.8 ps fast; SRAMs up to 28.0 ps slow, 34.8 ps fast (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 68.4 ps (slow) | same run |
+| flat timing across the hierarchy | met | met: slow corner func setup +57.1 ps, hold +24.6 ps in both modes; fast corner hold +6.2 ps in both modes (release 1.0: -4.3 ps in shift) | same run |
+| static IR drop per rail, top | 1.5% | 1.26% (estimate, SRAM view) | release 1.1, `lecc_top` whole sign-off |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.1, `make scan-flush`, `make xprop`, `make alignment` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
@@ -113,7 +114,7 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make early` | `signoff --early` on both levels |
 | `make depths` | full-rate replay at `WINDOW_DEPTH` 32 and 64 |
 | `make top-congestion` | global route of the placed top with a short congestion search |
-| `make chan-route` | partition through clock tree, routing, extraction and GDS |
+| `make chan-route` | partition through clock tree, routing, extraction and GDS, and the last repair on the routed database (`make chan-eco`: hold on the routed parasitics, every net routed again) |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`) |
 | `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies |
