@@ -278,8 +278,10 @@ Release bars
 ``signoff run signoff/NAME.toml --release`` on the same databases:
 ``lecc_chan`` SIGNOFF PASS, 26 passed (rows of commit 9c067f4; the record
 check compares the figures with those that the run recorded and passes);
-``lecc_top`` was run with the rows of commit d314de6 after the run.
-Under the release bars an open item fails.
+``lecc_top`` SIGNOFF FAIL, 28 passed (rows of commit d314de6, 02:57 to
+03:21), with electrical failed on the listed slew miss and every other check,
+the record check and levels among them, passed. Under the release bars an
+open item fails.
 
 Hand-off
 --------

@@ -28,7 +28,8 @@ the top does not.
   `_18667_/A`, 80 um away), and failed on the pending row of release 1.0's
   hold miss, under which nothing fails any more (row since removed). With the
   current rows, `--only slack,electrical,levels` gives slack and levels
-  passed and electrical open. Setup +61.6 ps, hold +10.4 ps (fast, both
+  passed and electrical open; `--release` fails on electrical alone (28
+  passed). Setup +61.6 ps, hold +10.4 ps (fast, both
   modes), clock slew 36.5 ps; DRC, LVS, routing, IR drop (estimate), levels
   and the checks that read the netlist pass.
 - The project's own checks pass, all 115 items: flat timing of both netlists
