@@ -330,11 +330,11 @@ run did not make keep their run (throughput and latency from the bench, the
 die outline). The integration notes' tables still give release 1.0's figures
 and name that release; they were not regenerated for this run.
 
-Not run on this release
------------------------
+Self-tests, and what was not run
+--------------------------------
 
-The self-tests of the project's checks (``make scan-flush-self-test``,
-``xprop-self-test``, ``alignment-self-test``, ``own-checks-selftest``) were
-not run on this run's outputs; they last passed on release 1.0's. The
+After the run, on its final databases (03:22 to 03:38): ``make
+scan-flush-self-test``, ``xprop-self-test``, ``alignment-self-test`` and
+``own-checks-selftest`` pass, each broken input failing its check. The
 partition's repair stage was run once, on this run's database; it has not
 yet run inside a ``make signoff`` from the start.
