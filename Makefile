@@ -77,9 +77,11 @@ chan-route:
 	$(CHAN) finish
 	$(MAKE) chan-eco
 
-# hold on the routed parasitics, a new detailed route, then the final report and GDS again
+# hold on the routed parasitics, a new detailed route, slew on its extraction (faster flavours of
+# drivers, no new route), then the final report and GDS again
 chan-eco:
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
 	$(CHAN) do-6_report do-gds
 
 # one corner in each session, so the fast view keeps its own clock-to-output
@@ -99,9 +101,11 @@ top-route: top-place
 	$(TOP) finish
 	$(MAKE) top-eco
 
-# the last repair on the routed database, then the final report and GDS again
+# the last repair on the routed database, slew on the new route's extraction, then the final report and
+# GDS again
 top-eco:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
 	$(TOP) do-6_report do-gds
 
 # hand-off views of the routed top, one corner in each session

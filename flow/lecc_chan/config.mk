@@ -86,6 +86,13 @@ export LECC_READ_HOLD_MARGIN = 25
 # flow's repair had passed them on its own estimates: repair now aims 20 ps and 20% inside the limits.
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
+# The slew stage on the final route (flow/slew_vt.tcl): the library's default max transition, which
+# sign-off takes as the slew limit; the margin inside it on the flow's own extraction; the hold slack under
+# which a driver does not take a faster flavour. The release 1.1 route left 291.9 ps (place4250/A) here.
+export LECC_SLEW_SDC = $(LECC_ROOT)/constraints/lecc_chan_func.sdc
+export LECC_SLEW_LIMIT = 320
+export LECC_ROUTED_SLEW_MARGIN = 5
+export LECC_SLEW_VT_HOLD_GUARD = 10
 
 # timing views for the top, written by views.tcl one corner at a time
 export ABSTRACT_SOURCE ?= 6_final

@@ -147,3 +147,8 @@ export LECC_ECO_HOLD_MARGIN = 10
 # repair on the routed database puts beside a driver whose net is over it
 export LECC_SLEW_LIMIT = 320
 export LECC_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+# the slew stage on the final route (flow/slew_vt.tcl): its constraints, the margin inside the limit on
+# the flow's own extraction, and the hold slack under which a driver does not take a faster flavour
+export LECC_SLEW_SDC = $(TOP_SDC)
+export LECC_ROUTED_SLEW_MARGIN = 5
+export LECC_SLEW_VT_HOLD_GUARD = 10
