@@ -77,10 +77,11 @@ chan-route:
 	$(CHAN) finish
 	$(MAKE) chan-eco
 
-# hold on the routed parasitics, a new detailed route, slew on its extraction (faster flavours of
-# drivers, no new route), then the final report and GDS again
+# hold on the routed parasitics, a new detailed route, slew on the final report's extraction of it (faster
+# flavours of drivers, no new route), then the final report and GDS again
 chan-eco:
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(CHAN) do-6_report
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
 	$(CHAN) do-6_report do-gds
 
@@ -101,10 +102,11 @@ top-route: top-place
 	$(TOP) finish
 	$(MAKE) top-eco
 
-# the last repair on the routed database, slew on the new route's extraction, then the final report and
-# GDS again
+# the last repair on the routed database, slew on the final report's extraction of the new route, then the
+# final report and GDS again
 top-eco:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(TOP) do-6_report
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
 	$(TOP) do-6_report do-gds
 

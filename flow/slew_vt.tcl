@@ -3,7 +3,7 @@
 # That repair measures slew on the parasitics of the route before it and then routes every signal net
 # again. In the release 1.1 run one net of the top (u_retry0.count_word[18] QN, an SDFHx1 in LVT driving
 # 80 um) read under the repair's 256 ps target there and came out at 328.0 ps on the new route, over the
-# 320 ps limit. This stage extracts the new route as the flow's final report does, and gives the driver of
+# 320 ps limit. This stage reads the final report's extraction of the new route, and gives the driver of
 # each net over the target a faster threshold voltage of the same cell (L to SL, R to L). The flavours share
 # one layout and one set of pins, so the wiring stays as routed and no new route is needed. A swap that
 # takes the hold slack through the driver under LECC_SLEW_VT_HOLD_GUARD (and under what it was) is undone.
@@ -16,12 +16,13 @@ read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source_env_var_if_exists PRE_FINAL_REPORT_TCL
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the final report's extraction, one set of rules for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_slew.spef
+# The final report's extraction of the new route, one set of rules for both corners. It is made by the
+# flow's final report (do-6_report) ahead of this stage and not here: extract_parasitics drops the
+# detailed router's patches from the database, and a database written after it failed sign-off's routing,
+# DRC and LVS checks (270 M2 corner-spacing and 6,001 M2 minimum-area misses in the partition of the
+# release 1.2 run's first pass).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_slew.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(LECC_SLEW_SDC)
