@@ -252,9 +252,9 @@ M6 supply pins. The SRAM view used for power is the kit's typical view scaled
 to 1.5 mW per SRAM at full rate by ``scripts/scale_sram_power.py``, a run-time
 copy that is not part of the repository.
 
-With those sources the top's static drop is at most 1.46% on either rail
-(release 1.0, an estimate, since it rests on the scaled SRAM view), and a
-partition's own drop from its pins is 0.40% (release 1.0).
+With those sources the top's static drop is at most 1.42% on either rail
+(release 1.2, an estimate, since it rests on the scaled SRAM view), and a
+partition's own drop from its pins is 0.40% (release 1.2).
 
 Hand-off views
 --------------
@@ -581,10 +581,10 @@ An arc of a model drives a lumped load, so it cannot follow a long resistive
 net inside the block. The latest arrivals at the partition's scan outputs,
 which are wired across the partition, therefore differed by up to 25.8 ps at
 the slow corner on route 4, and those at every other output by up to 16.1 ps;
-in release 1.0 every output is within 14.1 ps. The mean shows a shift of every arc, such as the
+in release 1.2 every output is within 14.5 ps (release 1.0: 14.1 ps). The mean shows a shift of every arc, such as the
 25 ps that a port driver adds.
 
-.. list-table:: Read-back of ``make handoff`` of release 1.0 (``make
+.. list-table:: Read-back of ``make handoff`` of release 1.2 (``make
    handoff-check``)
    :header-rows: 1
    :widths: 28 36 36
@@ -614,23 +614,23 @@ in release 1.0 every output is within 14.1 ps. The mean shows a shift of every a
      - pass
      - pass
    * - latest arrivals, largest difference and mean (ps), slow
-     - 14.1 and 3.9, pass
-     - -53.7 and -13.3, fail (estimates)
+     - 14.5 and 3.6, pass
+     - -54.7 and -13.4, fail (estimates)
    * - same, typical
-     - 6.4 and 1.0, pass
-     - -41.6 and -12.4, fail (estimates)
+     - 6.6 and 0.8, pass
+     - -42.6 and -12.5, fail (estimates)
    * - same, fast
-     - -6.2 and -0.8, pass
-     - -34.7 and -12.1, fail (estimates)
+     - -6.5 and -0.9, pass
+     - -35.7 and -12.2, fail (estimates)
    * - earliest arrivals, largest difference (ps), slow
-     - 84.9, fail
-     - 108.6, fail (estimates)
+     - 85.1, fail
+     - 107.6, fail (estimates)
    * - same, typical
-     - 60.8, fail
-     - 77.8, fail (estimates)
+     - 60.6, fail
+     - 76.6, fail (estimates)
    * - same, fast
-     - 47.4, fail
-     - 60.9, fail (estimates)
+     - 47.5, fail
+     - 61.0, fail (estimates)
 
 A difference is the model's arrival less the routed level's. Both models have
 one fault in common, and the top's model two more. All three are open.

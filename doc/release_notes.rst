@@ -1,19 +1,33 @@
-Alkanet-LECC release 1.1
+Alkanet-LECC release 1.2
 ========================
 
-Release 1.1 is commit d314de6. One ``make signoff`` from a clean checkout of
-commit f7f8d55, brought forward to commit 73fc90e during the top's detailed
-route, built both levels from the RTL to GDS; the partition's new repair on
-its routed database (``make chan-eco``, commit 438f63c) ran on that run's
-partition in a separate folder and was put into the run before the top's
-repair, and the partition's whole sign-off was run again on it. Release 1.0
-(commit 0ea2738) is recorded in ``runs/release_1_0.rst``. The runs
-and their figures are recorded in ``runs/release_1_1.rst``. The partition
-``lecc_chan`` is signed off (SIGNOFF PASS, also under ``--release``); **the
-top is not**: it misses the slew limit at four pins of one net, listed below.
+Release 1.2 is commit 5797a63. One ``make signoff`` from a clean checkout of
+commit 5153f05, brought forward to commit 5797a63 during the top's clock-tree
+stage, built both levels from the RTL to GDS; the partition's repair on its
+routed database and its slew stage were made again by 5797a63 from the run's
+routed partition in a separate folder and put into the run before the top's
+fill stage, and the partition's whole sign-off was run again on it. The runs
+and their figures are recorded in ``runs/release_1_2.rst``; releases 1.1
+(commit d314de6) and 1.0 (commit 0ea2738) in ``runs/release_1_1.rst`` and
+``runs/release_1_0.rst``. **Both levels are signed off**: ``lecc_chan`` and
+``lecc_top`` give SIGNOFF PASS (25 and 28 passed), also under the release
+bars (``--release``, 26 and 29 passed), and ``signoff/pending`` is empty.
+
+Changes against release 1.1
+---------------------------
+
+* A slew stage after the repair on the routed database, at both levels
+  (``flow/slew_vt.tcl``): it reads the final report's extraction of the new
+  route and gives the driver of each net over 304 ps a faster threshold
+  voltage of the same cell, with the wiring as routed. It closes release
+  1.1's slew miss at the top.
+* ``make chan-eco`` and ``make top-eco`` run the final report before the slew
+  stage and again after it.
 
 Changes against release 1.0
 ---------------------------
+
+Release 1.1 made these, and release 1.2 keeps them:
 
 * Partition constraints, for the implementation only: the controller inputs
   get hold repair from the shift mode's reference (``clk_scan``'s mean), and
@@ -73,31 +87,31 @@ All from the release run, at the slow corner unless a corner is named.
    * - sign-off verdict
      - SIGNOFF PASS
      - PASS, 25 passed
-     - FAIL, 26 passed
+     - PASS, 28 passed
    * - setup
      - 0
-     - +30.8 ps
-     - +61.6 ps
+     - +34.5 ps
+     - +77.6 ps
    * - hold, worst mode and corner
      - 0
-     - +6.5 ps (fast)
-     - +10.4 ps (fast)
+     - +6.7 ps (fast)
+     - +6.9 ps (fast)
    * - clock slew, typical
      - 60 ps
-     - 41.4 ps
-     - 36.5 ps
+     - 41.3 ps
+     - 35.6 ps
    * - slew
      - 320 ps
      - met
-     - 4 pins over, up to 328.0 ps
+     - met, worst 294.9 ps
    * - DRC, LVS, routing
      - clean
      - clean
      - clean
    * - static IR drop
      - 1.5%
-     - 0.39%
-     - 1.26% (estimate)
+     - 0.40%
+     - 1.42% (estimate)
    * - power, sign-off workload, typical
      -
      - 9.41 mW
@@ -105,26 +119,23 @@ All from the release run, at the slow corner unless a corner is named.
    * - insertion ``clk_dfi``, ``clk_ctl``, ``clk_reg``
      - 595, 714, 714 ps
      -
-     - 519.8, 549.7, 550.0 ps
+     - 531.7, 564.7, 545.2 ps
    * - skew across the hierarchy
      - 100 ps
      -
-     - 75.1 ps
+     - 79.6 ps
    * - flat timing, fast corner hold, func and shift
      - 0
      -
-     - +6.2 ps, +6.2 ps
+     - +1.4 ps, +1.4 ps
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its cause, or below.
+No sign-off item is open (``signoff/pending`` is empty). Other items:
 
-* ``lecc_top``: slew over 320 ps at four pins of one net
-  (``u_retry0.count_word[18]`` to ``_18667_/A``, up to 328.0 ps). The repair
-  on the routed top measures slew before it routes every net again, and does
-  not measure it after.
-* The partition's ``clk_ctl`` insertion segment meets its 240 ps by 0.4 ps.
+* The partition's ``clk_ctl`` insertion segment meets its 240 ps by 0.3 ps,
+  and flat hold at the fast corner has 1.4 ps; neither was aimed at.
 * Hand-off read-back: the models' earliest arrivals (a single arc per output
   serves both the latest and the earliest path) differ from the routed levels
   by more than the read-back allows, and the top's latest arrivals and their

@@ -248,6 +248,42 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 3,700 (routed, own logic)
+   * - ``lecc_top`` release 1.1, slew stage trial
+     - e4eea00
+     - slew stage on a copy of the routed top, partial sign-off (slack, electrical)
+     - +61.6 (sign-off)
+     - 0
+     - +10.4 (sign-off, fast)
+     - not run
+     - not run
+     - not read
+   * - ``lecc_chan`` release 1.2, first pass
+     - 5153f05
+     - clean checkout, GDS, repair, slew stage, whole sign-off
+     - +30.8 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - 0
+     - routing, DRC and LVS failed (patches lost)
+     - 5,425 (routed)
+   * - ``lecc_chan`` release 1.2
+     - 5797a63
+     - repair and slew stage made again, whole sign-off (recorded)
+     - +34.5 (sign-off)
+     - 0
+     - +6.7 (sign-off, fast)
+     - 0
+     - 0
+     - 5,425 (routed)
+   * - ``lecc_top`` release 1.2
+     - 5797a63
+     - clean checkout, GDS, repair, slew stage, whole sign-off (recorded)
+     - +77.6 (sign-off)
+     - 0
+     - +6.9 (sign-off, fast)
+     - 0
+     - 0
+     - 3,515 (routed, own logic)
 
 Records:
 
@@ -273,3 +309,4 @@ Records:
 - ``lecc_clock_segments.rst``: the insertion delay of route 4 inside route 3 split into the specification's segments, and a proposed split.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean checkout at both levels, with the project's checks and the hand-off views.
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
+- ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
