@@ -35,8 +35,10 @@ recorded in `runs/release_1_2.rst`, with release notes in
 - The hand-off views build (`make handoff`), and their read-back passes 60
   items and fails 12, the same as in releases 1.0 and 1.1: the models'
   earliest arrivals at both levels and the top's latest arrivals and their
-  mean (see the integration notes). `make signoff` therefore ends with exit
-  status 2, as does its first sign-off of the partition (see the record).
+  mean (see the integration notes). `make signoff` ended with exit status 2,
+  on these 12 and on the run's first sign-off of the partition, which the
+  first version of the slew stage had broken (see the record).
+
 Closed by this release against release 1.1: the top's slew miss. A stage
 after each level's repair on its routed database reads the extraction of the
 new route and gives the driver of each net over 304 ps a faster flavour of
@@ -44,7 +46,8 @@ the same cell, with no new route (`flow/slew_vt.tcl`). On release 1.1's top
 it took the missed net from 328.0 to 284.5 ps; in this run it found no net
 over 304 ps at either level.
 
-`signoff/pending` is empty: no sign-off item is open. The
+`signoff/pending` is empty: no sign-off item is open. The hand-off
+read-back's 12 fails stay open. The
 link-ECC check matrix is the project's own table, because the device
 standard's table is not available here (see the integration notes).
 
