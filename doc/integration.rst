@@ -276,8 +276,33 @@ the partition's models of the same corner. ``write_timing_model`` gives arcs
 only to clocks that enter at a port, so the top's models are written with
 ``clk_ctl`` and ``clk_reg`` deleted. ``clk_dfi`` then reaches their registers
 through the divider gates with the same latency, and every arc of the top's
-models is related to ``clk_dfi``. In the table, LEVEL stands for
-``lecc_chan`` or ``lecc_top``.
+models is related to ``clk_dfi``.
+
+``write_timing_model`` gives each model its pins, its setup and hold arcs at
+the inputs and the clock insertion at its clock pins. Its clock-to-output
+tables are not handed off: it writes one table for the latest and the earliest
+arrival, and in the read-back of release 1.2 the models' earliest arrivals
+stood up to 85.1 ps (partition) and 107.6 ps (top) after the routed levels' at
+the slow corner, while its tables stood 25 to 35 ps after the partition's
+latest arrivals at 10 fF. Each clock-to-output arc is therefore characterized
+again from the routed level (``scripts/handoff/characterize.tcl``, in a session
+of one corner on the final database and parasitics): at every load of its
+table, the output's latest arrival and transition go into ``LEVEL_CORNER.lib``
+and its earliest into ``LEVEL_CORNER_min.lib``
+(``scripts/handoff/characterize_view.py``). The figures are nominal, without
+the constraints' 5% derates, so the SoC applies its own on-chip variation to
+the views' arcs. The output pins have a capacitance of 0, because the tables
+already hold the level's wire to the pin and STA would add a pin's capacitance
+to the load. The top's views are characterized with the partition's views and
+min views of the same corner. In OpenSTA, for a corner C:
+
+.. code-block:: tcl
+
+   read_liberty -corner C lecc_chan_C.lib
+   read_liberty -corner C -min lecc_chan_C_min.lib
+
+In the table, LEVEL stands for ``lecc_chan`` or ``lecc_top`` and CORNER for
+``slow``, ``typical`` or ``fast``.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +323,14 @@ models is related to ``clk_dfi``. In the table, LEVEL stands for
      -
      - abstract of the final database, with pins, supply straps and the
        obstruction of every routing layer used
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+   * - ``LEVEL_CORNER.lib``, ``LEVEL_CORNER_min.lib``
      - both
      - slow, typical, fast
      - the kit's SS, TT and FF cell views, the final parasitics and the
-       functional constraints. The top's also rest on the SRAM's typical view
-       at every corner and on the kit's sequential views with the clock gate's
-       held-open arc mended.
+       functional constraints without derates; the latest clock-to-output
+       arrivals in the first, the earliest in the min view. The top's also
+       rest on the SRAM's typical view at every corner and on the kit's
+       sequential views with the clock gate's held-open arc mended.
    * - ``lecc_chan.v``, ``lecc_top.v``
      - both
      -
@@ -344,52 +370,14 @@ The models carry the insertion delay of the final trees as clock tree paths at
 their clock pins. The partition's mean register arrival is the figure to which
 the top balances its own sinks.
 
-.. list-table:: Rising-edge insertion in the models (ps), from ``make handoff``:
-   ``lecc_chan`` rows of release 1.0, ``lecc_top`` rows of route 3 (not
-   tabled again for release 1.0)
-   :header-rows: 1
-   :widths: 16 12 24 24 24
+The tables of this section and of the read-back are generated from the
+hand-off folder by ``make handoff-tables`` (``scripts/handoff/view_tables.py``).
 
-   * - Level
-     - Corner
-     - ``clk_dfi`` least / mean / most
-     - ``clk_ctl`` least / mean / most
-     - Note
-   * - ``lecc_chan``
-     - slow
-     - 174.6 / 201.0 / 233.2
-     - 190.0 / 217.8 / 259.1
-     -
-   * - ``lecc_chan``
-     - typical
-     - 141.3 / 163.1 / 190.3
-     - 149.5 / 175.8 / 209.8
-     -
-   * - ``lecc_chan``
-     - fast
-     - 123.8 / 143.4 / 168.9
-     - 124.8 / 154.0 / 184.2
-     -
-   * - ``lecc_top``
-     - slow
-     - 135.8 / - / 804.5
-     -
-     - estimate
-   * - ``lecc_top``
-     - typical
-     - 110.0 / - / 649.0
-     -
-     - estimate
-   * - ``lecc_top``
-     - fast
-     - 96.2 / - / 566.6
-     -
-     - estimate
+.. include:: integration_views.rst
 
-The top's least figure is a scan lock-up latch clocked at the clock root,
-ahead of the divider's gates, and its most a register of the retry unit of
-channel 0. The clock tree paths of both
-models are without the 5% derate of the constraints.
+The top's figures are those of its own registers and SRAMs; the partitions'
+registers lie behind their views' clock pins. The clock tree paths of both
+levels are without the 5% derate of the constraints.
 
 Controller and register ports in the top's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,50 +449,11 @@ alignment`` is the simulation of the final netlists that shows ``clk_ctl`` and
 ``clk_reg`` rising with ``clk_dfi`` after reset and after return from scan
 shift.
 
-Like every arc that ``write_timing_model`` writes, these arcs leave out the
-constraints' timing derates, clock uncertainty and reconvergence credit. The
-SoC must apply its own uncertainty and on-chip variation margin to them. With
-the 5% derates the routed top of release 1.0 needs up to 80.7 ps more setup at the
-register port and up to 47.4 ps more setup and 43.1 ps more hold at the
-controller inputs than the model gives. Its ``ctl_`` and ``reg_`` outputs
-arrived up to 21.3 ps later than the model with the derates on route 4 (not
-tabled again).
-
-.. list-table:: Worst arcs of ``lecc_top_slow.lib`` against the routed top at
-   the slow corner (ps), release 1.0 (``make handoff-check``, inputs)
-   :header-rows: 1
-   :widths: 36 16 16 16 16
-
-   * - Arc
-     - Model
-     - Routed, no derates
-     - Routed, 5% derates
-     - Difference with derates
-   * - ``ctl_rpl_ready[6]`` setup, falling data
-     - 1.3
-     - 1.3
-     - 48.7
-     - -47.4
-   * - ``ctl_rpl_ready[6]`` hold, falling data
-     - 130.8
-     - 130.8
-     - 173.9
-     - -43.1
-   * - ``reg_addr[7]`` setup, falling data
-     - 638.7
-     - 638.7
-     - 719.4
-     - -80.7
-   * - ``reg_addr[6]`` hold, falling data
-     - 59.3
-     - 59.3
-     - 108.1
-     - -48.8
-   * - ``reg_ack`` clock to output, falling, 10 fF
-     - 766.2
-     -
-     - 779.8
-     - -13.5
+Like every arc of the views, these arcs leave out the constraints' timing
+derates, clock uncertainty and reconvergence credit. The SoC must apply its own
+uncertainty and on-chip variation margin to them. The last table of the
+section Clock insertion in the timing models gives the input arcs that the 5%
+derates move the most in the routed top.
 
 Pins
 ~~~~
@@ -523,7 +472,8 @@ fails or cannot run. ``make handoff-selftest`` runs the same checks on broken
 copies in a scratch folder (an abstract one track too wide, a pin renamed or
 moved, a partition that differs from the one in the top's GDS, a missing model,
 a model without clock insertion or without one output's arc, every
-clock-to-output 25 ps late, the fast model in place of the slow one, a top's
+clock-to-output 25 ps late, the fast model in place of the slow one, a min
+view that holds the latest arrivals, a missing min view, a top's
 model with the setup of ``ctl_req_valid[0]`` 2 ps off or without the arc of
 ``reg_ack``, and constraints without the late derate), and each of them must
 fail.
@@ -566,104 +516,41 @@ fail.
      - the eight partitions of the top's netlist link to the partition's model
        of the same corner
    * - arrivals
-     - with the clocks propagated and 10 fF at each output, the model's
-       rising and falling arrival at every output is within 30 ps of the
-       routed level's latest and earliest (final netlist, parasitics and
-       functional constraints without drivers), and the mean difference of
-       the latest within 10 ps
+     - with the clocks propagated and 10 fF, then 40 fF at each output, the
+       view's rising and falling arrival at every output is within 10 ps of
+       the routed level's latest, and the min view's within 10 ps of its
+       earliest (final netlist, parasitics and functional constraints without
+       drivers and derates, the parasitics read again at each load), and the
+       mean difference of the latest within 5 ps
    * - constraints
      - with the slow and fast corners loaded, each mode's SDC gives the routed
        level the worst and total setup and hold slack of the project's
        constraints within 0.1 ps, and the same report of unconstrained
        endpoints
 
-An arc of a model drives a lumped load, so it cannot follow a long resistive
-net inside the block. The latest arrivals at the partition's scan outputs,
-which are wired across the partition, therefore differed by up to 25.8 ps at
-the slow corner on route 4, and those at every other output by up to 16.1 ps;
-in release 1.2 every output is within 14.5 ps (release 1.0: 14.1 ps). The mean shows a shift of every arc, such as the
-25 ps that a port driver adds.
+The views' clock-to-output arcs are the routed levels' own arrivals at the
+loads of their tables, so a view differs from its level by the interpolation
+between two of them: the 40 fF of the read-back lies between 23.04 and
+46.08 fF. In ``make handoff handoff-check handoff-selftest`` on release 1.2's
+routed databases with the characterized views (47 minutes on four cores), the
+largest difference was 2.2 ps at the partition and 2.6 ps at the top, at every
+corner, every read-back item passed (72) and every broken copy failed. The
+mean shows a shift of every arc, such as the 25 ps of ``write_timing_model``'s
+own tables.
 
-.. list-table:: Read-back of ``make handoff`` of release 1.2 (``make
-   handoff-check``)
-   :header-rows: 1
-   :widths: 28 36 36
+The second table of the section Clock insertion in the timing models gives the
+read-back of the release; the figure before each verdict is the largest
+difference or the mean.
 
-   * - Check
-     - ``lecc_chan``
-     - ``lecc_top``
-   * - outline, pin names and shapes
-     - pass (47.52 x 181.44 um)
-     - pass (475.2 x 237.6 um)
-   * - partition in the top
-     -
-     - pass
-   * - model pins, clock insertion, at each corner
-     - pass
-     - pass
-   * - model arcs, at each corner
-     - pass (760 output and 679 input arcs)
-     - pass (3,669 output and 3,785 input arcs)
-   * - partition models in the top
-     -
-     - pass at each corner
-   * - input setup and hold against the routed level, without derates
-     - pass, within 0.5 ps
-     - pass, within 0.5 ps
-   * - constraints, func and shift
-     - pass
-     - pass
-   * - latest arrivals, largest difference and mean (ps), slow
-     - 14.5 and 3.6, pass
-     - -54.7 and -13.4, fail (estimates)
-   * - same, typical
-     - 6.6 and 0.8, pass
-     - -42.6 and -12.5, fail (estimates)
-   * - same, fast
-     - -6.5 and -0.9, pass
-     - -35.7 and -12.2, fail (estimates)
-   * - earliest arrivals, largest difference (ps), slow
-     - 85.1, fail
-     - 107.6, fail (estimates)
-   * - same, typical
-     - 60.6, fail
-     - 76.6, fail (estimates)
-   * - same, fast
-     - 47.5, fail
-     - 61.0, fail (estimates)
-
-A difference is the model's arrival less the routed level's. Both models have
-one fault in common, and the top's model two more. All three are open.
-
-* Each model has a single arc for each output and clock edge, written from
-  the latest path, and it serves for the earliest arrival too. The routed
-  levels' earliest arrivals, on the shortest paths and with the 5% early
-  derate, come 33 to 54 ps before the partition model's at the fast corner,
-  so a hold check at a receiver of these outputs is optimistic by that much
-  when it is timed from the models. Hold at the PHY and between the
-  partitions and the top must be timed from the netlists and parasitics.
-* The top's model of that run had no arc at any ``ctl_`` or ``reg_`` port,
-  35 of the 36 scan inputs or the scan outputs of the top's own four chains,
-  because ``write_timing_model`` gives arcs only to clocks that enter at a
-  port. The models are now written with the divided clocks deleted (section
-  Controller and register ports in the top's model). In the read-back of
-  ``lecc_chan`` route 6 and ``lecc_top`` route 4 after ``make top-eco``, every
-  timed port of the top has its arc at the slow, typical and fast corners,
-  and the setup and hold of the 3,782 compared inputs of the top and 673 of
-  the partition match the routed levels without derates to 0.0 ps. With the
-  derates the top differs by up to 80.7, 58.6 and 46.2 ps at the three
-  corners (``reg_addr[0]`` setup).
-* The top's clock-to-output arcs are earlier than the routed top's, by 12 to
-  28 ps at the DFI outputs and up to 59 ps at the scan outputs at the slow
-  corner, so setup at the PHY is optimistic by that much. In path reports of
-  the routed top at the slow corner, the difference at ``dfi_wr_data[0]`` and
-  ``dfi_wr_data[512]`` is within 1 ps of the 5% late derate on the top's clock
-  path to the partition's clock pin (420.4 and 313.4 ps), so the model
-  appears to leave that derate out. The same reports show the scan outputs of
-  the eastern partitions reaching the west edge over unbuffered nets (495.9 ps
-  of wire and 1,479 ps of slew at ``scan_out[28]``), which no lumped load can
-  follow. The arrivals of the routed top are estimates, since its clock tree
-  also drives the SRAMs.
+Two limits of the views remain. The top is signed off with the partition's
+views from the flow (``make chan-views``), which are ``write_timing_model``'s
+own: the latest arrival at a partition output there stands about 25 ps after
+the characterized one, and the earliest is the latest. Hold between the
+partitions and the top is therefore shown by the flat timing of the final
+netlists and parasitics (``make own-checks``), not by the top's sign-off. And
+the view's arcs are nominal; a single derate on a view's arc stands for the
+derates on every cell and net behind it, and the 10% derate that the top's
+constraints give the SRAM's typical view is left out of the top's views.
 
 The divider alignment result, a simulation of ``clk_ctl`` and ``clk_reg``
 rising with ``clk_dfi`` after reset and after return from scan shift, is handed

@@ -18,6 +18,77 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e6}
 }
 
+# Latest and earliest arrival at each output, against the view's and the min view's clock-to-output at
+# each load of the model's table. The views are nominal, so the layout is timed without its derates here.
+# A load set after the parasitics were reduced leaves the reduction's load in place, so the parasitics
+# are read again at each load.
+proc compare_arrivals {} {
+  global level corner work tolerance bias
+  unset_timing_derate
+  set model [open $::env(HANDOFF_MODEL)]
+  set lines [split [string trim [read $model]] "\n"]
+  close $model
+  set table [open $work/arrivals_${level}_$corner.txt w]
+  foreach kind {latest earliest} {
+    set compared($kind) 0
+    set over($kind) 0
+    set worst($kind) 0.0
+    set worst_port($kind) ""
+    set sum($kind) 0.0
+  }
+  set loads [lsort -unique -real [lmap line $lines { lindex $line 0 }]]
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $::env(HANDOFF_SPEF)
+    sta::worst_slack_cmd max
+    foreach line $lines {
+      lassign $line line_load name max_rise max_fall min_rise min_fall
+      if {$line_load != $load} continue
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        error "$name of the view is no port of the netlist"
+      }
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} \
+        expected [list $max_rise $max_fall $min_rise $min_fall] kind {latest latest earliest earliest} {
+        set arrival [get_property [sta::get_port_pin $port] $property]
+        if {![finite $arrival] || ![finite $expected]} {
+          puts "  $name $property at $load fF: layout $arrival, view $expected"
+          incr over($kind)
+          continue
+        }
+        set difference [expr {$expected - $arrival}]
+        puts $table [format "%s %s %s %.1f %.1f %.1f" $load $name $property $arrival $expected $difference]
+        set sum($kind) [expr {$sum($kind) + $difference}]
+        if {abs($difference) > abs($worst($kind))} {
+          set worst($kind) $difference
+          set worst_port($kind) "$name $property at $load fF"
+        }
+        if {abs($difference) > $tolerance} {
+          if {$over($kind) < 10} {
+            puts "  $name $property at $load fF: layout [format %.1f $arrival], view [format %.1f $expected] ps"
+          }
+          incr over($kind)
+        }
+        incr compared($kind)
+      }
+    }
+  }
+  close $table
+
+  # each arrival within the tolerance, and the mean of the latest, which shows a shift of every arc, within the bias
+  foreach kind {latest earliest} {
+    set mean($kind) [expr {$compared($kind) ? $sum($kind) / $compared($kind) : 0.0}]
+    puts "$level $corner: $compared($kind) $kind arrivals compared at loads $loads fF, largest difference\
+      (view - layout) [format %.1f $worst($kind)] ps at $worst_port($kind), mean [format %.1f $mean($kind)] ps"
+  }
+  check arrivals_${level}_$corner [format %.1f $worst(latest)] $tolerance \
+    [expr {$compared(latest) > 0 && $over(latest) == 0}]
+  check arrival_bias_${level}_$corner [format %.1f $mean(latest)] $bias \
+    [expr {$compared(latest) > 0 && abs($mean(latest)) <= $bias}]
+  check earliest_arrivals_${level}_$corner [format %.1f $worst(earliest)] $tolerance \
+    [expr {$compared(earliest) > 0 && $over(earliest) == 0}]
+}
+
 proc main {} {
   global level corner work tolerance bias script_dir
 
@@ -31,6 +102,13 @@ proc main {} {
   }
   foreach view $::env(HANDOFF_PARTITION_VIEWS) {
     read_liberty $view
+  }
+  # the partition's earliest arrivals come from its min views
+  foreach view $::env(HANDOFF_PARTITION_MIN_VIEWS) {
+    if {![file readable $view]} {
+      error "$view is missing"
+    }
+    read_liberty -min $view
   }
   read_verilog $::env(HANDOFF_NETLIST)
   link_design $level
@@ -57,7 +135,7 @@ proc main {} {
   # every port that the layout times has an arc in the view: a clock-to-output arc at each output with an
   # arrival, and a setup arc at each input with a slack that is neither a clock nor held by case analysis
   set file [open $::env(HANDOFF_MODEL)]
-  set modelled [lmap line [split [string trim [read $file]] "\n"] { lindex $line 0 }]
+  set modelled [lsort -unique [lmap line [split [string trim [read $file]] "\n"] { lindex $line 1 }]]
   close $file
   set file [open [file join [file dirname $::env(HANDOFF_MODEL)] setup_${level}_$corner.txt]]
   set checked [split [string trim [read $file]] "\n"]
@@ -84,63 +162,6 @@ proc main {} {
   close $file
   puts "$level $corner: [llength $missing] timed ports without an arc in the view[expr {[llength $missing] ? ", such as [lrange $missing 0 9]" : ""}]"
   check view_arcs_${level}_$corner [llength $missing] 0 [expr {![llength $missing]}]
-
-  # Latest and earliest arrival at each output, against the view's rising and falling clock-to-output at
-  # the same load. The view has one arc for each edge, which serves both.
-  set model [open $::env(HANDOFF_MODEL)]
-  set table [open $work/arrivals_${level}_$corner.txt w]
-  foreach kind {latest earliest} {
-    set compared($kind) 0
-    set over($kind) 0
-    set worst($kind) 0.0
-    set worst_port($kind) ""
-    set sum($kind) 0.0
-  }
-  while {[gets $model line] >= 0} {
-    lassign $line name max_rise max_fall min_rise min_fall
-    set port [get_ports -quiet $name]
-    if {$port eq ""} {
-      error "$name of the view is no port of the netlist"
-    }
-    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} \
-      expected [list $max_rise $max_fall $min_rise $min_fall] kind {latest latest earliest earliest} {
-      set arrival [get_property [sta::get_port_pin $port] $property]
-      if {![finite $arrival] || ![finite $expected]} {
-        puts "  $name $property: layout $arrival, view $expected"
-        incr over($kind)
-        continue
-      }
-      set difference [expr {$expected - $arrival}]
-      puts $table [format "%s %s %.1f %.1f %.1f" $name $property $arrival $expected $difference]
-      set sum($kind) [expr {$sum($kind) + $difference}]
-      if {abs($difference) > abs($worst($kind))} {
-        set worst($kind) $difference
-        set worst_port($kind) "$name $property"
-      }
-      if {abs($difference) > $tolerance} {
-        if {$over($kind) < 10} {
-          puts "  $name $property: layout [format %.1f $arrival], view [format %.1f $expected] ps"
-        }
-        incr over($kind)
-      }
-      incr compared($kind)
-    }
-  }
-  close $model
-  close $table
-
-  # each arrival within the tolerance, and the mean of the latest, which shows a shift of every arc, within the bias
-  foreach kind {latest earliest} {
-    set mean($kind) [expr {$compared($kind) ? $sum($kind) / $compared($kind) : 0.0}]
-    puts "$level $corner: $compared($kind) $kind arrivals compared, largest difference (view - layout)\
-      [format %.1f $worst($kind)] ps at $worst_port($kind), mean [format %.1f $mean($kind)] ps"
-  }
-  check arrivals_${level}_$corner [format %.1f $worst(latest)] $tolerance \
-    [expr {$compared(latest) > 0 && $over(latest) == 0}]
-  check arrival_bias_${level}_$corner [format %.1f $mean(latest)] $bias \
-    [expr {$compared(latest) > 0 && abs($mean(latest)) <= $bias}]
-  check earliest_arrivals_${level}_$corner [format %.1f $worst(earliest)] $tolerance \
-    [expr {$compared(earliest) > 0 && $over(earliest) == 0}]
 
   # Setup and hold at every input with a setup arc in the view, against a rising edge at the clock pin.
   # write_timing_model leaves out the clock uncertainty, the reconvergence credit and the timing derates,
@@ -257,6 +278,8 @@ proc main {} {
     (view - layout) [format %.1f $largest] ps at $largest_arc, with the derates [format %.1f $derated] ps at $derated_arc"
   check input_constraints_${level}_$corner [format %.1f $largest] $::env(HANDOFF_CONSTRAINT_TOLERANCE) \
     [expr {$constraints > 0 && $outside == 0}]
+
+  compare_arrivals
 }
 
 if {[catch main message]} {

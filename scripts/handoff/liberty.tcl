@@ -1,6 +1,7 @@
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(CHECK_CORNER)
 set view $::env(HANDOFF_LIBERTY)
+set min_view [expr {[info exists ::env(HANDOFF_LIBERTY_MIN)] ? $::env(HANDOFF_LIBERTY_MIN) : ""}]
 set netlist $::env(HANDOFF_NETLIST)
 set work $::env(HANDOFF_WORK)
 set failures 0
@@ -48,18 +49,20 @@ proc write_wrapper {ports level path} {
 }
 
 proc main {} {
-  global level corner view netlist work
+  global level corner view min_view netlist work
 
-  if {![file readable $view]} {
-    error "$view is missing"
-  }
-  read_liberty $view
-  set library [get_libs -quiet ${level}_$corner]
-  if {$library eq ""} {
-    error "$view holds no library ${level}_$corner"
-  }
-  if {[get_lib_cells -quiet ${level}_$corner/$level] eq ""} {
-    error "$view holds no cell $level"
+  # the view of the latest arrivals, and the min view, which STA reads for the earliest
+  foreach {file library flag} [list $view ${level}_$corner {} $min_view ${level}_${corner}_min -min] {
+    if {![file readable $file]} {
+      error "$file is missing"
+    }
+    read_liberty {*}$flag $file
+    if {[get_libs -quiet $library] eq ""} {
+      error "$file holds no library $library"
+    }
+    if {[get_lib_cells -quiet $library/$level] eq ""} {
+      error "$file holds no cell $level"
+    }
   }
 
   set ports [netlist_ports $netlist $level]
@@ -112,25 +115,28 @@ proc main {} {
   set clock_paths [regexp -all {timing_type : max_clock_tree_path} $text]
   check liberty_clock_insertion_${level}_$corner $clock_paths 1 [expr {$clock_paths >= 1}]
 
-  # Arrivals at the outputs from a rising edge at the view's clock pins, with the constraints' load. The
-  # clocks are propagated, or the view's clock insertion is taken off its clock-to-output arcs.
+  # Arrivals at the outputs from a rising edge at the view's clock pins, at each load of HANDOFF_LOADS:
+  # the latest from the view, the earliest from the min view. The clocks are propagated, or the view's
+  # clock insertion is taken off its clock-to-output arcs.
   foreach clock [lsort -unique [regexp -all -inline {related_pin : "[^"]+"} $text]] {
     regexp {"([^"]+)"} $clock -> name
     create_clock -name $name -period 1000 [get_ports $name]
   }
   set_propagated_clock [all_clocks]
-  set_load $::env(HANDOFF_LOAD) [all_outputs]
-  sta::worst_slack_cmd max
   set table [open $work/model_${level}_$corner.txt w]
   set timed 0
-  foreach port [all_outputs] {
-    set pin [get_pins view/[get_full_name $port]]
-    set values [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-      get_property $pin $property
-    }]
-    if {[lsearch -regexp $values {^-?[0-9.e+-]+$}] < 0} continue
-    puts $table "[get_full_name $port] $values"
-    incr timed
+  foreach load $::env(HANDOFF_LOADS) {
+    set_load $load [all_outputs]
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+      set pin [get_pins view/[get_full_name $port]]
+      set values [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        get_property $pin $property
+      }]
+      if {[lsearch -regexp $values {^-?[0-9.e+-]+$}] < 0} continue
+      puts $table "$load [get_full_name $port] $values"
+      incr timed
+    }
   }
   close $table
   check liberty_output_arcs_${level}_$corner $timed 1 [expr {$timed >= 1}]

@@ -21,8 +21,11 @@ manifest=$handoff/manifest.tsv
 $level.gds -
 $level.lef -
 ${level}_slow.lib slow
+${level}_slow_min.lib slow
 ${level}_typical.lib typical
+${level}_typical_min.lib typical
 ${level}_fast.lib fast
+${level}_fast_min.lib fast
 $level.v -
 $level.spef slow,typical,fast
 ${level}_func.sdc func

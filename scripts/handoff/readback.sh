@@ -10,11 +10,13 @@ kit=$FLOW_HOME/platforms/asap7
 mkdir -p "$out"
 failed=0
 
-# Each view's arrival at every output may differ from the routed level's by the tolerance, since a lumped
-# load in the view can't follow a long resistive wire inside (up to 26 ps at the slow corner on the scan
-# outputs). The mean over all outputs may differ by the bias, which a shift of every arc exceeds, such as
-# the 25 ps of a port driver counted in.
-export HANDOFF_TOLERANCE=30 HANDOFF_BIAS=10 HANDOFF_LOAD=10
+# The views' clock-to-output arcs are the routed levels' own arrivals at their tables' loads
+# (scripts/handoff/characterize.tcl), so a view may differ from the level by its interpolation between
+# those loads: at most 2.6 ps at 40 fF at the slow corner on release 1.2's databases. Each arrival may
+# differ by the tolerance, at the constraints' 10 fF and at 40 fF, which lies between two table loads;
+# the mean of the latest ones may differ by the bias, which a shift of every arc exceeds, such as the
+# 25 ps that write_timing_model's own tables stood after the partition's arrivals.
+export HANDOFF_TOLERANCE=10 HANDOFF_BIAS=5 HANDOFF_LOADS="10 40"
 
 # Setup and hold at the inputs come from the same timing as the layout's, so the view may differ by the
 # rounding of its five decimals and of the comparison's three.
@@ -54,11 +56,14 @@ run layout_lecc_top $PYTHON_EXE scripts/handoff/layout.py --lyt $kit/KLayout/asa
 for corner in $corners; do
   for level in lecc_chan lecc_top; do
     run liberty_${level}_$corner env HANDOFF_LEVEL=$level CHECK_CORNER=$corner HANDOFF_WORK="$out" \
-      HANDOFF_LIBERTY="$handoff/$level/${level}_$corner.lib" HANDOFF_NETLIST="$handoff/$level/$level.v" \
+      HANDOFF_LIBERTY="$handoff/$level/${level}_$corner.lib" HANDOFF_LIBERTY_MIN="$handoff/$level/${level}_${corner}_min.lib" \
+      HANDOFF_NETLIST="$handoff/$level/$level.v" \
       sta -no_splash -threads 1 -exit scripts/handoff/liberty.tcl
     partition_views=$([ $level = lecc_top ] && echo "$handoff/lecc_chan/lecc_chan_$corner.lib")
+    partition_min_views=$([ $level = lecc_top ] && echo "$handoff/lecc_chan/lecc_chan_${corner}_min.lib")
     run arrivals_${level}_$corner env HANDOFF_LEVEL=$level CHECK_CORNER=$corner HANDOFF_WORK="$out" \
       MENDED_LIB_DIR=${sequential[$level]} HANDOFF_PARTITION_VIEWS="$partition_views" \
+      HANDOFF_PARTITION_MIN_VIEWS="$partition_min_views" \
       HANDOFF_NETLIST="$handoff/$level/$level.v" HANDOFF_SPEF="$handoff/$level/$level.spef" \
       HANDOFF_SDC_SOURCE=constraints/${level}_func.sdc HANDOFF_MODEL="$out/model_${level}_$corner.txt" \
       sta -no_splash -threads 1 -exit scripts/handoff/arrivals.tcl

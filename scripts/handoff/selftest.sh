@@ -10,7 +10,7 @@ chan=$handoff/lecc_chan
 rm -rf "$out"
 mkdir -p "$out"
 missed=0
-export HANDOFF_TOLERANCE=30 HANDOFF_BIAS=10 HANDOFF_LOAD=10 HANDOFF_CONSTRAINT_TOLERANCE=0.5 HANDOFF_WORK=$out
+export HANDOFF_TOLERANCE=10 HANDOFF_BIAS=5 HANDOFF_LOADS="10 40" HANDOFF_CONSTRAINT_TOLERANCE=0.5 HANDOFF_WORK=$out
 
 # each case must exit non-zero and print the named failure
 expect_fail() {
@@ -32,14 +32,16 @@ layout() {
   $PYTHON_EXE scripts/handoff/layout.py --lyt $kit/KLayout/asap7.lyt "$@"
 }
 
+# a view, and the min view beside it unless a second one is given
 liberty() {
-  env HANDOFF_LEVEL=lecc_chan CHECK_CORNER=slow HANDOFF_LIBERTY="$1" HANDOFF_NETLIST="$chan/lecc_chan.v" \
+  env HANDOFF_LEVEL=lecc_chan CHECK_CORNER=slow HANDOFF_LIBERTY="$1" \
+    HANDOFF_LIBERTY_MIN="${2:-$chan/lecc_chan_slow_min.lib}" HANDOFF_NETLIST="$chan/lecc_chan.v" \
     sta -no_splash -threads 1 -exit scripts/handoff/liberty.tcl
 }
 
 arrivals() {
   env HANDOFF_LEVEL=lecc_chan CHECK_CORNER=slow MENDED_LIB_DIR=$kit/lib/NLDM HANDOFF_PARTITION_VIEWS= \
-    HANDOFF_NETLIST="$chan/lecc_chan.v" HANDOFF_SPEF="$chan/lecc_chan.spef" \
+    HANDOFF_PARTITION_MIN_VIEWS= HANDOFF_NETLIST="$chan/lecc_chan.v" HANDOFF_SPEF="$chan/lecc_chan.spef" \
     HANDOFF_SDC_SOURCE=constraints/lecc_chan_func.sdc HANDOFF_MODEL="$out/model_lecc_chan_slow.txt" \
     sta -no_splash -threads 1 -exit scripts/handoff/arrivals.tcl
 }
@@ -92,6 +94,14 @@ sed 's/^library (lecc_chan_fast)/library (lecc_chan_slow)/' "$chan/lecc_chan_fas
 liberty "$out/fast_as_slow.lib" >"$out/fast_as_slow_model.log" 2>&1
 expect_fail liberty_wrong_corner arrivals_lecc_chan_slow arrivals
 
+# the min view with the latest arrivals, as write_timing_model's single table gives them
+sed 's/^library (lecc_chan_slow)/library (lecc_chan_slow_min)/' "$chan/lecc_chan_slow.lib" >"$out/max_as_min.lib"
+liberty "$chan/lecc_chan_slow.lib" "$out/max_as_min.lib" >"$out/max_as_min_model.log" 2>&1
+expect_fail liberty_min_as_max earliest_arrivals_lecc_chan_slow arrivals
+
+# a view without its min view
+expect_fail liberty_no_min_view liberty_read_lecc_chan_slow liberty "$chan/lecc_chan_slow.lib" "$out/none_min.lib"
+
 # one output without its clock-to-output arc
 $PYTHON_EXE - "$chan/lecc_chan_slow.lib" "$out/no_arc.lib" <<'END'
 import re
@@ -110,12 +120,14 @@ expect_fail liberty_no_arc view_arcs_lecc_chan_slow arrivals
 top=$handoff/lecc_top
 $PYTHON_EXE flow/lecc_top/mend_liberty.py $kit/lib/NLDM "$out/liberty" >"$out/mend.log" 2>&1
 top_liberty() {
-  env HANDOFF_LEVEL=lecc_top CHECK_CORNER=slow HANDOFF_LIBERTY="$1" HANDOFF_NETLIST="$top/lecc_top.v" \
+  env HANDOFF_LEVEL=lecc_top CHECK_CORNER=slow HANDOFF_LIBERTY="$1" HANDOFF_LIBERTY_MIN="$top/lecc_top_slow_min.lib" \
+    HANDOFF_NETLIST="$top/lecc_top.v" \
     sta -no_splash -threads 1 -exit scripts/handoff/liberty.tcl
 }
 top_arrivals() {
   env HANDOFF_LEVEL=lecc_top CHECK_CORNER=slow MENDED_LIB_DIR="$out/liberty" \
-    HANDOFF_PARTITION_VIEWS="$chan/lecc_chan_slow.lib" HANDOFF_NETLIST="$top/lecc_top.v" \
+    HANDOFF_PARTITION_VIEWS="$chan/lecc_chan_slow.lib" HANDOFF_PARTITION_MIN_VIEWS="$chan/lecc_chan_slow_min.lib" \
+    HANDOFF_NETLIST="$top/lecc_top.v" \
     HANDOFF_SPEF="$top/lecc_top.spef" HANDOFF_SDC_SOURCE=constraints/lecc_top_func.sdc \
     HANDOFF_MODEL="$out/model_lecc_top_slow.txt" sta -no_splash -threads 1 -exit scripts/handoff/arrivals.tcl
 }
