@@ -547,7 +547,13 @@ views from the flow (``make chan-views``), which are ``write_timing_model``'s
 own: the latest arrival at a partition output there stands about 25 ps after
 the characterized one, and the earliest is the latest. Hold between the
 partitions and the top is therefore shown by the flat timing of the final
-netlists and parasitics (``make own-checks``), not by the top's sign-off. And
+netlists and parasitics (``make own-checks``), not by the top's sign-off. On
+release 1.2's routed top at the fast corner with the functional constraints
+(OpenSTA, the handed-off netlist and parasitics), the worst hold from a
+partition output was +28.5 ps with the flow's views and +8.7 ps with the
+characterized views and min views (``u_chan3/rb_wr_data[116]`` to
+``u_retry3.u_ram1.u_macro/wdata_in[52]``); the flat timing of release 1.2 gave
++9.7 ps on the same kind of path. And
 the view's arcs are nominal; a single derate on a view's arc stands for the
 derates on every cell and net behind it, and the 10% derate that the top's
 constraints give the SRAM's typical view is left out of the top's views.

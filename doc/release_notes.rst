@@ -1,20 +1,41 @@
-Alkanet-LECC release 1.2
+Alkanet-LECC release 1.3
 ========================
 
-Release 1.2 is commit 5797a63. One ``make signoff`` from a clean checkout of
-commit 5153f05, brought forward to commit 5797a63 during the top's clock-tree
-stage, built both levels from the RTL to GDS; the partition's repair on its
-routed database and its slew stage were made again by 5797a63 from the run's
-routed partition in a separate folder and put into the run before the top's
-fill stage, and the partition's whole sign-off was run again on it. The runs
-and their figures are recorded in ``runs/release_1_2.rst``; releases 1.1
-(commit d314de6) and 1.0 (commit 0ea2738) in ``runs/release_1_1.rst`` and
+Release 1.3 is commit 9516b5a. One ``make signoff`` from a clean checkout of
+commit b9742f5, brought forward to commit 9516b5a at the start of the top's
+clock-tree stage, built both levels from the RTL to GDS, signed them off, ran
+the project's checks and built and read back the hand-off views. The two
+commits differ only in the hand-off scripts and the documents, which no
+earlier target reads. The run and its figures are recorded in
+``runs/release_1_3.rst``; releases 1.2 (commit 5797a63), 1.1 (d314de6) and
+1.0 (0ea2738) in ``runs/release_1_2.rst``, ``runs/release_1_1.rst`` and
 ``runs/release_1_0.rst``. **Both levels are signed off**: ``lecc_chan`` and
 ``lecc_top`` give SIGNOFF PASS (25 and 28 passed), also under the release
 bars (``--release``, 26 and 29 passed), and ``signoff/pending`` is empty.
 
+Changes against release 1.2
+---------------------------
+
+* Hand-off timing views: ``write_timing_model`` still gives each view its
+  pins, setup and hold arcs and clock insertion, but every clock-to-output
+  arc is characterized again from the routed level at each load of its table
+  (``scripts/handoff/characterize.tcl`` and ``characterize_view.py``): the
+  latest arrivals in ``LEVEL_CORNER.lib``, the earliest in the new
+  ``LEVEL_CORNER_min.lib``, both without derates. ``write_timing_model``'s own
+  tables served the earliest arrival with the latest and stood 25 to 35 ps
+  off the partition's latest.
+* The read-back compares both views at 10 and 40 fF, with the parasitics read
+  again at each load, to 10 ps each and 5 ps in the mean; its self-test adds
+  two broken copies.
+* The integration notes' tables of clock insertion, read-back and derated
+  input arcs are generated from the hand-off folder (``make handoff-tables``).
+
+The implementation flow and the constraints are those of release 1.2.
+
 Changes against release 1.1
 ---------------------------
+
+Release 1.2 made these, and release 1.3 keeps them:
 
 * A slew stage after the repair on the routed database, at both levels
   (``flow/slew_vt.tcl``): it reads the final report's extraction of the new
@@ -27,7 +48,7 @@ Changes against release 1.1
 Changes against release 1.0
 ---------------------------
 
-Release 1.1 made these, and release 1.2 keeps them:
+Release 1.1 made these, and releases 1.2 and 1.3 keep them:
 
 * Partition constraints, for the implementation only: the controller inputs
   get hold repair from the shift mode's reference (``clk_scan``'s mean), and
@@ -58,9 +79,10 @@ committed; each is rebuilt from the routed databases.
    * - abstract LEF
      - outline, pins and obstructions
    * - Liberty
-     - slow, typical and fast corners, with the final trees' clock insertion;
-       every figure of the top's that involves the SRAM rests on its single
-       typical view and is an estimate
+     - slow, typical and fast corners, each as a view of the latest and a min
+       view of the earliest clock-to-output arrivals, nominal, with the final
+       trees' clock insertion; every figure of the top's that involves the
+       SRAM rests on its single typical view and is an estimate
    * - Verilog
      - the final netlist
    * - SPEF
@@ -90,27 +112,27 @@ All from the release run, at the slow corner unless a corner is named.
      - PASS, 28 passed
    * - setup
      - 0
-     - +34.5 ps
-     - +77.6 ps
+     - +30.8 ps
+     - +79.3 ps
    * - hold, worst mode and corner
      - 0
-     - +6.7 ps (fast)
-     - +6.9 ps (fast)
+     - +6.5 ps (fast)
+     - +7.2 ps (fast)
    * - clock slew, typical
      - 60 ps
-     - 41.3 ps
+     - 41.4 ps
      - 35.6 ps
    * - slew
      - 320 ps
      - met
-     - met, worst 294.9 ps
+     - met, worst 293.5 ps
    * - DRC, LVS, routing
      - clean
      - clean
      - clean
    * - static IR drop
      - 1.5%
-     - 0.40%
+     - 0.39%
      - 1.42% (estimate)
    * - power, sign-off workload, typical
      -
@@ -119,15 +141,19 @@ All from the release run, at the slow corner unless a corner is named.
    * - insertion ``clk_dfi``, ``clk_ctl``, ``clk_reg``
      - 595, 714, 714 ps
      -
-     - 531.7, 564.7, 545.2 ps
+     - 532.6, 564.6, 548.5 ps
    * - skew across the hierarchy
      - 100 ps
      -
-     - 79.6 ps
+     - 80.4 ps
    * - flat timing, fast corner hold, func and shift
      - 0
      -
-     - +1.4 ps, +1.4 ps
+     - +0.5 ps, +0.5 ps
+   * - hand-off read-back, largest difference of a view
+     - 10 ps
+     - 2.2 ps, pass
+     - 2.6 ps, pass
 
 Open items
 ----------
@@ -135,10 +161,12 @@ Open items
 No sign-off item is open (``signoff/pending`` is empty). Other items:
 
 * The partition's ``clk_ctl`` insertion segment meets its 240 ps by 0.3 ps,
-  and flat hold at the fast corner has 1.4 ps; neither was aimed at.
-* Hand-off read-back: the models' earliest arrivals (a single arc per output
-  serves both the latest and the earliest path) differ from the routed levels
-  by more than the read-back allows, and the top's latest arrivals and their
-  mean; the models carry no derates. See the integration notes.
+  and flat hold at the fast corner has 0.5 ps. The worst flat hold path
+  crosses from ``clk_dfi`` to ``clk_ctl`` inside a partition, where the top's
+  two trunks take the reconvergence credit away (see the release record).
+* The top is signed off with the flow's partition views, which are
+  ``write_timing_model``'s own: hold from the partitions' outputs is shown by
+  the flat timing, not by the top's sign-off (integration notes, section
+  Read-back).
 * The link-ECC check matrix is the project's own table; the device standard's
   table is not available here.

@@ -284,6 +284,24 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 3,515 (routed, own logic)
+   * - ``lecc_chan`` release 1.3
+     - 9516b5a
+     - clean checkout, GDS, repair, slew stage, whole sign-off (recorded)
+     - +30.8 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - 0
+     - 0
+     - 5,425 (routed)
+   * - ``lecc_top`` release 1.3
+     - 9516b5a
+     - clean checkout, GDS, repair, slew stage, whole sign-off (recorded)
+     - +79.3 (sign-off)
+     - 0
+     - +7.2 (sign-off, fast)
+     - 0
+     - 0
+     - 3,514 (routed, own logic)
 
 Records:
 
@@ -310,3 +328,4 @@ Records:
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean checkout at both levels, with the project's checks and the hand-off views.
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
+- ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.

@@ -6,25 +6,25 @@ lecc_chan,core_area_um2,8132.14
 lecc_chan,die_area_um2,8622.03
 lecc_chan,excepted_endpoints,0
 lecc_chan,exceptions,4
-lecc_chan,hold_slack_ns,0.006698
+lecc_chan,hold_slack_ns,0.006548
 lecc_chan,period_ns,0.9375
-lecc_chan,power_mw,9.41024
-lecc_chan,setup_slack_ns,0.034543
+lecc_chan,power_mw,9.41232
+lecc_chan,setup_slack_ns,0.03077
 lecc_chan,synth_cells,26039
 lecc_chan,timed_endpoints,34536
-lecc_chan,wire_length_um,243095
+lecc_chan,wire_length_um,243082
 lecc_top,bench_channel_gbps,136.53
 lecc_top,bench_read_latency_cycles,5
-lecc_top,cell_area_um2,3514.55
+lecc_top,cell_area_um2,3513.97
 lecc_top,core_area_um2,109847
 lecc_top,die_area_um2,112908
 lecc_top,excepted_endpoints,16
 lecc_top,exceptions,7
-lecc_top,hold_slack_ns,0.006916
+lecc_top,hold_slack_ns,0.007247
 lecc_top,max_delays_ns,0.9375
 lecc_top,period_ns,0.9375
-lecc_top,power_mw,98.405
-lecc_top,setup_slack_ns,0.077596
+lecc_top,power_mw,98.4157
+lecc_top,setup_slack_ns,0.079322
 lecc_top,synth_cells,13289
 lecc_top,timed_endpoints,32224
-lecc_top,wire_length_um,631362
+lecc_top,wire_length_um,631262

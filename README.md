@@ -11,43 +11,40 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-Release 1.2 is declared at commit 5797a63: a clean-checkout `make signoff`
-of commit 5153f05, brought forward to 5797a63 during the top's clock-tree
-stage, with the partition's repair and slew stage made again from its routed
-database by 5797a63 and put into the run before the top's fill stage, is
-recorded in `runs/release_1_2.rst`, with release notes in
-`doc/release_notes.rst`. Releases 1.1 (commit d314de6) and 1.0 (commit
-0ea2738) are recorded in `runs/release_1_1.rst` and `runs/release_1_0.rst`.
-**Both levels are signed off**:
+Release 1.3 is declared at commit 9516b5a: one clean-checkout `make signoff`
+(of commit b9742f5, brought forward to 9516b5a at the start of the top's
+clock-tree stage; the two differ only in the hand-off scripts, which run
+last) is recorded in `runs/release_1_3.rst`, with release notes in
+`doc/release_notes.rst`. Releases 1.2 (commit 5797a63), 1.1 (d314de6) and 1.0
+(0ea2738) are recorded in `runs/release_1_2.rst`, `runs/release_1_1.rst` and
+`runs/release_1_0.rst`. **Both levels are signed off**:
 
 - `lecc_chan`: **SIGNOFF PASS**, 25 passed, and SIGNOFF PASS under
-  `--release` (26 passed). Setup +34.5 ps, hold +6.7 ps (fast), clock slew
-  41.3 ps.
+  `--release` (26 passed). Setup +30.8 ps, hold +6.5 ps (fast), clock slew
+  41.4 ps.
 - `lecc_top`: **SIGNOFF PASS**, 28 passed, and SIGNOFF PASS under
-  `--release` (29 passed). Setup +77.6 ps, hold
-  +6.9 ps (fast, both modes), worst slew 294.9 ps, clock slew 35.6 ps; DRC,
+  `--release` (29 passed). Setup +79.3 ps, hold
+  +7.2 ps (fast, both modes), worst slew 293.5 ps, clock slew 35.6 ps; DRC,
   LVS, routing and IR drop (estimate) pass.
 - The project's own checks pass, every item: flat timing of both netlists
-  at both corners and modes (fast hold +1.4 ps), insertion 531.7 / 564.7 /
-  545.2 ps, the partition's `clk_ctl` segment 239.7 ps against 240, the
-  top's registers 30.0 ps from the partitions' mean. Scan flush, the
+  at both corners and modes (fast hold +0.5 ps), insertion 532.6 / 564.6 /
+  548.5 ps, the partition's `clk_ctl` segment 239.7 ps against 240, the
+  top's registers 33.6 ps from the partitions' mean. Scan flush, the
   four-state reset run, the divider alignment and the feed points pass.
-- The hand-off views build (`make handoff`), and their read-back passes 60
-  items and fails 12, the same as in releases 1.0 and 1.1: the models'
-  earliest arrivals at both levels and the top's latest arrivals and their
-  mean (see the integration notes). `make signoff` ended with exit status 2,
-  on these 12 and on the run's first sign-off of the partition, which the
-  first version of the slew stage had broken (see the record).
+- The hand-off views build, and their read-back passes all 72 items at three
+  corners (`make handoff-check`; release 1.2: 60 passed, 12 failed): each
+  view's latest and earliest arrivals lie within 2.2 ps (partition) and
+  2.6 ps (top) of the routed level's at 10 and 40 fF, and the broken copies
+  of `make handoff-selftest` fail. `make signoff` ended with exit status 0.
 
-Closed by this release against release 1.1: the top's slew miss. A stage
-after each level's repair on its routed database reads the extraction of the
-new route and gives the driver of each net over 304 ps a faster flavour of
-the same cell, with no new route (`flow/slew_vt.tcl`). On release 1.1's top
-it took the missed net from 328.0 to 284.5 ps; in this run it found no net
-over 304 ps at either level.
+Closed by this release against release 1.2: the hand-off read-back's 12
+fails. `write_timing_model` gives one clock-to-output table for the latest
+and the earliest arrival, 25 to 35 ps off the partition's latest; the views
+handed off now carry each output's latest arrivals (`LEVEL_CORNER.lib`) and
+earliest (`LEVEL_CORNER_min.lib`) at every load of their tables, measured on
+the routed level without derates (`scripts/handoff/characterize.tcl`).
 
-`signoff/pending` is empty: no sign-off item is open. The hand-off
-read-back's 12 fails stay open. The
+`signoff/pending` is empty: no sign-off item is open. The
 link-ECC check matrix is the project's own table, because the device
 standard's table is not available here (see the integration notes).
 
@@ -55,7 +52,7 @@ RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
 missed setup on the log's store path by 115.2 ps.
 
-![lecc_top of release 1.2 with its clock wiring](runs/release_1_2.png)
+![lecc_top of release 1.3 with its clock wiring](runs/release_1_3.png)
 
 ## Targets and results
 
@@ -68,34 +65,35 @@ estimate.
 |---|---|---|---|
 | throughput per channel | at least 136.5 Gb/s | 136.53 Gb/s, least channel | bench `test=workload`, `signoff --only bench` |
 | read latency, DFI pin to controller pin | at most 6 clk_dfi | 5 | same run |
-| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | release 1.2, `lecc_top` whole sign-off |
-| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | release 1.2, whole sign-off of each level |
-| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | release 1.2, `lecc_chan` whole sign-off |
-| top's own logic | about 15,500 cells | 13,289 | release 1.2, `lecc_top` synthesis (sign-off's count) |
-| partition utilization at start | 58% | 57.1% (47.520 x 181.440 um) | release 1.2, `make own-checks` |
+| coverage, lines and branches (top's bench) | at least 90% | 99.6%, 99.2% | release 1.3, `lecc_top` whole sign-off |
+| mutants caught, all and control | 85%, 70% | 100%, 100% on the top's bench; 90.0%, 100% on the partition's | release 1.3, whole sign-off of each level |
+| partition size | about 26,000 cells | 26,039 at `WINDOW_DEPTH` 44 | release 1.3, `lecc_chan` whole sign-off |
+| top's own logic | about 15,500 cells | 13,289 | release 1.3, `lecc_top` synthesis (sign-off's count) |
+| partition utilization at start | 58% | 57.1% (47.520 x 181.440 um) | release 1.3, `make own-checks` |
 | die outline | 2:1, at most 113,000 um2 | 475.200 x 237.600 um (112,908 um2) | `lecc_top` route 4 |
-| channels between partitions | at most 10 um | 7.776 and 8.208 um | release 1.2, `make own-checks` |
-| SLVT share | at most 35% | 7.2% of the partition's, 9.0% of the top's cells | release 1.2, `make own-checks` |
-| global-route overflow (DR-5) | none | none in both levels | release 1.2 |
-| setup and hold at sign-off, partition | met | setup +34.5 ps; hold +6.7 ps (fast, both modes); SIGNOFF PASS (release 1.1: +30.8 ps, +6.5 ps) | release 1.2, `lecc_chan` whole sign-off after its repair was made again |
+| channels between partitions | at most 10 um | 7.776 and 8.208 um | release 1.3, `make own-checks` |
+| SLVT share | at most 35% | 7.2% of the partition's, 9.0% of the top's cells | release 1.3, `make own-checks` |
+| global-route overflow (DR-5) | none | none in both levels | release 1.3 |
+| setup and hold at sign-off, partition | met | setup +30.8 ps; hold +6.5 ps (fast, both modes); SIGNOFF PASS (release 1.2: +34.5 ps, +6.7 ps) | release 1.3, `lecc_chan` whole sign-off |
 | gate-level runs, DRC, LVS, partition | pass, clean | 24 of 24; clean | same run |
-| clock slew, partition | 60 ps (typical) | 41.3 ps (release 1.1: 41.4 ps) | same run |
-| static IR drop per rail, partition | 1.5% | 0.40% | same run |
+| clock slew, partition | 60 ps (typical) | 41.4 ps | same run |
+| static IR drop per rail, partition | 1.5% | 0.39% | same run |
 | partition power, sign-off workload | | 9.41 mW (typical) | same run |
-| partition register arrival from its clock pin | 200 ps budgeted | 200.7 ps clk_dfi, 218.8 ps clk_ctl (mean, views) | release 1.2, `lecc_chan` views after its repair was made again |
-| setup and hold at sign-off, top | met | setup +77.6 ps (SS); hold +6.9 ps (FF, both modes); SIGNOFF PASS (release 1.1: +61.6 ps, +10.4 ps, SIGNOFF FAIL on slew) | release 1.2, `lecc_top` whole sign-off |
+| partition register arrival from its clock pin | 200 ps budgeted | 200.4 ps clk_dfi, 218.8 ps clk_ctl (mean, views) | release 1.3, `lecc_chan` views |
+| setup and hold at sign-off, top | met | setup +79.3 ps (SS); hold +7.2 ps (FF, both modes); SIGNOFF PASS (release 1.2: +77.6 ps, +6.9 ps) | release 1.3, `lecc_top` whole sign-off |
 | gate-level runs, RTL comparison, equivalence, crossings, power, top | pass | 24 of 24 gate-level runs; pass | same run |
 | top power, sign-off workload | | 98.4 mW (typical, estimate), with the partitions (9.41 mW each) and the SRAMs' stated power | same run |
-| slew, top | 320 ps | met: worst 294.9 ps (release 1.1: 328.0 ps, missed) | same run |
+| slew, top | 320 ps | met: worst 293.5 ps (release 1.1: 328.0 ps, missed) | same run |
 | clock slew, top | 60 ps (typical) | 35.6 ps | same run |
 | routing, DRC, LVS, top | clean | clean | same run |
-| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 531.7, 564.7 (clk_ctl), 545.2 ps (clk_reg) | release 1.2, `make own-checks` |
-| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 70.4 ps; 79.6 ps slow, 73.7 ps fast | same run |
-| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 30.0 ps slow, 31.9 ps fast; SRAMs up to 30.2 ps slow, 37.5 ps fast (estimates) | same run |
-| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 55.6 ps (slow) | same run |
-| flat timing across the hierarchy | met | met: slow corner func setup +62.6 ps, hold +22.2 ps (func), +11.7 ps (shift); fast corner hold +1.4 ps in both modes (release 1.1: +6.2 ps) | same run |
-| static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.2, `lecc_top` whole sign-off |
-| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.2, `make scan-flush`, `make xprop`, `make alignment` |
+| insertion delay, clk_dfi and divided clocks | 595 ps, 714 ps | 532.6, 564.6 (clk_ctl), 548.5 ps (clk_reg) | release 1.3, `make own-checks` |
+| skew within a partition, across the hierarchy | 80 ps, 100 ps | up to 71.0 ps; 80.4 ps slow, 74.9 ps fast | same run |
+| top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 33.6 ps slow, 32.5 ps fast; SRAMs up to 30.0 ps slow, 37.4 ps fast (estimates) | same run |
+| clk_dfi against the divided clocks at crossing flops | 100 ps | up to 57.4 ps (slow) | same run |
+| flat timing across the hierarchy | met | met: slow corner func setup +62.7 ps, hold +22.9 ps (func), +12.8 ps (shift); fast corner hold +0.5 ps in both modes (release 1.2: +1.4 ps) | same run |
+| static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.3, `lecc_top` whole sign-off |
+| scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.3, `make scan-flush`, `make xprop`, `make alignment` |
+| hand-off views read back against the routed levels | pass | 72 of 72 items; latest and earliest arrivals within 2.2 ps (partition) and 2.6 ps (top) at 10 and 40 fF | release 1.3, `make handoff-check` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
 planned 26,000 cells, so the error-report latency L runs from 8 to 88 clk_dfi
@@ -119,7 +117,7 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make chan-route` | partition through clock tree, routing, extraction and GDS, and the last repair on the routed database (`make chan-eco`: hold on the routed parasitics, every net routed again, then slew on the extraction of that route, mended by faster flavours of the drivers) |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`, with the same slew stage after its route) |
 | `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner with a min view of the earliest arrivals, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies; `make handoff-tables RUN=...` writes the integration notes' tables from them |
 | `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
 | `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
 | `make scan-flush`, `make xprop`, `make alignment` | scan flush of all 36 chains (Verilator), four-state reset run and divider alignment (Icarus) on the final netlists; `-self-test` targets break a copy and must fail |
