@@ -10,7 +10,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
 	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco chan-eco \
-	signoff-chan-only top-route-only signoff-top-only final-checks
+	signoff-chan-only top-route-only signoff-top-only final-checks signoff-1.3
 
 all: top-route
 
@@ -172,10 +172,17 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-# Whole sign-off from the RTL, in three steps: the partition and its views; the partition's sign-off
-# beside the top's flow; the top's sign-off beside the checks on the final databases. Each step goes on
-# past a failed part (-k) and the target fails if any part failed.
+# Whole sign-off from the RTL, release 1.3 and then its ECO (flow/eco.mk), in three steps: the partition
+# and its views; the partition's sign-off and ECO beside the top's flow; the top's sign-off and ECO beside
+# the checks on the final databases. Each step goes on past a failed part (-k) and the target fails if
+# any part failed.
 signoff:
+	$(MAKE) chan-views
+	rc=0; $(MAKE) -j 3 -k signoff-chan-only top-route-only eco-chan-all || rc=1; \
+	  $(MAKE) -j 3 -k signoff-top-only final-checks eco-top-all || rc=1; exit $$rc
+
+# release 1.3 alone, without the ECO
+signoff-1.3:
 	$(MAKE) chan-views
 	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only || rc=1; \
 	  $(MAKE) -j 2 -k signoff-top-only final-checks || rc=1; exit $$rc
@@ -209,7 +216,7 @@ ci: ci-checks ci-bench ci-flow
 
 ci-checks: tables test-model docs
 
-ci-bench: bench-top bench-chan depths
+ci-bench: bench-top bench-chan depths eco-bench
 	$(MAKE) -j 1 mutants
 
 # partition through global placement with its gate checks, its views, the top's
@@ -246,5 +253,6 @@ chan-views-only:
 	  $(CHAN_RESULTS)/lecc_chan.lef $(ABSTRACT_CLEARANCE)
 
 clean:
-	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-*
+	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-* $(BUILD)/eco-*
 include flow/handoff.mk
+include flow/eco.mk

@@ -564,3 +564,13 @@ off with the views. The clock arrivals at the crossing flops, from the
 ``clk_dfi`` pin through the final netlists and parasitics, are tabled by
 ``make own-checks`` (``runs/lecc_top_divider_alignment.rst`` for ``lecc_top``
 route 3).
+
+Known limits
+------------
+
+The release has the following known limits:
+
+* Neither level contains spare cells, so no change to the released layouts
+  can be made in the metal layers alone. Any fix adds cells on the base
+  layers, which are placed and routed on the released database, and the
+  changed level and the top are then signed off again.

@@ -398,7 +398,9 @@ A counter read returns the count at the clk_reg edge that samples ``reg_req``,
 so every increment at an earlier clk_dfi edge is included and none at that edge
 or later. A write to CNT_CE(c) or CNT_UE(c) clears all four counters of
 channel c at the second clk_dfi edge after the edge that samples the request.
-An increment at that edge is lost.
+In release 1.3 an increment at that edge is lost. In release 1.4 (the
+counter-clear ECO) it is counted after the clear, so each counter that steps at
+that edge holds 1 after it and the others hold 0.
 
 Busy and WLAT
 ~~~~~~~~~~~~~
@@ -484,7 +486,8 @@ Where requests meet
      - The count as it stands at the edge that samples ``reg_req``, as
        given under Counters.
    * - Counter clear and counter update at one clk_dfi edge
-     - The clear wins.
+     - Release 1.3: the clear wins. Release 1.4: the update is counted after
+       the clear, as given under Counters.
    * - STATUS bit set and its W1C write at one edge
      - The bit stays set.
    * - Error event entering the log and LOG_POP at one edge

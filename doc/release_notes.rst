@@ -1,3 +1,37 @@
+Alkanet-LECC release 1.4 (in progress)
+======================================
+
+Release 1.4 is the counter-clear ECO on release 1.3. It is not signed off:
+the partition with the ECO is, the top with it has not been run.
+
+Changes against release 1.3
+---------------------------
+
+* An error at the clk_dfi edge that clears a channel's counters (a write to
+  CNT_CE or CNT_UE) is counted after the clear: that counter holds 1 after the
+  edge and the other three hold 0. Release 1.3 lost it. Ports, pins, register
+  addresses, resets and every other timing are unchanged.
+* The change is an ECO on release 1.3's routed databases
+  (``runs/eco_counter_clear.rst``). The RTL, reference model and both
+  benches' changes are ``eco/counter_clear.patch``; ``make eco-copy`` applies
+  it to a copy of the repository, in which ``make chan-eco-counter-clear``
+  and ``make top-eco-counter-clear`` change the released databases and
+  ``signoff/lecc_chan_counter_clear.toml`` and
+  ``signoff/lecc_top_counter_clear.toml`` sign them off with the locked limits
+  and a [frozen] table.
+* In the partition 17 cells are added and 4 removed, and no released cell
+  moves. The four changed registers (bit 0 of each counter) keep their places
+  and their clock gate.
+* The benches gain a test (``+test=counter_clear``) that puts errors at the
+  clearing edge and at the edges around it on each of the four counters and
+  reads them back. It fails on release 1.3's RTL.
+* The partition's bench now checks that an idle channel's gated clocks stop,
+  from its ports, which catches partition mutants 9 and 15 (a channel clock
+  gate forced open).
+
+Release 1.3's documents, RTL and flow stand as they were; the interface
+specification and the specification give the behaviour of both releases.
+
 Alkanet-LECC release 1.3
 ========================
 

@@ -632,6 +632,8 @@ rotates the requests so that the channel after the last one taken comes first,
 and a priority encoder then picks the first full copy. The take goes back to the
 retry unit through a clk_dfi register there, so that no logic follows the long
 wire. The counters count every error, while the log records what it can take.
+In release 1.3 an error at the edge that clears a channel's counters is lost;
+release 1.4, the counter-clear ECO, counts it after the clear.
 The register view and the timing of takes and drops are in the interface
 specification, sections Registers and Error log.
 

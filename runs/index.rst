@@ -302,6 +302,15 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 3,514 (routed, own logic)
+   * - ``lecc_chan`` ECO counter clear
+     - this record
+     - release 1.3 rebuild's routed database, cones copied in, routed, whole sign-off
+     - +26.0 (sign-off)
+     - 0
+     - +6.5 (sign-off, fast)
+     - 0
+     - 0
+     - 5,426 (routed)
 
 Records:
 
@@ -329,3 +338,4 @@ Records:
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
 - ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.
+- ``eco_counter_clear.rst``: the counter-clear ECO on release 1.3's routed partition, its estimate, stage and sign-off; the top's stage not run.

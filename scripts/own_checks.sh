@@ -31,6 +31,8 @@ for corner in $corners; do
   for mode in func shift; do
     run flat_timing_${mode}_$corner env CHECK_MODE=$mode CHECK_CORNER=$corner \
       sta -no_splash -threads 2 -exit scripts/flat_timing.tcl
+    run clock_slew_${mode}_$corner env CHECK_MODE=$mode CHECK_CORNER=$corner \
+      sta -no_splash -threads 2 -exit scripts/clock_slew_check.tcl
   done
   rm -f "$out/alignment_$corner.txt"
   run clock_tree_$corner env CHECK_MODE=func CHECK_CORNER=$corner \

@@ -36,6 +36,7 @@ module lecc_chan_tb;
   logic [ENTRY_W-1:0]      seq_tail;
   logic [ADDR_W-1:0]       seq_stage_addr;
   logic                    seq_hold = 1'b0;
+  logic                    hold_while_idle = 1'b0;
   logic                    seq_round = 1'b0;
   logic                    seq_stage = 1'b0;
   logic [ENTRY_W-1:0]      seq_entry = '0;
@@ -95,7 +96,7 @@ module lecc_chan_tb;
     .seq_stage,
     .seq_entry,
     .seq_go           (1'b0),
-    .seq_idle         (~seq_hold),
+    .seq_idle         (~seq_hold | hold_while_idle),
     .ev_valid,
     .ev_uncorrectable,
     .ev_addr
@@ -211,6 +212,49 @@ module lecc_chan_tb;
     seq_hold = 1'b0;
   endtask
 
+  // gates of an idle channel, seen at the ports
+  // The top never raises seq_hold or seq_stage while seq_idle is high. Here both are raised with every
+  // wake term low, so the registers that take them sit behind closed gates and must hold.
+  task automatic check_idle_gates();
+    logic [ADDR_W-1:0] staged_before = seq_stage_addr;
+    bit ready_fell = 1'b0;
+    rows[0] = {~staged_before, 160'h0};
+    hold_while_idle = 1'b1;
+    seq_hold = 1'b1;
+    seq_stage = 1'b1;
+    seq_entry = '0;
+    @(negedge clk_dfi);
+    seq_stage = 1'b0;
+    repeat (12) begin
+      @(negedge clk_dfi);
+      if (ctl_req_ready !== 1'b1)
+        ready_fell = 1'b1;
+    end
+    if (ready_fell)
+      fail("idle channel: ctl_req_ready fell under seq_hold with seq_idle high, so the clk_ctl gate was open");
+    if (seq_stage_addr !== staged_before)
+      fail("idle channel: seq_stage_addr changed after seq_stage with seq_idle high, so the clk_dfi gate was open");
+
+    // the same inputs with the sequencer busy, so the gates open
+    hold_while_idle = 1'b0;
+    seq_stage = 1'b1;
+    @(negedge clk_dfi);
+    seq_stage = 1'b0;
+    repeat (6)
+      @(negedge clk_dfi);
+    if (ctl_req_ready !== 1'b0)
+      fail("busy sequencer: ctl_req_ready did not fall under seq_hold");
+    if (seq_stage_addr !== ~staged_before)
+      fail($sformatf("busy sequencer: seq_stage_addr %h after staging entry 0, expected %h", seq_stage_addr, ~staged_before));
+
+    // ready returns within the edges that the gates linger
+    seq_hold = 1'b0;
+    repeat (4)
+      @(negedge clk_dfi);
+    if (ctl_req_ready !== 1'b1)
+      fail("ready not set again in the edges before the gates closed");
+  endtask
+
   initial begin
     #(40us);
     $display("BENCH FAIL (watchdog)");
@@ -227,6 +271,7 @@ module lecc_chan_tb;
     repeat (16)
       @(negedge clk_dfi);
     $display("run %s, period %0.4f ns", test, period_ns);
+    check_idle_gates();
     case (test)
       "window_full": begin
         fill_window();

@@ -81,6 +81,19 @@ else
   missed=1
 fi
 
+# the weakened buffers drive their leaf gates and flops with slow edges
+env CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -threads 2 -exit scripts/clock_slew_check.tcl >"$out/slew_good.log" 2>&1
+expect_fail slew_weak_buffer clock_slew_clk_dfi_func_slow \
+  env CHAN_NETLIST="$weak" CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -threads 2 -exit scripts/clock_slew_check.tcl
+good=$(awk '$2 == "clock_slew_clk_dfi_func_slow" { print $4 }' "$out/slew_good.log")
+bad=$(awk '$2 == "clock_slew_clk_dfi_func_slow" { print $4 }' "$out/slew_weak_buffer.log")
+if [ -n "$good" ] && [ -n "$bad" ] && awk -v good="$good" -v bad="$bad" 'BEGIN { exit !(bad > good) }'; then
+  echo "selftest slew_weak_buffer: clock_slew_clk_dfi_func_slow rose from $good to $bad ps"
+else
+  echo "selftest slew_weak_buffer: MISS, clock_slew_clk_dfi_func_slow '$good' before and '$bad' after"
+  missed=1
+fi
+
 # half the partition's cells on SLVT, u_chan4 moved 4 um east, and the placed partition as the start
 openroad -python -exit -no_splash -threads 2 tests/own_checks/bad_layouts.py "$chan_odb" "$top_odb" "$out" >"$out/bad_layouts.log" 2>&1
 for case in "slvt slvt_share_lecc_chan" "channel channel_u_chan3_u_chan4" "utilization utilization_start_lecc_chan"; do

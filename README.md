@@ -11,6 +11,25 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
+Release 1.4, the counter-clear ECO, is in progress and is not signed off. It
+changes one behaviour (interface specification, section Counters): an error
+at the clk_dfi edge that clears a channel's counters is now counted after the
+clear, where release 1.3 lost it. The change is made as an ECO on release
+1.3's routed databases: the released RTL and flow scripts are unchanged (`make
+signoff-1.3` rebuilds and signs off release 1.3 alone), the RTL, model and
+bench changes are `eco/counter_clear.patch`, which `make` applies to a copy of
+the repository, and `flow/eco.mk` runs the ECO's stages and sign-off there.
+Its record is `runs/eco_counter_clear.rst`. So far:
+
+- `lecc_chan` with the ECO (`make chan-eco-counter-clear`, on the release 1.3
+  rebuild's routed partition): 17 cells added, 4 removed, none moved. Its
+  first whole sign-off passed 25 checks and failed `equiv` and `goals`; both
+  were mended and pass in a run of those checks, and a second whole sign-off
+  is recorded in `runs/eco_counter_clear.rst`.
+- `lecc_top` with the ECO's partition (`make top-eco-counter-clear`) and its
+  sign-off were not run, and neither were the project's own checks on the
+  ECO's databases nor a whole `make signoff` with the ECO.
+
 Release 1.3 is declared at commit 9516b5a: one clean-checkout `make signoff`
 (of commit b9742f5, brought forward to 9516b5a at the start of the top's
 clock-tree stage; the two differ only in the hand-off scripts, which run
@@ -93,6 +112,9 @@ estimate.
 | flat timing across the hierarchy | met | met: slow corner func setup +62.7 ps, hold +22.9 ps (func), +12.8 ps (shift); fast corner hold +0.5 ps in both modes (release 1.2: +1.4 ps) | same run |
 | static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.3, `lecc_top` whole sign-off |
 | scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.3, `make scan-flush`, `make xprop`, `make alignment` |
+| ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | counter-clear ECO, `lecc_chan_counter_clear` sign-off (frozen) |
+| ECO, partition: nets rerouted | at most 100 (first target 40) | 81 | same run |
+| ECO, partition: setup and hold at sign-off | met | setup +26.0 ps (channel gate enable through `cnt_clear`, 30.7 ps before); hold +6.5 ps (fast) | same run |
 | hand-off views read back against the routed levels | pass | 72 of 72 items; latest and earliest arrivals within 2.2 ps (partition) and 2.6 ps (top) at 10 and 40 fF | release 1.3, `make handoff-check` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
@@ -116,7 +138,8 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make top-congestion` | global route of the placed top with a short congestion search |
 | `make chan-route` | partition through clock tree, routing, extraction and GDS, and the last repair on the routed database (`make chan-eco`: hold on the routed parasitics, every net routed again, then slew on the extraction of that route, mended by faster flavours of the drivers) |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`, with the same slew stage after its route) |
-| `make signoff` | both levels to GDS, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
+| `make signoff` | release 1.3 and then the counter-clear ECO: both levels to GDS, whole `signoff` at each level for the release and the ECO, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views; `make signoff-1.3` does the same for release 1.3 alone |
+| `make eco-copy`, `make chan-eco-counter-clear`, `make top-eco-counter-clear` | the patched copy of the repository in `build/eco-counter_clear`, and the ECO's stages on the released databases at each level; `make eco-bench` runs the ECO's configurations' lock, design and bench checks (in CI), `make eco-signoff-chan`, `make eco-signoff-top` their whole sign-off, `make eco-final-checks` the project's checks and the hand-off on the ECO's databases, `make eco-selftest` the changed-register comparison on bad inputs |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner with a min view of the earliest arrivals, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies; `make handoff-tables RUN=...` writes the integration notes' tables from them |
 | `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
 | `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
@@ -132,7 +155,8 @@ is not part of the repository, and OpenROAD with OpenROAD-flow-scripts
 Icarus Verilog, Rumur (Debian package `rumur`, for `make model` only), Python 3
 with pytest and docutils (Debian packages `python3-pytest`,
 `python3-docutils`), and the Python that has the KLayout module (`$PYTHON_EXE`)
-for the hand-off read-back. `.ci/run` installs the Debian packages it uses.
+for the hand-off read-back, and `git` and `patch` for the ECO's copy of the
+repository. `.ci/run` installs the Debian packages it uses.
 
 ## Layout of the repository
 
@@ -144,7 +168,8 @@ for the hand-off read-back. `.ci/run` installs the Debian packages it uses.
 | `protocol/` | Rumur models of the tracker and retry protocol |
 | `tests/cases/` | vectors written by `scripts/gen_cases.py` from the model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and hook scripts by level |
+| `flow/` | ORFS configurations and hook scripts by level; `flow/eco/` the ECO's stages on the released databases |
+| `eco/` | the ECO's patch of the RTL, model and benches, and the script that applies it to a copy |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records |
