@@ -1,8 +1,11 @@
 Alkanet-LECC release 1.4 (in progress)
 ======================================
 
-Release 1.4 is the counter-clear ECO on release 1.3. It is not signed off:
-the partition with the ECO is, the top with it has not been run.
+Release 1.4 is the counter-clear ECO on release 1.3. It is not signed off.
+The partition with the ECO gives SIGNOFF PASS (27 passed,
+``signoff/lecc_chan_counter_clear.toml``, from commit 4560d42); the top with
+it, the project's own checks on the ECO's databases and a whole ``make
+signoff`` have not been run.
 
 Changes against release 1.3
 ---------------------------

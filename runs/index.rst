@@ -303,7 +303,7 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 3,514 (routed, own logic)
    * - ``lecc_chan`` ECO counter clear
-     - this record
+     - 4560d42
      - release 1.3 rebuild's routed database, cones copied in, routed, whole sign-off
      - +26.0 (sign-off)
      - 0

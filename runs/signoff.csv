@@ -28,3 +28,17 @@ lecc_top,setup_slack_ns,0.079322
 lecc_top,synth_cells,13289
 lecc_top,timed_endpoints,32224
 lecc_top,wire_length_um,631262
+lecc_chan_counter_clear,bench_channel_gbps,136.53
+lecc_chan_counter_clear,bench_read_latency_cycles,5
+lecc_chan_counter_clear,cell_area_um2,5426.17
+lecc_chan_counter_clear,core_area_um2,8132.14
+lecc_chan_counter_clear,die_area_um2,8622.03
+lecc_chan_counter_clear,excepted_endpoints,0
+lecc_chan_counter_clear,exceptions,4
+lecc_chan_counter_clear,hold_slack_ns,0.006549
+lecc_chan_counter_clear,period_ns,0.9375
+lecc_chan_counter_clear,power_mw,9.41608
+lecc_chan_counter_clear,setup_slack_ns,0.026029
+lecc_chan_counter_clear,synth_cells,26052
+lecc_chan_counter_clear,timed_endpoints,34536
+lecc_chan_counter_clear,wire_length_um,243541

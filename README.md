@@ -22,10 +22,11 @@ the repository, and `flow/eco.mk` runs the ECO's stages and sign-off there.
 Its record is `runs/eco_counter_clear.rst`. So far:
 
 - `lecc_chan` with the ECO (`make chan-eco-counter-clear`, on the release 1.3
-  rebuild's routed partition): 17 cells added, 4 removed, none moved. Its
-  first whole sign-off passed 25 checks and failed `equiv` and `goals`; both
-  were mended and pass in a run of those checks, and a second whole sign-off
-  is recorded in `runs/eco_counter_clear.rst`.
+  rebuild's routed partition): **SIGNOFF PASS**, 27 passed
+  (`signoff/lecc_chan_counter_clear.toml`, second whole run, 03:29 to 04:04
+  UTC on 2026-12-27, from commit 4560d42). 17 cells added, 4 removed, none
+  moved, 81 nets rerouted; setup +26.0 ps, hold +6.5 ps (fast), 9.42 mW. The
+  first whole run failed `equiv` and `goals`, which the record explains.
 - `lecc_top` with the ECO's partition (`make top-eco-counter-clear`) and its
   sign-off were not run, and neither were the project's own checks on the
   ECO's databases nor a whole `make signoff` with the ECO.
@@ -112,7 +113,7 @@ estimate.
 | flat timing across the hierarchy | met | met: slow corner func setup +62.7 ps, hold +22.9 ps (func), +12.8 ps (shift); fast corner hold +0.5 ps in both modes (release 1.2: +1.4 ps) | same run |
 | static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.3, `lecc_top` whole sign-off |
 | scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.3, `make scan-flush`, `make xprop`, `make alignment` |
-| ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | counter-clear ECO, `lecc_chan_counter_clear` sign-off (frozen) |
+| ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | counter-clear ECO, `lecc_chan_counter_clear` whole sign-off at 4560d42 (frozen) |
 | ECO, partition: nets rerouted | at most 100 (first target 40) | 81 | same run |
 | ECO, partition: setup and hold at sign-off | met | setup +26.0 ps (channel gate enable through `cnt_clear`, 30.7 ps before); hold +6.5 ps (fast) | same run |
 | hand-off views read back against the routed levels | pass | 72 of 72 items; latest and earliest arrivals within 2.2 ps (partition) and 2.6 ps (top) at 10 and 40 fF | release 1.3, `make handoff-check` |
