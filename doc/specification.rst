@@ -780,37 +780,73 @@ the counter reads cross between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 20 36
+   :widths: 30 14 14 14 14 14
 
    * - Insertion delay segment, latest sink
-     - Budget (ps)
-     - Measured (ps)
+     - Budget, ``clk_dfi`` (ps)
+     - Budget, ``clk_ctl`` and ``clk_reg`` (ps)
+     - ``clk_dfi`` (ps)
+     - ``clk_ctl`` (ps)
+     - ``clk_reg`` (ps)
    * - pin to root, with the mux
-     - 100
-     - 107.2
-   * - root gates
+     - 115
+     - 115
+     - 111.7
+     - 111.7
+     - 111.7
+   * - root gate
+     - 25
      - 45
-     - 23.0 to 23.7
+     - 22.8
+     - 23.4
+     - 38.0
    * - trunk along the band
-     - 150
-     - 158.5 to 198.6
+     - 195
+     - 210
+     - 189.3
+     - 200.4
+     -
    * - inside a partition
      - 240
-     - 220.4 (``clk_dfi``), 262.5 (``clk_ctl``)
+     - 240
+     - 218.3
+     - 239.8
+     -
+   * - reserve
+     - 20
+     - 104
+     -
+     -
+     -
    * - total
-     - 535
-     - 549.1, 561.9, 583.2
+     - 595
+     - 714
+     - 542.1
+     - 575.3
+     - 553.8
+   * - top's sinks, below the divider gate
+     - 435
+     - 450
+     - 388.0
+     - 411.9
+     - 404.1
 
-The figures are the segment check's (``make own-checks``) at the slow corner
-on ``lecc_chan`` route 6 inside ``lecc_top`` route 6 after the repair on the
-routed database, for the latest sink of each segment. The routed root and trunk
-exceed their budgets by 7 and 49 ps, and the partition's ``clk_ctl`` tree by
-23 ps. The totals still meet the caps, with 46 ps left for ``clk_dfi``. At the
-clock-tree stage the trunk read 149 ps on placement parasitics. The first
-budget gave a partition 200 ps and the pin 130 ps. It was written against
-means, while the cap binds the latest sink, and a partition's latest register
-stands 20 to 35 ps after its mean (203.6 ps for ``clk_dfi``, 220.2 ps for
-``clk_ctl`` in the views of route 6).
+The measured figures are the segment check's (``make own-checks``) at the slow
+corner for the latest sink of each segment, on the release 1.3 rebuild, read on
+2026-12-27. Its partition is complete, but its top was stopped after routing,
+before the repair on the routed database. ``clk_reg`` reaches no partition, and
+the top's sinks are held below their divider gate to the trunk and partition
+budgets together. The release 1.3 run record gives only the partition segment
+(218.3 ps for ``clk_dfi``, 239.7 ps for ``clk_ctl``) and the latest sinks
+(532.6, 564.6 and 548.5 ps), which lie 5.3 to 10.7 ps under the rebuild's. Each
+budget lies 2 to 10 ps above the rebuild's figure, except that both clocks
+share the partition's 240 ps, and the rest of each cap is kept as a reserve.
+Only the partition segment is checked, against 240 ps at both corners (152.1
+and 162.7 ps at the fast corner in the rebuild). The first budget gave the pin
+130 ps, the trunk 150 ps and a partition 200 ps. It was written against means,
+while the cap binds the latest sink, and a partition's latest register stands
+18 to 25 ps after its mean (199.9 ps for ``clk_dfi`` and 214.7 ps for
+``clk_ctl`` in the rebuild).
 
 The total stays under the limits of 595 ps for ``clk_dfi`` and 714 ps for the
 divided clocks. Skew is at most 80 ps within a partition and 100 ps across the
@@ -820,9 +856,62 @@ corner, while the trees are balanced on means at the slow corner, so a branch
 whose spread is wide shows in the figures and not in the balance. The divider's
 phase counter is clocked at the root, ahead of the trees, because its outputs
 enable the divider gates there. It is part of the clock root and outside the
-skew figures, and its paths are timed like every other. Clock slew is at most
-60 ps at every pin of a tree, and the trees are built to meet it at the slow
-corner.
+skew figures, and its paths are timed like every other.
+
+Clock slew must not exceed 60 ps at any pin of a clock tree, and the trees are
+built to meet that at the slow corner. The clock slew check of
+``make own-checks`` (``scripts/clock_slew_check.tcl``) reads the larger of the
+rising and falling slew at every pin of every net of each clock's tree, from
+the clock pin to the sinks, flat through the top and the eight partitions. It
+runs in both modes at the slow and at the fast corner and fails above 60 ps.
+Both corners read the same extracted parasitics of each level. Sign-off reads
+clock slew at the typical corner only (41.4 ps in the partition and 35.6 ps in
+the top, release 1.3). On the release 1.3 rebuild, read on 2026-12-27 with the
+same partition and top as the segment figures above, the check fails at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 15 15 44
+
+   * - Clock
+     - Pins
+     - Slow, worst (ps) / pins over
+     - Fast, worst (ps) / pins over
+     - Worst pin, slow
+   * - ``clk_dfi``
+     - 58,819
+     - 73.7 / 17
+     - 70.2 / 16
+     - ``u_chan7/u_clock.u_gate_dfi.u_icg/CLK``
+   * - ``clk_ctl``
+     - 19,849
+     - 93.2 / 25
+     - 88.4 / 17
+     - ``u_chan4/u_clock.u_gate_ctl.u_icg/CLK``
+   * - ``clk_reg``
+     - 1,808
+     - 63.6 / 4
+     - 61.1 / 1
+     - ``clk_reg_trunk_0_0/A``
+   * - ``clk_scan`` (shift)
+     - 80,482
+     - 93.2 / 48
+     - 88.4 / 34
+     - ``u_chan4/u_clock.u_gate_ctl.u_icg/CLK``
+
+In every partition the nets from the two clock pins miss the limit at both
+corners. Inside the partition the wire from the pin to the channel gate and
+the free buffer has about 2 kOhm and 15 fF (``clk_dfi``) or 22 fF
+(``clk_ctl``), which turns about 20 ps and 28 ps at the trunk leaf's output
+into 69.6 to 93.2 ps at the slow corner. This net is driven from the pin, so
+the partition's slew copies never reach it. At the slow corner the leaf gate
+``_42213__leaf14`` of every partition (63.9 ps, ``clk_ctl``) misses the limit
+too, as do six pins of the top's trunk heads, ``clk_reg`` divider gate and
+``clk_reg`` sink buffers (up to 72.1 ps at ``clk_ctl_trunk_0_0_east/A``) and,
+in shift mode, two pins on the ``clk_scan`` path to the clock mux (up to
+70.0 ps). At the fast corner two of the top's pins remain over (68.0 ps at
+``clk_ctl_trunk_0_0_east/A``).
 
 Resets
 ------

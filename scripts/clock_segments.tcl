@@ -212,8 +212,11 @@ run_checks clock_segments {
   # figures, min/mean/max over sinks
   # The top's sinks are balanced to the partitions' registers, so below their divider gate they are held
   # to the trunk and partition budgets together.
-  set budgets {root 100 to_gate 45 trunk 150 inside 240 to_channel_gate - after_channel_gate - free -
-    below_gate 390}
+  set budgets {
+    clk_dfi {root 115 to_gate 25 trunk 195 inside 240 to_channel_gate - after_channel_gate - free - below_gate 435}
+    clk_ctl {root 115 to_gate 45 trunk 210 inside 240 to_channel_gate - after_channel_gate - free - below_gate 450}
+    clk_reg {root 115 to_gate 45 trunk 210 inside 240 to_channel_gate - after_channel_gate - free - below_gate 450}
+  }
   set caps {clk_dfi 595 clk_ctl 714 clk_reg 714}
   foreach clock $clocks {
     foreach group {partition top} {
@@ -222,7 +225,7 @@ run_checks clock_segments {
         continue
       }
       puts "INFO ${group}_sinks_${clock}_$corner [llength [dict get $segments $clock,$group,total]] -"
-      dict for {segment budget} $budgets {
+      dict for {segment budget} [dict get $budgets $clock] {
         if {[dict exists $segments $clock,$group,$segment]} {
           puts "INFO ${group}_${segment}_${clock}_$corner [summary [dict get $segments $clock,$group,$segment]] $budget"
         }
