@@ -20,6 +20,8 @@ proc slack_checks {kind delay} {
   if {[on_sram [lindex $ends 0]]} {
     puts "ESTIMATE ${kind}_wns_$::tag ends at an SRAM, which has a typical view only"
   }
+  # the worst path with the clock paths of both ends, where the common path's credit stops
+  report_checks -path_delay $delay -format full_clock_expanded -fields {fanout capacitance slew}
   set total [total_negative_slack -$delay]
   check ${kind}_tns_$::tag [ps $total] 0 [expr {$total >= 0}]
 

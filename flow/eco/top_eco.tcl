@@ -58,13 +58,18 @@ proc lecc_endpoint {name} {
   return [get_ports -quiet $name]
 }
 
-proc lecc_slack {object side corner} {
+# an endpoint has a path in each clock's group
+proc lecc_worst_path {object side corner} {
   set worst ""
   foreach path [find_timing_paths -path_delay $side -corner $corner -to $object] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
   }
   return $worst
+}
+
+proc lecc_slack {object side corner} {
+  set path [lecc_worst_path $object $side $corner]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
 }
 
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -173,7 +178,7 @@ set swapped 0
 foreach name [lsort [array names late]] {
   set object [lecc_endpoint $name]
   for {set round 0} {$round < 2} {incr round} {
-    set path [find_timing_paths -path_delay max -corner slow -to $object]
+    set path [lecc_worst_path $object max slow]
     if {$path eq "" || [get_property $path slack] >= 0} break
     # a swap leaves the path's points stale, so the driver pins are named first
     set drivers {}
