@@ -46,16 +46,21 @@
 +            self.channel_counters[(addr - 0x0100) // 8].clear(classes_at_clear)
 --- a/model/test_lecc_model.py
 +++ b/model/test_lecc_model.py
-@@ -213,6 +213,26 @@
+@@ -213,6 +213,43 @@
      assert counters.register_ce() == 0 and counters.register_ue() == 0
  
  
-+# a burst read at the clearing edge, one per counter: CE lane 0, CE lane 1, UE lane 0, UE lane 1
++# a burst read at the clearing edge, one per counter (CE lane 0, CE lane 1, UE lane 0, UE lane 1), then
++# bursts that step two counters
 +@pytest.mark.parametrize("classes, ce, ue", [
 +    ([m.CORRECTED, m.CLEAN], 1, 0),
 +    ([m.CLEAN, m.CORRECTED], 1 << 16, 0),
 +    ([m.UNCORRECTABLE, m.CLEAN], 0, 1),
 +    ([m.CLEAN, m.UNCORRECTABLE], 0, 1 << 16),
++    ([m.CORRECTED, m.CORRECTED], 1 | (1 << 16), 0),
++    ([m.CORRECTED, m.UNCORRECTABLE], 1, 1 << 16),
++    ([m.UNCORRECTABLE, m.CORRECTED], 1 << 16, 1),
++    ([m.UNCORRECTABLE, m.UNCORRECTABLE], 0, 1 | (1 << 16)),
 +])
 +def test_clear_counts_an_increment_at_its_edge(classes, ce, ue):
 +    registers = m.Registers()
@@ -70,12 +75,33 @@
 +    assert registers.read(0x0104 + 8 * 5) == 2 * ue
 +
 +
++# saturated counters, two of them stepped at the clearing edge
++def test_clear_of_saturated_counters():
++    registers = m.Registers()
++    counters = registers.channel_counters[2]
++    for _ in range(m.COUNT_MAX + 5):
++        counters.update([m.CORRECTED, m.CORRECTED])
++        counters.update([m.UNCORRECTABLE, m.UNCORRECTABLE])
++    registers.write(0x0100 + 8 * 2, 0, classes_at_clear=[m.CORRECTED, m.UNCORRECTABLE])
++    assert registers.read(0x0100 + 8 * 2) == 1
++    assert registers.read(0x0104 + 8 * 2) == 1 << 16
++
++
  def test_wlat_write_rules():
      registers = m.Registers()
      middle = 3 * m.WLAT_RESET // 4
 --- a/tb/lecc_chan_tb.sv
 +++ b/tb/lecc_chan_tb.sv
-@@ -23,7 +23,11 @@
+@@ -4,6 +4,8 @@
+ 
+   localparam logic [ADDR_W-1:0] BASE = ADDR_W'(28'h0c3_0000);
+   localparam int STAGED = 6;
++  // counter pairs that one burst can step: CE on both lanes, CE lane 0 with UE lane 1, and so on
++  localparam logic [3:0] PAIRS [4] = '{4'b0011, 4'b1001, 4'b0110, 4'b1100};
+ 
+   logic clk_dfi = 1'b0;
+   logic clk_ctl = 1'b0;
+@@ -23,7 +25,11 @@
    logic                    dfi_wr_valid;
    logic [WORD_BITS-1:0]    dfi_wr_data;
    logic [SIDE_BITS-1:0]    dfi_wr_side;
@@ -87,7 +113,7 @@
    logic [4*COUNT_W-1:0]    cnt_value;
    logic                    busy;
    logic                    rb_wr_en;
-@@ -49,6 +53,7 @@
+@@ -49,6 +55,7 @@
    string test = "window_full";
    int errors = 0;
    int accepted = 0;
@@ -95,7 +121,7 @@
    int flags = 0;
    logic [ENTRY_W-1:0] flagged_entry;
  
-@@ -74,12 +79,12 @@
+@@ -74,12 +81,12 @@
      .dfi_wr_valid,
      .dfi_wr_data,
      .dfi_wr_side,
@@ -112,7 +138,7 @@
      .cnt_value,
      .busy,
      .rb_wr_en,
-@@ -147,6 +152,8 @@
+@@ -147,6 +154,8 @@
    always @(posedge clk_ctl) begin
      if (rst_ctl_n && ctl_req_valid && ctl_req_ready)
        accepted++;
@@ -121,33 +147,42 @@
    end
  
    always @(posedge clk_dfi) begin
-@@ -212,6 +219,86 @@
+@@ -212,6 +221,157 @@
      seq_hold = 1'b0;
    endtask
  
++  // errors that step the given counters, in the order of cnt_value: CE lane 0, CE lane 1, UE lane 0, UE lane 1
++  function automatic void counter_errors(logic [3:0] counters, output logic [WORD_BITS-1:0] data,
++                                         output logic [15:0] check);
++    data = '0;
++    check = '0;
++    if (counters[0])
++      data[0] = 1'b1;
++    if (counters[1])
++      data[8] = 1'b1;
++    if (counters[2])
++      check[7:0] = 8'h03;
++    if (counters[3])
++      check[15:8] = 8'h03;
++  endfunction
++
 +  // read errors at a counter clear's edge and on the edges around it
-+  // Bursts come at most every second edge, so each counter takes two clears: errors one edge
++  // Bursts come at most every second edge, so each set of counters takes two clears: errors one edge
 +  // before and one after the clearing edge C, then at C-2, C and C+2.
-+  task automatic count_around_clear(int counter, bit on_edge);
++  task automatic count_around_clear(logic [3:0] counters, bit on_edge);
 +    localparam int CLEAR_EDGE = 12;
 +    int offsets [$];
 +    int target;
 +    int waited = 0;
-+    logic [WORD_BITS-1:0] error_data = '0;
-+    logic [15:0] error_check = '0;
++    logic [WORD_BITS-1:0] error_data;
++    logic [15:0] error_check;
 +    logic [COUNT_W-1:0] expected [4];
++    logic [4*COUNT_W-1:0] start;
 +    if (on_edge)
 +      offsets = '{-2, 0, 2};
 +    else
 +      offsets = '{-1, 1};
-+
-+    // counters in the order of cnt_value: CE lane 0, CE lane 1, UE lane 0, UE lane 1
-+    case (counter)
-+      0: error_data[0] = 1'b1;
-+      1: error_data[8] = 1'b1;
-+      2: error_check = 16'h0003;
-+      default: error_check = 16'h0300;
-+    endcase
++    counter_errors(counters, error_data, error_check);
 +
 +    // a granted read for each burst
 +    target = grants + offsets.size();
@@ -170,8 +205,9 @@
 +      fail($sformatf("%0d of %0d reads granted", grants - target + offsets.size(), offsets.size()));
 +
 +    // edges counted from the next one, word 0 of each burst at C + offset - 4
++    start = cnt_value;
 +    for (int i = 0; i < 4; i++)
-+      expected[i] = cnt_value[COUNT_W*i +: COUNT_W];
++      expected[i] = start[COUNT_W*i +: COUNT_W];
 +    for (int edge_index = 1; edge_index <= CLEAR_EDGE + 8; edge_index++) begin
 +      int word = -1;
 +      foreach (offsets[i]) begin
@@ -190,10 +226,12 @@
 +        expected = '{default: '0};
 +      foreach (offsets[i])
 +        if (edge_index == CLEAR_EDGE + offsets[i])
-+          expected[counter]++;
++          for (int k = 0; k < 4; k++)
++            if (counters[k] && expected[k] != '1)
++              expected[k]++;
 +      if (cnt_value !== {expected[3], expected[2], expected[1], expected[0]}) begin
-+        fail($sformatf("counter %0d, errors at C%s: cnt_value %h after edge C%s%0d, expected %h", counter,
-+                       on_edge ? "-2, C, C+2" : "-1, C+1", cnt_value, edge_index < CLEAR_EDGE ? "-" : "+",
++        fail($sformatf("counters %b from %h, errors at C%s: cnt_value %h after edge C%s%0d, expected %h", counters,
++                       start, on_edge ? "-2, C, C+2" : "-1, C+1", cnt_value, edge_index < CLEAR_EDGE ? "-" : "+",
 +                       edge_index < CLEAR_EDGE ? CLEAR_EDGE - edge_index : edge_index - CLEAR_EDGE,
 +                       {expected[3], expected[2], expected[1], expected[0]}));
 +        break;
@@ -205,18 +243,102 @@
 +      @(negedge clk_dfi);
 +  endtask
 +
++  // full-rate reads, returned with errors alternately for two sets of counters, until every counter
++  // they step has held 0xFFFF through eight more errors
++  task automatic saturate(logic [3:0] first, logic [3:0] second);
++    int bursts = 2 * ((1 << COUNT_W) + 8);
++    int target = accepted + bursts;
++    int granted_before = grants;
++    int returned = 0;
++    logic [3:0] stepped = first | second;
++    logic [WORD_BITS-1:0] error_data [2];
++    logic [15:0] error_check [2];
++    logic [4*COUNT_W-1:0] expected;
++    counter_errors(first, error_data[0], error_check[0]);
++    counter_errors(second, error_data[1], error_check[1]);
++    for (int k = 0; k < 4; k++)
++      expected[COUNT_W*k +: COUNT_W] = stepped[k] ? '1 : cnt_value[COUNT_W*k +: COUNT_W];
++
++    ctl_req_write = 1'b0;
++    fork
++      begin
++        while (accepted < target) begin
++          before_ctl_edge();
++          ctl_req_valid = (accepted < target);
++          ctl_req_addr = BASE + ADDR_W'(accepted);
++        end
++        ctl_req_valid = 1'b0;
++      end
++      begin
++        int waited = 0;
++        while (returned < bursts && waited < 100) begin
++          if (grants > granted_before + returned) begin
++            dfi_rd_valid = 1'b1;
++            dfi_rd_data = error_data[returned % 2];
++            dfi_rd_check = error_check[returned % 2];
++            @(negedge clk_dfi);
++            dfi_rd_data = '0;
++            dfi_rd_check = '0;
++            @(negedge clk_dfi);
++            returned++;
++            waited = 0;
++          end else begin
++            dfi_rd_valid = 1'b0;
++            @(negedge clk_dfi);
++            waited++;
++          end
++        end
++        dfi_rd_valid = 1'b0;
++      end
++    join
++    ctl_req_write = 1'b1;
++    repeat (16)
++      @(negedge clk_dfi);
++
++    if (returned < bursts)
++      fail($sformatf("%0d of %0d saturating reads granted", returned, bursts));
++    if (cnt_value !== expected)
++      fail($sformatf("counters %b after %0d errors each: cnt_value %h, expected %h", stepped, bursts / 2,
++                     cnt_value, expected));
++  endtask
++
    // gates of an idle channel, seen at the ports
    // The top never raises seq_hold or seq_stage while seq_idle is high. Here both are raised with every
    // wake term low, so the registers that take them sit behind closed gates and must hold.
-@@ -277,11 +364,16 @@
+@@ -255,8 +415,11 @@
+       fail("ready not set again in the edges before the gates closed");
+   endtask
+ 
++  // the counter_clear run saturates every counter twice, at about 250 us each time
+   initial begin
+     #(40us);
++    if (test == "counter_clear")
++      #(560us);
+     $display("BENCH FAIL (watchdog)");
+     $finish;
+   end
+@@ -277,11 +440,29 @@
          fill_window();
          stage_entries();
        end
-+      "counter_clear":
++      "counter_clear": begin
 +        for (int counter = 0; counter < 4; counter++) begin
-+          count_around_clear(counter, 1'b0);
-+          count_around_clear(counter, 1'b1);
++          count_around_clear(4'(1 << counter), 1'b0);
++          count_around_clear(4'(1 << counter), 1'b1);
 +        end
++
++        // two counters stepped by one burst, one on each lane
++        foreach (PAIRS[i]) begin
++          count_around_clear(PAIRS[i], 1'b0);
++          count_around_clear(PAIRS[i], 1'b1);
++        end
++
++        // all four counters saturated, then a clear with errors at its edge on two of them
++        saturate(4'b1001, 4'b0110);
++        count_around_clear(4'b1001, 1'b1);
++        saturate(4'b1001, 4'b0110);
++        count_around_clear(4'b0110, 1'b1);
++      end
        default: fail($sformatf("no run named %s", test));
      endcase
      repeat (8)
@@ -254,7 +376,7 @@
      check_counters();
  
      // the log: read errors with their addresses and one write flag
-@@ -1150,9 +1155,63 @@
+@@ -1150,10 +1155,123 @@
      for (int c = 0; c < C; c++)
        check_flip_always[c] = '0;
      check_counters();
@@ -265,62 +387,122 @@
 +    check_counters();
 +  endtask
 +
++  // errors that step the given counters, in the order of the register fields: CE lane 0, CE lane 1,
++  // UE lane 0, UE lane 1
++  function automatic inject_t counter_errors(logic [3:0] counters);
++    inject_t injection = '{data_flip: '0, check_flip: '0};
++    if (counters[0])
++      injection.data_flip |= single_flip(0);
++    if (counters[1])
++      injection.data_flip |= single_flip(1);
++    if (counters[2])
++      injection.check_flip[7:0] = 8'h03;
++    if (counters[3])
++      injection.check_flip[15:8] = 8'h03;
++    return injection;
++  endfunction
++
++  // error bursts on one channel at the given edges around a counter clear, and the counters read after it
++  task automatic clear_among_errors(int c, logic [3:0] counters, int offsets [$], int tag);
++    int sample;
++    int clear_edge;
++    int steps = 0;
++    string edges = "";
++    logic [63:0] expected = '0;
++    logic [31:0] corrected;
++    logic [31:0] uncorrectable;
++    do
++      @(negedge clk_dfi);
++    while (!reg_edge);
++    sample = cycle + 48;
++    clear_edge = sample + REQUEST_TO_CLEAR;
++    foreach (offsets[i]) begin
++      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hcc, 8'(tag), 8'(i)})));
++      injections[c].push_back(counter_errors(counters));
++      return_times[c].push_back(clear_edge + offsets[i] - READ_TO_COUNT);
++      if (offsets[i] >= 0)
++        steps++;
++      edges = {edges, (i > 0) ? ", C" : "C"};
++      if (offsets[i] != 0)
++        edges = {edges, (offsets[i] > 0) ? "+" : "", $sformatf("%0d", offsets[i])};
++    end
++    for (int k = 0; k < 4; k++)
++      if (counters[k])
++        expected[16*k +: 16] = 16'(steps);
++    wait_cycles(sample - 8 - cycle);
++    registers.write(16'(16'h0100 + 8*c + 4*(tag % 2)), 32'h0);
++    wait_cycles(16);
++
++    registers.read(16'(16'h0100 + 8*c), corrected);
++    registers.read(16'(16'h0104 + 8*c), uncorrectable);
++    if ({uncorrectable, corrected} !== expected)
++      fail($sformatf("channel %0d: counters %h after a clear at %0d with errors on counters %b at %s, expected %h",
++                     c, {uncorrectable, corrected}, clear_edge, counters, edges, expected));
++  endtask
++
 +  // read errors at a counter clear's edge and on the edges around it
-+  // Bursts come at most every second edge, so each counter takes two clears: errors one edge
++  // Bursts come at most every second edge, so each set of counters takes two clears: errors one edge
 +  // before and one after the clearing edge C, then at C-2, C and C+2.
 +  task automatic run_counter_clear();
++    localparam logic [3:0] PAIRS [4] = '{4'b0011, 4'b1001, 4'b0110, 4'b1100};
++    // Channels 0 to 3 saturate two counters each, by check-bit flips on every read (one bit is a
++    // correctable error, two an uncorrectable one), and one of the two steps again at the clearing edge.
++    localparam logic [3:0] SATURATED [4] = '{4'b1001, 4'b0110, 4'b0011, 4'b1100};
++    localparam logic [15:0] SATURATING_FLIP [4] = '{16'h0301, 16'h0103, 16'h0101, 16'h0303};
++    localparam logic [3:0] STEPPED_AT_CLEAR [4] = '{4'b0001, 4'b0100, 4'b0010, 4'b1000};
++    int start [4];
++    bit saturating;
++    logic [31:0] corrected;
++    logic [31:0] uncorrectable;
++    logic [63:0] counts;
++
++    // one counter
 +    for (int c = 0; c < C; c++) begin
-+      int counter = c % 4;
-+      for (int round = 0; round < 2; round++) begin
-+        int offsets [$];
-+        int sample;
-+        int clear_edge;
-+        int expected;
-+        logic [31:0] corrected;
-+        logic [31:0] uncorrectable;
-+        inject_t injection;
-+        if (round == 0)
-+          offsets = '{-1, 1};
-+        else
-+          offsets = '{-2, 0, 2};
++      clear_among_errors(c, 4'(1 << (c % 4)), '{-1, 1}, 0);
++      clear_among_errors(c, 4'(1 << (c % 4)), '{-2, 0, 2}, 1);
++    end
 +
-+        // counters in the order of cnt_value: CE lane 0, CE lane 1, UE lane 0, UE lane 1
-+        injection = '{data_flip: '0, check_flip: '0};
-+        case (counter)
-+          0: injection.data_flip = single_flip(0);
-+          1: injection.data_flip = single_flip(1);
-+          2: injection.check_flip = 16'h0003;
-+          default: injection.check_flip = 16'h0300;
-+        endcase
-+
-+        do
-+          @(negedge clk_dfi);
-+        while (!reg_edge);
-+        sample = cycle + 48;
-+        clear_edge = sample + REQUEST_TO_CLEAR;
-+        expected = 0;
-+        foreach (offsets[i]) begin
-+          requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hcc, 16'(4*round + i)})));
-+          injections[c].push_back(injection);
-+          return_times[c].push_back(clear_edge + offsets[i] - READ_TO_COUNT);
-+          if (offsets[i] >= 0)
-+            expected++;
-+        end
-+        wait_cycles(sample - 8 - cycle);
-+        registers.write(16'(16'h0100 + 8*c + 4*round), 32'h0);
-+        wait_cycles(16);
-+
-+        registers.read(16'(16'h0100 + 8*c), corrected);
-+        registers.read(16'(16'h0104 + 8*c), uncorrectable);
-+        if ({uncorrectable, corrected} !== 64'(expected) << (16 * counter))
-+          fail($sformatf("channel %0d: counters %h after a clear at %0d with errors on counter %0d at %s, expected %h",
-+                         c, {uncorrectable, corrected}, clear_edge, counter, round ? "C-2, C, C+2" : "C-1, C+1",
-+                         64'(expected) << (16 * counter)));
-+      end
++    // two counters stepped by one burst, one on each lane
++    for (int c = 0; c < C; c++) begin
++      clear_among_errors(c, PAIRS[c % 4], '{-1, 1}, 2);
++      clear_among_errors(c, PAIRS[c % 4], '{-2, 0, 2}, 3);
      end
++
++    // saturated counters
++    for (int c = 0; c < 4; c++) begin
++      start[c] = accepted[c];
++      workload[c] = 1;
++      read_percent[c] = 100;
++      check_flip_always[c] = SATURATING_FLIP[c];
++    end
++    do begin
++      wait_cycles(256);
++      saturating = 1'b0;
++      for (int c = 0; c < 4; c++)
++        if (accepted[c] < start[c] + (1 << COUNT_W) + 8)
++          saturating = 1'b1;
++    end while (saturating);
++    drain();
++    for (int c = 0; c < 4; c++)
++      check_flip_always[c] = '0;
++    check_counters();
++    for (int c = 0; c < 4; c++) begin
++      registers.read(16'(16'h0100 + 8*c), corrected);
++      registers.read(16'(16'h0104 + 8*c), uncorrectable);
++      counts = {uncorrectable, corrected};
++      for (int k = 0; k < 4; k++)
++        if (SATURATED[c][k] && counts[16*k +: 16] !== 16'hffff)
++          fail($sformatf("channel %0d: counters %h after %0d reads with errors on counters %b, expected ffff in each",
++                         c, counts, accepted[c] - start[c], SATURATED[c]));
++    end
++
++    // the clear, with an error at its edge on one saturated counter
++    for (int c = 0; c < 4; c++)
++      clear_among_errors(c, STEPPED_AT_CLEAR[c], '{-2, 0}, 4 + c);
      check_counters();
    endtask
-@@ -1529,6 +1588,7 @@
+ 
+@@ -1529,6 +1647,7 @@
        "ecc": run_ecc();
        "saturate": run_saturate();
        "registers": run_registers();

@@ -40,14 +40,15 @@ eco-signoff-top:
 eco-final-checks:
 	$(ECO_MAKE) -j 1 -k scan-flush xprop alignment own-checks handoff handoff-check
 
-# under make signoff: the partition's ECO and sign-off beside the top's flow, the top's after that flow
+# under make signoff: the partition's ECO and sign-off beside the top's flow, the top's after that flow,
+# with its sign-off beside its checks
 eco-chan-all:
 	$(MAKE) chan-eco-counter-clear
 	$(MAKE) eco-signoff-chan
 
 eco-top-all:
 	$(MAKE) top-eco-counter-clear
-	rc=0; $(MAKE) eco-signoff-top || rc=1; $(MAKE) eco-final-checks || rc=1; exit $$rc
+	$(MAKE) -j 2 -k eco-signoff-top eco-final-checks
 
 # the changed-register comparison fed two bad inputs
 eco-selftest:

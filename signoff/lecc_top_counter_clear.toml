@@ -11,3 +11,21 @@ top = "lecc_tb"
 files = ["tb/lecc_tb_pkg.sv", "tb/lecc_tb_ctl.sv", "tb/lecc_tb_phy.sv", "tb/lecc_tb_score.sv", "tb/lecc_tb_reg.sv",
   "tb/lecc_tb.sv"]
 plusargs = ["+test=counter_clear"]
+
+# The top's own logic does not change, and its timing on the partition's new views is repaired only
+# where they leave a miss, so the estimate is no change at all.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
