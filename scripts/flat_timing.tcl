@@ -40,8 +40,34 @@ proc slack_checks {kind delay} {
   report_checks -through $boundary -path_delay $delay -format full_clock_expanded -fields {fanout capacitance slew}
 }
 
+# Pins over their Liberty slew limit, flat: the top's sign-off reads a partition through its view, which
+# knows neither the wire behind an output pin nor the input buffer behind an input pin.
+proc slew_check {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [split [sta::redirect_string_end] "\n"]
+  set over [dict create]
+  foreach line $report {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)$} $line -> pin slew]} {
+      error "unread slew line '$line'"
+    }
+    dict set over $pin $slew
+  }
+  set worst 0.0
+  dict for {pin slew} $over {
+    puts "SLEW $pin $slew"
+    set worst [expr {max($worst, $slew)}]
+  }
+  check max_slew_pins_$::tag [dict size $over] 0 [expr {[dict size $over] == 0}]
+  if {[dict size $over]} {
+    puts "worst slew over the limit: [ps $worst] ps"
+  }
+}
+
 run_checks flat_timing {
   load_flat_design
   slack_checks setup max
   slack_checks hold min
+  slew_check
 }

@@ -28,11 +28,14 @@ set margin $::env(LECC_ECO_HOLD_MARGIN)
 set guard $::env(LECC_ECO_SETUP_GUARD)
 array set need {}
 array set late {}
+set slew_pins {}
 set file [open $::env(REPORTS_DIR)/eco_misses.txt]
 foreach line [split [read $file] "\n"] {
   if {[llength $line] != 6 || [lindex $line 0] ne $::env(LECC_ECO_STAGE)} continue
   lassign $line stage check corner mode endpoint slack
-  if {$check eq "hold"} {
+  if {$check eq "slew"} {
+    lappend slew_pins $endpoint
+  } elseif {$check eq "hold"} {
     set key [list $endpoint $corner]
     set short [expr {$margin - $slack}]
     if {![info exists need($key)] || $short > $need($key)} { set need($key) $short }
@@ -50,7 +53,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 set hold_endpoints [lsort -unique [lmap key [array names need] { lindex $key 0 }]]
-utl::info FLW 830 "[llength $hold_endpoints] hold and [array size late] setup endpoints to repair"
+set slew_pins [lsort -unique $slew_pins]
+utl::info FLW 830 "[llength $hold_endpoints] hold and [array size late] setup endpoints and [llength $slew_pins]\
+  pins over their slew limit to repair"
 
 proc lecc_endpoint {name} {
   set pin [get_pins -quiet $name]
@@ -73,12 +78,41 @@ proc lecc_slack {object side corner} {
 }
 
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-remove_fillers
-global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
-  lappend before $inst [$inst getPlacementStatus]
+  if {![[$inst getMaster] isFiller]} {
+    lappend before $inst [$inst getPlacementStatus]
+  }
 }
+
+# Slew: a buffer at the driver of each net with a pin over its limit. A partition's output buffer stands
+# by its logic, up to 140 um from the pin, so the top's wire from the pin to its loads comes on top of the
+# partition's own.
+set slew_nets [dict create]
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::warn FLW 846 "$name: no such pin, left as it is"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set slew_nets [get_full_name $net] $net
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 847 "$name: no driver, left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set cell [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -location $location \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers]
+  utl::info FLW 848 "$name: [get_full_name $cell] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  incr slew_buffers
+}
+utl::info FLW 849 "$slew_buffers buffers for [llength $slew_pins] pins over their slew limit"
 
 # Hold: delay cells in series ahead of the endpoint (after the driver of an output port), each taken up
 # the ladder before the next is added, until the gain at each corner covers what it was short of the
@@ -175,6 +209,7 @@ utl::info FLW 835 "$added delay cells for [llength $hold_endpoints] hold endpoin
 # was) is undone.
 set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swapped 0
+set swapped_names {}
 foreach name [lsort [array names late]] {
   set object [lecc_endpoint $name]
   for {set round 0} {$round < 2} {incr round} {
@@ -202,6 +237,7 @@ foreach name [lsort [array names late]] {
         continue
       }
       incr swapped
+      lappend swapped_names [get_full_name $inst]
     }
   }
   utl::info FLW 836 "$name: setup [format %.1f [lecc_slack $object max slow]] ps at the slow corner"
@@ -210,24 +246,64 @@ utl::info FLW 837 "$swapped cells swapped to a faster flavour"
 report_worst_slack -max
 report_worst_slack -min
 
-# the new cells placed with every other cell held
+# new cells legalized with every other cell locked and the fill out
+set old [dict create]
+foreach {inst status} $before {
+  dict set old [$inst getName] 1
+}
+set new_insts {}
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  } elseif {![dict exists $old [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
 foreach {inst status} $before {
   if {$status ne "NONE" && $status ne "UNPLACED"} { $inst setPlacementStatus LOCKED }
 }
+remove_fillers
 detailed_placement
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  utl::info FLW 842 "[$inst getName] [[$inst getMaster] getName] at [$box xMin] [$box yMin]"
+}
+
+# fill back where no new cell lies, under its own name
+source [file join [file dirname [info script]] fill.tcl]
+lassign [lecc_restore_fill $block $fill $new_insts $::env(FILL_CELLS)] fill_removed fill_added
 foreach {inst status} $before {
   if {$status ne "NONE" && $status ne "UNPLACED"} { $inst setPlacementStatus $status }
 }
 check_placement -verbose
 
-# only the nets of the new cells lose their wires
-set old [dict create]
-foreach {inst status} $before {
-  dict set old [$inst getName] 1
+# Names that the frozen comparison with the start must except: new and swapped cells and the fill taken
+# out or added. A later round adds its own to those of the rounds before.
+set names [concat [lmap inst $new_insts { $inst getName }] $swapped_names $fill_removed $fill_added]
+set path $::env(REPORTS_DIR)/eco_cells.txt
+if {$::env(LECC_ECO_STAGE) ne "start" && [file exists $path]} {
+  set file [open $path]
+  set names [concat [split [string trim [read $file]] "\n"] $names]
+  close $file
 }
+set file [open $path w]
+foreach name [lsort -unique $names] {
+  puts $file $name
+}
+close $file
+utl::info FLW 843 "[llength $new_insts] new cells, [llength $swapped_names] swapped, [llength $fill_removed] fill\
+  cells taken out and [llength $fill_added] added, listed in $path"
+
+# Only the touched nets lose their wires and get a new global route, and every other net keeps the
+# released guide. The detailed route then works on every net from its guide. On release 1.3's top with
+# 10 forced misses, iterations 0 to 2 kept about 780 M1 and M2 spacing misses between clock nets under a
+# non-default rule and the supply rails, iteration 3 left 16 and iteration 4 none, so
+# DETAILED_ROUTE_END_ITERATION must stay above 4.
 set touched {}
-foreach inst [$block getInsts] {
-  if {[dict exists $old [$inst getName]]} continue
+foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
@@ -238,25 +314,22 @@ foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 utl::info FLW 838 "wires of [llength $touched] nets removed ahead of the detailed route"
-global_route -end_incremental -allow_congestion
+global_route -allow_congestion -verbose
 
-# In route 5 a detailed route of the touched nets stopped on a net that the repair had not touched
-# (DRT-1231, a pin without an access point), so a route that stops starts again with every signal net's
-# wires removed.
-if {[llength $touched]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 839 "detailed route of the touched nets stopped ($message), every signal net routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route {*}$route_args
-  }
-  if {![design_is_routed]} { utl::error FLW 840 "unrouted nets after the repair's detailed route" }
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete $drc_report
+set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-filler_placement $::env(FILL_CELLS)
+detailed_route {*}$route_args
+if {![design_is_routed]} { utl::error FLW 840 "unrouted nets after the repair's detailed route" }
+if {![file exists $drc_report]} { utl::error FLW 844 "the detailed route wrote no $drc_report" }
+if {[file size $drc_report] > 0} {
+  set file [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  utl::error FLW 845 "$count violations left by the repair's detailed route, in $drc_report"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,7 +1,8 @@
 # Timing of the routed top on the partition's views, one corner and one mode in each session, as sign-off
 # reads them: a divided clock's latency mixes the corners loaded together. It appends one FIGURE line to
-# eco_timing.txt, lists every endpoint under 0 ps in eco_misses.txt and, at the slow corner, those under
-# LECC_ECO_SETUP_ROOM of setup in eco_setup.txt, all in the reports folder.
+# eco_timing.txt, lists every endpoint under 0 ps and, at the slow corner, every pin over its slew limit
+# in eco_misses.txt, and those under LECC_ECO_SETUP_ROOM of setup in eco_setup.txt, all in the reports
+# folder.
 source $::env(SCRIPTS_DIR)/util.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "eco timing: run with one corner in CORNERS, not '$::env(CORNERS)'"
@@ -41,6 +42,26 @@ foreach side {max min} check {setup hold} {
     incr count
   }
   lappend figure $check [format %.1f $worst] ${check}_misses $count
+}
+
+# pins over their slew limit at the slow corner, each once
+if {$corner eq "slow"} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set over [dict create]
+  foreach line [split $report "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)$} $line -> pin slack]} {
+        error "eco timing: unread slew line '$line'"
+      }
+      dict set over $pin $slack
+    }
+  }
+  dict for {pin slack} $over {
+    puts $misses [format "%s slew %s %s %s %.2f" $stage $corner $mode $pin $slack]
+  }
+  lappend figure slew_misses [dict size $over]
 }
 close $misses
 
