@@ -42,7 +42,7 @@ echo "read_db $work/synth_cones.odb; write_verilog $results/1_2_yosys.v" | openr
 
 # the released database, kept as the start, and its cones replaced
 cp "$release/6_final.odb" "$build/start/lecc_chan.odb"
-cp "$release/6_1_fill.sdc" "$release/6_final.sdc" "$results/"
+cp "$release/6_1_fill.sdc" "$release/6_final.sdc" "$release/2_floorplan.odb" "$results/"
 ECO_START=$build/start/lecc_chan.odb ECO_NETLIST=$netlist ECO_REGISTERS=$work/registers.txt \
   ECO_PREFIX=$prefix ECO_OUTPUT=$work/cones.odb ECO_REPORT=$work/cones.rpt \
   openroad -python -no_splash -exit flow/eco/copy_cones.py

@@ -4,7 +4,12 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 handoff=$1
 declare -A source=([lecc_chan]=$(realpath "$2")/6_final.odb [lecc_top]=$(realpath "$3")/6_final.odb)
-commit=$(git describe --always --dirty --abbrev=12)
+# an ECO's copy of the repository names the commit and patch that it was made from
+if [ -s .eco_source ]; then
+  commit=$(cat .eco_source)
+else
+  commit=$(git describe --always --dirty --abbrev=12)
+fi
 manifest=$handoff/manifest.tsv
 
 {
