@@ -3,9 +3,12 @@ Alkanet-LECC release 1.4 (in progress)
 
 Release 1.4 is the counter-clear ECO on release 1.3. It is not signed off.
 The partition with the ECO gives SIGNOFF PASS (27 passed,
-``signoff/lecc_chan_counter_clear.toml``, from commit 4560d42); the top with
-it, the project's own checks on the ECO's databases and a whole ``make
-signoff`` have not been run.
+``signoff/lecc_chan_counter_clear.toml``, from commit 4560d42). The top with
+it was repaired, and its whole sign-off passed 27 checks and failed two
+(``levels``, because the copy lacked the partition's sign-off, and the goal on
+rerouted nets), which a partial run then passed
+(``runs/eco_counter_clear.rst``). A whole ``make signoff`` with the ECO has
+not been run.
 
 Changes against release 1.3
 ---------------------------
@@ -25,9 +28,18 @@ Changes against release 1.3
 * In the partition 17 cells are added and 4 removed, and no released cell
   moves. The four changed registers (bit 0 of each counter) keep their places
   and their clock gate.
+* The top gains nine BUFx4f buffers beside the partitions, one after each
+  partition's ``ctl_rd_grant`` output and one after ``u_chan6/ev_addr[5]``.
+  The partition's characterized views show these nets' pins at the top over
+  the cells' 320 ps slew limit (up to 394.0 ps at the slow corner), which
+  release 1.3's ``write_timing_model`` views hid. Ten fill cells make room
+  for them and no other cell moves.
 * The benches gain a test (``+test=counter_clear``) that puts errors at the
-  clearing edge and at the edges around it on each of the four counters and
-  reads them back. It fails on release 1.3's RTL.
+  clearing edge and at the edges around it on each of the four counters, on
+  two counters stepped by one burst and on saturated counters, and reads them
+  back. It fails on release 1.3's RTL.
+* The project's flat timing also lists every pin over its Liberty slew limit.
+  It finds 19 on release 1.3 (listed in ``signoff/pending``).
 * The partition's bench now checks that an idle channel's gated clocks stop,
   from its ports, which catches partition mutants 9 and 15 (a channel clock
   gate forced open).

@@ -866,9 +866,9 @@ the clock pin to the sinks, flat through the top and the eight partitions. It
 runs in both modes at the slow and at the fast corner and fails above 60 ps.
 Both corners read the same extracted parasitics of each level. Sign-off reads
 clock slew at the typical corner only (41.4 ps in the partition and 35.6 ps in
-the top, release 1.3). On the release 1.3 rebuild, read on 2026-12-27 with the
-same partition and top as the segment figures above, the check fails at both
-corners.
+the top, release 1.3). On the release 1.3 rebuild, read on 2026-12-27 with
+its finished top (the project's own checks of commit 1c96c0f), the check
+fails at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -880,38 +880,38 @@ corners.
      - Fast, worst (ps) / pins over
      - Worst pin, slow
    * - ``clk_dfi``
-     - 58,819
+     - 58,821
      - 73.7 / 17
      - 70.2 / 16
      - ``u_chan7/u_clock.u_gate_dfi.u_icg/CLK``
    * - ``clk_ctl``
      - 19,849
-     - 93.2 / 25
-     - 88.4 / 17
+     - 92.9 / 25
+     - 88.1 / 16
      - ``u_chan4/u_clock.u_gate_ctl.u_icg/CLK``
    * - ``clk_reg``
-     - 1,808
-     - 63.6 / 4
-     - 61.1 / 1
+     - 1,810
+     - 62.9 / 2
+     - 48.4 / 0
      - ``clk_reg_trunk_0_0/A``
    * - ``clk_scan`` (shift)
-     - 80,482
-     - 93.2 / 48
-     - 88.4 / 34
+     - 80,486
+     - 92.9 / 46
+     - 88.1 / 33
      - ``u_chan4/u_clock.u_gate_ctl.u_icg/CLK``
 
 In every partition the nets from the two clock pins miss the limit at both
 corners. Inside the partition the wire from the pin to the channel gate and
 the free buffer has about 2 kOhm and 15 fF (``clk_dfi``) or 22 fF
-(``clk_ctl``), which turns about 20 ps and 28 ps at the trunk leaf's output
-into 69.6 to 93.2 ps at the slow corner. This net is driven from the pin, so
-the partition's slew copies never reach it. At the slow corner the leaf gate
-``_42213__leaf14`` of every partition (63.9 ps, ``clk_ctl``) misses the limit
-too, as do six pins of the top's trunk heads, ``clk_reg`` divider gate and
-``clk_reg`` sink buffers (up to 72.1 ps at ``clk_ctl_trunk_0_0_east/A``) and,
-in shift mode, two pins on the ``clk_scan`` path to the clock mux (up to
-70.0 ps). At the fast corner two of the top's pins remain over (68.0 ps at
-``clk_ctl_trunk_0_0_east/A``).
+(``clk_ctl``), and runs 95 um from the pin at the north edge. It turns about
+20 ps and 28 ps at the trunk leaf's output into 69.6 to 92.9 ps at the slow
+corner. This net is driven from the pin, so the partition's slew copies never
+reach it. Read before the top's last repair, the other pins over the limit
+were the leaf gate ``_42213__leaf14`` of every partition (``clk_ctl``) and
+pins of the top's trunk heads. On the finished top two ``clk_reg`` pins
+remain over at the slow corner (62.9 ps at ``clk_reg_trunk_0_0/A``). The
+counter-clear ECO of release 1.4 leaves both
+clock trees as they are, and the miss stands in ``signoff/pending``.
 
 Resets
 ------

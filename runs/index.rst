@@ -311,6 +311,15 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 5,426 (routed)
+   * - ``lecc_top`` ECO counter clear
+     - b54b2ab
+     - release 1.3 rebuild's routed top on the ECO partition's views, 9 slew buffers, routed, whole sign-off
+     - +79.1 (stage)
+     - 0
+     - +7.4 (stage, fast)
+     - 0
+     - 0
+     - 3,514 + 9 buffers (routed, own logic)
 
 Records:
 
@@ -338,4 +347,4 @@ Records:
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
 - ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.
-- ``eco_counter_clear.rst``: the counter-clear ECO on release 1.3's routed partition, its estimate, stage and sign-off; the top's stage not run.
+- ``eco_counter_clear.rst``: the counter-clear ECO on release 1.3's routed databases, its estimate, test, the stages of both levels and their sign-off, and the review of release 1.3.
