@@ -175,11 +175,13 @@ own-checks-selftest:
 # Whole sign-off from the RTL, release 1.3 and then its ECO (flow/eco.mk), in three steps: the partition
 # and its views; the partition's sign-off and ECO beside the top's flow; the top's sign-off and ECO beside
 # the checks on the final databases. Each step goes on past a failed part (-k) and the target fails if
-# any part failed.
+# any part failed. The parts off the run's longest path (the top's flow, then the top's ECO with its
+# sign-off and checks) run at a lower priority (OFF_PATH), so that they take only the cores that path
+# leaves idle; the results are the same, since every tool's thread count is fixed.
 signoff:
 	$(MAKE) chan-views
-	rc=0; $(MAKE) -j 3 -k signoff-chan-only top-route-only eco-chan-all || rc=1; \
-	  $(MAKE) -j 3 -k signoff-top-only final-checks eco-top-all || rc=1; exit $$rc
+	rc=0; $(MAKE) -j 3 -k signoff-chan-only top-route-only eco-chan-all OFF_PATH='nice -n 10' || rc=1; \
+	  $(MAKE) -j 3 -k signoff-top-only final-checks eco-top-all OFF_PATH='nice -n 10' || rc=1; exit $$rc
 
 # release 1.3 alone, without the ECO
 signoff-1.3:
@@ -189,7 +191,7 @@ signoff-1.3:
 
 # the whole sign-off runs write their figures into runs/signoff.csv
 signoff-chan-only:
-	signoff run signoff/lecc_chan.toml --record --out $(BUILD)/signoff-chan
+	$(OFF_PATH) signoff run signoff/lecc_chan.toml --record --out $(BUILD)/signoff-chan
 
 top-route-only:
 	$(TOP) place place_repair_timing
@@ -199,13 +201,13 @@ top-route-only:
 	$(MAKE) top-eco
 
 signoff-top-only: $(SRAM_VIEW)
-	signoff run signoff/lecc_top.toml --record --out $(BUILD)/signoff-top
+	$(OFF_PATH) signoff run signoff/lecc_top.toml --record --out $(BUILD)/signoff-top
 
 # the project's checks on the final databases, one after another (-j 1: under make signoff's -j 2 the
 # read-back ran beside the hand-off build and read the top's views before they were written), each run
 # even if one before failed
 final-checks:
-	$(MAKE) -j 1 -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
+	$(OFF_PATH) $(MAKE) -j 1 -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
 
 # documents must build without warnings
 docs:

@@ -43,8 +43,8 @@ eco-final-checks:
 # under make signoff: the partition's ECO and sign-off beside the top's flow, the top's after that flow,
 # with its sign-off beside its checks
 eco-chan-all:
-	$(MAKE) chan-eco-counter-clear
-	$(MAKE) eco-signoff-chan
+	$(OFF_PATH) $(MAKE) chan-eco-counter-clear
+	$(OFF_PATH) $(MAKE) eco-signoff-chan
 
 eco-top-all:
 	$(MAKE) top-eco-counter-clear
