@@ -459,13 +459,62 @@ partition and top leave this path where it was: read on the ECO's final
 databases (own checks, 11:18 UTC onwards) it is still the worst flat hold
 path, with +0.9 ps.
 
+Whole run
+---------
+
+``make signoff`` ran from a clean clone of commit fa36845, with no other
+folder beside it and an empty ``build/``, as ``NUM_CORES=8 taskset -c 0-10
+make signoff`` (11 of the machine's 15 cores), from 13:40 UTC on 2026-12-27.
+The parts off the run's longest path ran at a lower priority: a watcher
+outside the repository set ``nice`` 10 on them as they started, which the
+Makefile has done itself since commit 9bf4023 (``OFF_PATH``); every tool's
+thread count is fixed, so the results do not depend on it.
+
+.. list-table:: Whole run of fa36845 (UTC, 2026-12-27)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Time
+     - Result
+   * - partition from the RTL to its views
+     - 13:40 to 14:59
+     - routed, extracted, views written
+   * - release partition sign-off (``signoff/lecc_chan.toml --record``)
+     - 14:59 to 15:18
+     - **SIGNOFF PASS**, 25 passed; setup +30.8 ps, hold +6.5 ps, clock slew
+       41.4 ps, IR 0.39%, 9.41 mW (release 1.3's figures)
+   * - partition ECO stage and its characterized views
+     - 14:59 to 15:30
+     - 17 cells added, 4 removed, none moved, 81 nets rerouted
+   * - ECO partition sign-off (``signoff/lecc_chan_counter_clear.toml --record``)
+     - 15:30 to 15:47
+     - **SIGNOFF PASS**, 27 passed; setup +26.0 ps, hold +6.5 ps, 9.42 mW;
+       every goal met
+   * - top from synthesis to its GDS
+     - 14:59 to 17:48
+     - clock-tree stage 48 min, detailed route 46 min, repair on the routed
+       database 48 min
+   * - release top sign-off (``signoff/lecc_top.toml --record``)
+     - 17:48 to 18:31
+     - **SIGNOFF PASS**, 28 passed; setup +79.3 ps, hold +7.2 ps, clock
+       slew 35.6 ps, IR 1.42% (estimate), 98.4 mW (release 1.3's figures)
+   * - top ECO stage (``flow/eco/top.sh``)
+     - 17:48 to 18:38
+     - 18 slew misses (9 pins in two modes), 9 BUFx4f added, 14 fill cells
+       added and 10 removed; detailed route 49 min; setup +79.1 ps, hold
+       +7.4 ps, no slew miss
+   * - ECO top sign-off, the project's checks and the hand-off on the ECO's
+       databases; release checks and hand-off
+     - from 18:38
+     - running at the time of this record
+
 Still open
 ----------
 
-* No whole ``make signoff`` with the ECO has been run from a clean checkout.
-  Each level's ECO ran on the release 1.3 rebuild, the top's from a copy of
-  the repository made at commit 8a78f8e with the top ECO's scripts of commit
-  b54b2ab, and its hand-off manifest names that commit by hand.
+* The whole ``make signoff`` of fa36845 (section Whole run) had not ended
+  when this record was written: the ECO top's sign-off, the project's checks
+  on both releases' databases and the hand-off were still running.
 * The top's whole sign-off failed ``levels`` and ``goals``, which only a
   partial run has since passed. Its power figure leaves out the partitions.
 * The partition's whole sign-off (27 passed) is from commit 4560d42, with

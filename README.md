@@ -48,7 +48,14 @@ on the release 1.3 rebuild of 2026-12-26 and 27 (commit 8667a99):
   alignment pass on the ECO's netlists. The clock slew check fails as on
   release 1.3, and the flat slew check finds 10 pins over (19 on release
   1.3), both listed in `signoff/pending`.
-- No whole `make signoff` with the ECO from a clean checkout has been run.
+- A whole `make signoff` from a clean clone of commit fa36845 started at
+  13:40 UTC on 2026-12-27 (`runs/eco_counter_clear.rst`, section Whole run).
+  By 18:38 it had rebuilt release 1.3 with its figures to the digit (partition
+  SIGNOFF PASS, 25 passed; top SIGNOFF PASS, 28 passed), signed off the ECO
+  partition (SIGNOFF PASS, 27 passed, the figures above; `--release` beside
+  the run: SIGNOFF PASS, 28 passed) and repaired the ECO top as above (9
+  buffers, setup +79.1 ps, hold +7.4 ps). The ECO top's sign-off, the checks
+  and the hand-off were still running when this was written.
 
 Release 1.3 is declared at commit 9516b5a: one clean-checkout `make signoff`
 (of commit b9742f5, brought forward to 9516b5a at the start of the top's
