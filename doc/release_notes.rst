@@ -1,14 +1,17 @@
-Alkanet-LECC release 1.4 (in progress)
-======================================
+Alkanet-LECC release 1.4
+========================
 
-Release 1.4 is the counter-clear ECO on release 1.3. It is not signed off.
-The partition with the ECO gives SIGNOFF PASS (27 passed,
-``signoff/lecc_chan_counter_clear.toml``, from commit 4560d42). The top with
-it was repaired, and its whole sign-off passed 27 checks and failed two
-(``levels``, because the copy lacked the partition's sign-off, and the goal on
-rerouted nets), which a partial run then passed
-(``runs/eco_counter_clear.rst``). A whole ``make signoff`` with the ECO has
-not been run.
+Release 1.4 is the counter-clear ECO on release 1.3, signed off at both
+levels by one ``make signoff`` from a clean checkout of commit fa36845 (13:40
+to 20:06 UTC on 2026-12-27), which rebuilt release 1.3 from the RTL with its
+figures to the digit and then made and signed off the ECO on its databases:
+the partition with the ECO gives SIGNOFF PASS (27 passed; 28 under
+``--release``), the top with it SIGNOFF PASS (29 passed; 30 under
+``--release``). The later commits change only the priorities of the run's
+parts (commit 9bf4023, which the run had by hand) and the documents. The run
+is recorded in ``runs/eco_counter_clear.rst`` (section Whole run). Two items
+of the project's own checks fail, as on release 1.3's rebuild: clock slew and
+flat slew (``signoff/pending``; integration notes, known limits).
 
 Changes against release 1.3
 ---------------------------

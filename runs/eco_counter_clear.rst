@@ -344,8 +344,8 @@ ratio of rerouted to touched nets, and the target is now 400. A run of the
 three checks with the partition's sign-off linked into the copy and the new
 target (``--only frozen,levels,goals``, 12:34 UTC) passed ``frozen`` and
 ``levels`` and every ECO goal (the locked limits' goals need figures of
-checks that this run left out). The top with the ECO is therefore not signed
-off by a whole run.
+checks that this run left out). That run signed off nothing; the top with the
+ECO was signed off by the whole run below (section Whole run).
 
 .. list-table:: Top, release 1.3 against the ECO (sign-off figures)
    :header-rows: 1
@@ -502,31 +502,86 @@ thread count is fixed, so the results do not depend on it.
    * - top ECO stage (``flow/eco/top.sh``)
      - 17:48 to 18:38
      - 18 slew misses (9 pins in two modes), 9 BUFx4f added, 14 fill cells
-       added and 10 removed; detailed route 49 min; setup +79.1 ps, hold
+       added and 10 removed; the repair session with its detailed route 36 min
+       (870 violations to none in 7 passes); setup +79.1 ps, hold
        +7.4 ps, no slew miss
-   * - ECO top sign-off, the project's checks and the hand-off on the ECO's
-       databases; release checks and hand-off
-     - from 18:38
-     - running at the time of this record
+   * - ECO top sign-off (``signoff/lecc_top_counter_clear.toml --record``)
+     - 18:38 to 19:05
+     - **SIGNOFF PASS**, 29 passed; setup +79.1 ps, hold +7.4 ps, worst slew
+       306.8 ps at ``_15318_/B``, clock slew 35.6 ps, IR 1.42% (estimate),
+       98.5 mW with the ECO's partitions (estimate); frozen 6 of 6; goals 9
+       cells added (at most 30), none removed or moved, 381 nets rerouted (at
+       most 400)
+   * - release checks: scan flush, four-state reset run, divider alignment,
+       feed points, own checks, top views, hand-off and read-back
+     - 17:48 to 19:57
+     - scan flush of all 36 chains, four-state reset run, divider alignment
+       and feed points pass; own checks 120 of 131 items pass, and the 11
+       that fail are the ``signoff/pending`` rows: clock slew (7 items, worst
+       92.9 ps slow) and flat slew (19 pins slow, 5 fast); release 1.3's hand-off built and read
+       back, 72 of 72 items
+   * - ECO checks: scan flush, four-state reset run, divider alignment, own
+       checks, hand-off of release 1.4 and read-back
+     - 18:38 to 20:06
+     - scan flush, four-state reset run and divider alignment pass; own
+       checks 120 of 131 items pass (flat setup +62.4 ps slow, hold +0.9 ps
+       fast in both modes; insertion 533.0, 565.0 and 548.9 ps; skew 80.5 ps),
+       and the 11 that fail are the ``signoff/pending`` rows: clock slew
+       (7 items, worst 92.9 ps) and flat slew (10 pins slow, 3 fast); the
+       hand-off of release 1.4 built and read back, ``handoff readback:
+       PASS``, 72 of 72 items
+
+``make signoff`` ended at 20:06 with exit status 2, 6 hours and 25 minutes
+after it started: the target fails because the project's own checks fail
+the two ``signoff/pending`` rows on both releases' databases, and every other
+part passed. The hand-off manifests name ``fa36845672d5-dirty``: the run's
+own ``--record`` had rewritten ``runs/signoff.csv`` when the top's stage
+made the ECO's copy again, and no other file differed from the commit.
+
+Beside the run, on the 4 cores it left free, ``signoff run ... --release``
+judged both of the ECO's configurations in the run's copy: the partition
+(16:02 to 16:36) **SIGNOFF PASS** under ``--release``, 28 passed, and the top
+(18:39 to 19:43) **SIGNOFF PASS** under ``--release``, 30 passed. Release 1.3's configurations were not run under
+``--release`` again: their release verdicts stand in ``runs/release_1_3.rst``,
+and the whole run gave their figures to the digit.
+
+The slacks, slews and ECO counts of the run's four sign-offs equal those
+recorded above from the stage-by-stage runs of the previous days: the
+partition's 17 added and 4 removed cells and 81 rerouted nets, the top's 9
+buffers and 381 rerouted nets, and every slack. The top's IR drop reads 1.42%
+against 1.41% there, and its power now counts the partitions. The run took 6 h 25 min against release 1.3's 5 h 16 min
+alone; the top's flow (2 h 49 min) and the top's ECO (50 min) make its
+longest path, the partition's ECO and sign-off (48 min) ran beside the
+top's flow, and the checks after the top's ECO took 1 h 28 min, the
+last 25 minutes of it the hand-off and its read-back.
+
+.. image:: eco_counter_clear.png
+   :alt: lecc_top with the counter-clear ECO, cells and clock wiring
+
+``runs/eco_counter_clear.png`` shows the ECO's final top of this run with its
+clock wiring, drawn by ``scripts/layout_image.tcl`` at 0.48 um a pixel and
+reduced to 16 colours by ImageMagick ``convert``.
 
 Still open
 ----------
 
-* The whole ``make signoff`` of fa36845 (section Whole run) had not ended
-  when this record was written: the ECO top's sign-off, the project's checks
-  on both releases' databases and the hand-off were still running.
-* The top's whole sign-off failed ``levels`` and ``goals``, which only a
-  partial run has since passed. Its power figure leaves out the partitions.
-* The partition's whole sign-off (27 passed) is from commit 4560d42, with
-  the test before its pair and saturation cases. The extended test passed
-  ``--only coverage`` at both levels.
+* The whole run took 6 h 25 min, over the six hours aimed at, though it fits
+  a working session. Its longest path is the top's flow (2 h 49 min, release
+  1.3's scripts, which the ECO leaves as they are), the top's ECO (50 min,
+  36 of them the repair with its detailed route) and the checks and hand-off after it
+  (1 h 28 min, one after another).
+* The stage-by-stage runs of the previous days failed on the way (the top's
+  ``levels`` and ``goals``, the cell check, the manifest), as the sections
+  above say; the whole run of fa36845 passed every sign-off, and its figures
+  replace theirs in the README.
 * The clock slew check and the new flat slew check of the project's own
   checks fail on release 1.3 and on the ECO (``signoff/pending``). The top's
   ECO repairs only what the partition's views show: read flat, three
   ``scan_mode`` input buffers and seven top gates on partition outputs stay
   over 320 ps.
-* The top's detailed route after a repair takes about an hour at 8 threads
-  and 15 GB, whatever the size of the change, and needs five passes to clear
+* The top's repair session with its detailed route takes 36 to 55 minutes
+  at 8 threads and about 16 GB (the process's resident size seen in the
+  whole run), whatever the size of the change, and needs five passes to clear
   the spacing between clock wires and supply rails. The list of changed cells
   in ``eco_cells.txt`` leaves out the slew stage's flavour swaps. The ECO's
   timing sessions read the flow's extraction, not sign-off's.

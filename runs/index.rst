@@ -302,21 +302,21 @@ slack (all modes and corners, extracted parasitics) and its DRC count.
      - 0
      - 0
      - 3,514 (routed, own logic)
-   * - ``lecc_chan`` ECO counter clear
-     - 4560d42
-     - release 1.3 rebuild's routed database, cones copied in, routed, whole sign-off
+   * - ``lecc_chan`` release 1.4 (ECO counter clear)
+     - fa36845
+     - clean checkout, release 1.3's routed database rebuilt, cones copied in, routed, whole sign-off (recorded)
      - +26.0 (sign-off)
      - 0
      - +6.5 (sign-off, fast)
      - 0
      - 0
      - 5,426 (routed)
-   * - ``lecc_top`` ECO counter clear
-     - b54b2ab
-     - release 1.3 rebuild's routed top on the ECO partition's views, 9 slew buffers, routed, whole sign-off
-     - +79.1 (stage)
+   * - ``lecc_top`` release 1.4 (ECO counter clear)
+     - fa36845
+     - clean checkout, release 1.3's routed top rebuilt, timed on the ECO partition's views, 9 slew buffers, routed, whole sign-off (recorded)
+     - +79.1 (sign-off)
      - 0
-     - +7.4 (stage, fast)
+     - +7.4 (sign-off, fast)
      - 0
      - 0
      - 3,514 + 9 buffers (routed, own logic)
@@ -347,4 +347,4 @@ Records:
 - ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
 - ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.
-- ``eco_counter_clear.rst``: the counter-clear ECO on release 1.3's routed databases, its estimate, test, the stages of both levels and their sign-off, and the review of release 1.3.
+- ``eco_counter_clear.rst``: release 1.4, the counter-clear ECO on release 1.3's routed databases: its estimate, test, the stages of both levels and their sign-off, the review of release 1.3, and one ``make signoff`` from a clean checkout that rebuilt release 1.3 and signed off both levels of the ECO.

@@ -42,3 +42,18 @@ lecc_chan_counter_clear,setup_slack_ns,0.026029
 lecc_chan_counter_clear,synth_cells,26052
 lecc_chan_counter_clear,timed_endpoints,34536
 lecc_chan_counter_clear,wire_length_um,243541
+lecc_top_counter_clear,bench_channel_gbps,136.53
+lecc_top_counter_clear,bench_read_latency_cycles,5
+lecc_top_counter_clear,cell_area_um2,3515.02
+lecc_top_counter_clear,core_area_um2,109847
+lecc_top_counter_clear,die_area_um2,112908
+lecc_top_counter_clear,excepted_endpoints,16
+lecc_top_counter_clear,exceptions,7
+lecc_top_counter_clear,hold_slack_ns,0.007412
+lecc_top_counter_clear,max_delays_ns,0.9375
+lecc_top_counter_clear,period_ns,0.9375
+lecc_top_counter_clear,power_mw,98.4632
+lecc_top_counter_clear,setup_slack_ns,0.07907
+lecc_top_counter_clear,synth_cells,13289
+lecc_top_counter_clear,timed_endpoints,32224
+lecc_top_counter_clear,wire_length_um,631235

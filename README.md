@@ -11,51 +11,51 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
-Release 1.4, the counter-clear ECO, is in progress and is not signed off. It
-changes one behaviour (interface specification, section Counters): an error
-at the clk_dfi edge that clears a channel's counters is now counted after the
-clear, where release 1.3 lost it. The change is made as an ECO on release
-1.3's routed databases: the released RTL and flow scripts are unchanged (`make
-signoff-1.3` rebuilds and signs off release 1.3 alone), the RTL, model and
-bench changes are `eco/counter_clear.patch`, which `make` applies to a copy of
-the repository, and `flow/eco.mk` runs the ECO's stages and sign-off there.
-Its record is `runs/eco_counter_clear.rst`. So far, each level's ECO was run
-on the release 1.3 rebuild of 2026-12-26 and 27 (commit 8667a99):
+Release 1.4, the counter-clear ECO, is signed off at both levels by one
+clean-checkout `make signoff` of commit fa36845 (13:40 to 20:06 UTC on
+2026-12-27), recorded in `runs/eco_counter_clear.rst` (section Whole run) with
+release notes in `doc/release_notes.rst`. It changes one behaviour (interface
+specification, section Counters): an error at the clk_dfi edge that clears a
+channel's counters is now counted after the clear, where release 1.3 lost it.
+The change is made as an ECO on release 1.3's routed databases: the released
+RTL and flow scripts are unchanged (`make signoff-1.3` rebuilds and signs off
+release 1.3 alone), the RTL, model and bench changes are
+`eco/counter_clear.patch`, which `make` applies to a copy of the repository,
+and `flow/eco.mk` runs the ECO's stages and sign-off there. The run rebuilt
+release 1.3 from the RTL and then made the ECO on its databases:
 
-- `lecc_chan` with the ECO (`make chan-eco-counter-clear`): **SIGNOFF PASS**,
-  27 passed (`signoff/lecc_chan_counter_clear.toml`, 03:29 to 04:04 UTC on
-  2026-12-27, from commit 4560d42, with the test before its pair and
-  saturation cases). 17 cells added, 4 removed, none moved, 81 nets
+- release 1.3 again, to the digit: `lecc_chan` **SIGNOFF PASS**, 25 passed
+  (setup +30.8 ps, hold +6.5 ps); `lecc_top` **SIGNOFF PASS**, 28 passed
+  (setup +79.3 ps, hold +7.2 ps).
+- `lecc_chan` with the ECO (`signoff/lecc_chan_counter_clear.toml`):
+  **SIGNOFF PASS**, 27 passed, and SIGNOFF PASS under `--release` (28
+  passed, beside the run). 17 cells added, 4 removed, none moved, 81 nets
   rerouted; setup +26.0 ps, hold +6.5 ps (fast), 9.42 mW.
-- `lecc_top` with the ECO's partition (`make top-eco-counter-clear`): the
-  partition's characterized views leave 9 top pins over the 320 ps slew limit
-  behind partition outputs (`ctl_rd_grant` of every channel, up to 394.0 ps),
-  which release 1.3's `write_timing_model` views hid. The top's ECO adds a
-  buffer after each of the 9 drivers; setup +79.1 ps, hold +7.4 ps (fast),
-  no pin over its slew limit in the stage's timing. Its whole sign-off
-  (`signoff/lecc_top_counter_clear.toml`, 11:28 to 12:31 UTC on 2026-12-27,
-  scripts of commit b54b2ab) passed 27 checks, among them frozen, slack,
-  electrical (worst slew 306.8 ps), DRC and LVS, and failed `levels` and
-  `goals`: the copy lacked the partition's own sign-off, and 381 nets were
-  rerouted against a first target of 100. With the partition's sign-off in the
-  copy and a target of 400, both pass (`--only frozen,levels,goals`), so the
-  top with the ECO is not yet signed off by a whole run.
-- The project's own checks on the ECO's final databases (11:18 UTC
-  onwards): flat timing at both corners and modes passes (slow func setup
-  +62.4 ps, fast hold +0.9 ps in both modes, release 1.3: +0.5 ps), as do
-  insertion (533.0, 565.0 and 548.9 ps), skew (80.5 ps across the hierarchy)
-  and the crossing flops. Scan flush, the four-state reset run and the divider
-  alignment pass on the ECO's netlists. The clock slew check fails as on
-  release 1.3, and the flat slew check finds 10 pins over (19 on release
-  1.3), both listed in `signoff/pending`.
-- A whole `make signoff` from a clean clone of commit fa36845 started at
-  13:40 UTC on 2026-12-27 (`runs/eco_counter_clear.rst`, section Whole run).
-  By 18:38 it had rebuilt release 1.3 with its figures to the digit (partition
-  SIGNOFF PASS, 25 passed; top SIGNOFF PASS, 28 passed), signed off the ECO
-  partition (SIGNOFF PASS, 27 passed, the figures above; `--release` beside
-  the run: SIGNOFF PASS, 28 passed) and repaired the ECO top as above (9
-  buffers, setup +79.1 ps, hold +7.4 ps). The ECO top's sign-off, the checks
-  and the hand-off were still running when this was written.
+- `lecc_top` with the ECO's partition (`signoff/lecc_top_counter_clear.toml`):
+  **SIGNOFF PASS**, 29 passed, and SIGNOFF PASS under `--release` (30
+  passed, beside the run).
+  The partition's characterized views leave 9 top pins over the 320 ps slew
+  limit behind partition outputs (`ctl_rd_grant` of every channel, up to
+  394.0 ps), which release 1.3's `write_timing_model` views hid; the top's
+  ECO adds a buffer after each of the 9 drivers. 9 cells added (with 14 fill
+  cells, 10 fill cells removed), none moved, 381 nets rerouted; setup
+  +79.1 ps, hold +7.4 ps (fast), worst slew 306.8 ps, IR 1.42% (estimate),
+  98.5 mW (estimate).
+- The project's own checks on the ECO's final databases: 120 of 131 items
+  pass, among them flat timing at both corners and modes (slow func setup
+  +62.4 ps, fast hold +0.9 ps in both modes; release 1.3: +0.5 ps),
+  insertion (533.0, 565.0 and 548.9 ps), skew (80.5 ps across the
+  hierarchy), the crossing flops, SLVT share, utilization and channels. The
+  11 that fail are clock slew (7 items) and flat slew (4 items: 10 pins
+  slow, 3 fast), both listed in `signoff/pending`; release 1.3's rebuild in
+  the same run fails the same 11 (19 pins slow). Scan flush, the four-state
+  reset run and the divider alignment pass on the ECO's netlists.
+- The hand-off of release 1.4 (both levels' views from the ECO's databases)
+  was built and read back: `handoff readback: PASS`, 72 of 72 items, as for
+  release 1.3's hand-off in the same run.
+- `make signoff` took 6 h 25 min and ended with exit status 2, because the
+  project's own checks fail the two pending rows on both releases' databases;
+  every other part passed.
 
 Release 1.3 is declared at commit 9516b5a: one clean-checkout `make signoff`
 (of commit b9742f5, brought forward to 9516b5a at the start of the top's
@@ -104,7 +104,7 @@ RTL freeze was declared at commit 7aeeb33. Commit c93b7c9 moved the error
 log's copies of the event registers to `clk_reg`, because route 3's sign-off
 missed setup on the log's store path by 115.2 ps.
 
-![lecc_top of release 1.3 with its clock wiring](runs/release_1_3.png)
+![lecc_top of release 1.4 (the counter-clear ECO) with its clock wiring](runs/eco_counter_clear.png)
 
 ## Targets and results
 
@@ -145,12 +145,12 @@ estimate.
 | flat timing across the hierarchy | met | met: slow corner func setup +62.7 ps, hold +22.9 ps (func), +12.8 ps (shift); fast corner hold +0.5 ps in both modes (release 1.2: +1.4 ps) | same run |
 | static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.3, `lecc_top` whole sign-off |
 | scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.3, `make scan-flush`, `make xprop`, `make alignment` |
-| ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | counter-clear ECO, `lecc_chan_counter_clear` whole sign-off at 4560d42 (frozen) |
+| ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | release 1.4, `lecc_chan_counter_clear` whole sign-off in the whole run of fa36845 (frozen) |
 | ECO, partition: nets rerouted | at most 100 (first target 40) | 81 | same run |
 | ECO, partition: setup and hold at sign-off | met | setup +26.0 ps (channel gate enable through `cnt_clear`, 30.7 ps before); hold +6.5 ps (fast) | same run |
-| ECO, top: cells added, removed, moved; nets rerouted | at most 30, 15, 0; at most 400 (first targets 0, and 100 nets) | 9 buffers and 14 fill cells; 10 fill cells; 0; 381 | counter-clear ECO, `lecc_top_counter_clear` whole sign-off (scripts of b54b2ab), frozen check |
-| ECO, top: setup, hold and slew at sign-off | met, 320 ps | setup +79.1 ps; hold +7.4 ps (fast); worst slew 306.8 ps on the partition's characterized views (release 1.3's top: 394.0 ps on them) | same run |
-| ECO, flat timing and checks on the ECO's databases | met | setup +62.4 ps (slow), hold +0.9 ps (fast, both modes); insertion 533.0, 565.0, 548.9 ps; skew 80.5 ps; hand-off read-back 72 of 72; clock slew 92.9 ps and 10 pins over the flat slew limit (pending) | counter-clear ECO, own checks, scan flush, xprop, alignment and hand-off in the copy |
+| ECO, top: cells added, removed, moved; nets rerouted | at most 30, 15, 0; at most 400 (first targets 0, and 100 nets) | 9 buffers (and 14 fill cells); none (10 fill cells); 0; 381 | release 1.4, `lecc_top_counter_clear` whole sign-off in the whole run of fa36845, frozen check |
+| ECO, top: setup, hold and slew at sign-off | met, 320 ps | setup +79.1 ps; hold +7.4 ps (fast); worst slew 306.8 ps on the partition's characterized views (release 1.3's top: 394.0 ps on them); IR 1.42% (estimate); 98.5 mW (estimate); SIGNOFF PASS | same run |
+| ECO, flat timing and checks on the ECO's databases | met | setup +62.4 ps (slow), hold +0.9 ps (fast, both modes); insertion 533.0, 565.0, 548.9 ps; skew 80.5 ps; hand-off read-back 72 of 72; clock slew 92.9 ps and 10 pins over the flat slew limit (pending) | release 1.4, `make eco-final-checks` in the whole run of fa36845 |
 | hand-off views read back against the routed levels | pass | 72 of 72 items; latest and earliest arrivals within 2.2 ps (partition) and 2.6 ps (top) at 10 and 40 fF | release 1.3, `make handoff-check` |
 
 The window depth is 44, the value whose trial synthesis came nearest the
