@@ -10,7 +10,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
 	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco chan-eco \
-	signoff-chan-only top-route-only signoff-top-only final-checks signoff-1.3
+	signoff-chan-only top-route-only signoff-top-only final-checks
 
 all: top-route
 
@@ -34,12 +34,13 @@ model:
 # bench on the RTL, at both levels
 bench: bench-top bench-chan
 
-# the SRAM's typical view scaled to 1.5 mW at full rate, read by the top's sign-off
+# the SRAM's typical view with its internal energy and leakage set to zero, read by the top's sign-off,
+# which counts each SRAM at 1.5 mW as macro power (signoff/lecc_top.toml, [power])
 SRAM_KIT_VIEW = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SRAM_VIEW = build/power/fakeregfile_128x64.lib
 $(SRAM_VIEW): scripts/scale_sram_power.py $(SRAM_KIT_VIEW)
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/scale_sram_power.py $(SRAM_KIT_VIEW) $@
+	$(PYTHON) scripts/scale_sram_power.py --target-mw 0 $(SRAM_KIT_VIEW) $@
 
 # the feed points in the top's sign-off must match their generator
 feed-points:
@@ -172,21 +173,14 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-# Whole sign-off from the RTL, release 1.3 and then its ECO (flow/eco.mk), in three steps: the partition
-# and its views; the partition's sign-off and ECO beside the top's flow; the top's sign-off and ECO beside
-# the checks on the final databases. Each step goes on past a failed part (-k) and the target fails if
-# any part failed. The parts off the run's longest path (the top's flow, then the top's ECO with its
-# sign-off and checks) run at a lower priority (OFF_PATH), so that they take only the cores that path
-# leaves idle; the results are the same, since every tool's thread count is fixed.
+# Whole sign-off from the RTL in three steps: the partition and its views; the partition's sign-off beside
+# the top's flow; the top's sign-off beside the checks on the final databases. Each step goes on past a
+# failed part (-k) and the target fails if any part failed. The partition's sign-off runs at a lower
+# priority (OFF_PATH), so that it takes only the cores that the top's flow leaves idle; the results are the
+# same, since every tool's thread count is fixed.
 signoff:
 	$(MAKE) chan-views
-	rc=0; $(MAKE) -j 3 -k signoff-chan-only top-route-only eco-chan-all OFF_PATH='nice -n 10' || rc=1; \
-	  $(MAKE) -j 3 -k signoff-top-only final-checks eco-top-all OFF_PATH='nice -n 10' || rc=1; exit $$rc
-
-# release 1.3 alone, without the ECO
-signoff-1.3:
-	$(MAKE) chan-views
-	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only || rc=1; \
+	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only OFF_PATH='nice -n 10' || rc=1; \
 	  $(MAKE) -j 2 -k signoff-top-only final-checks || rc=1; exit $$rc
 
 # the whole sign-off runs write their figures into runs/signoff.csv
@@ -218,7 +212,7 @@ ci: ci-checks ci-bench ci-flow
 
 ci-checks: tables test-model docs
 
-ci-bench: bench-top bench-chan depths eco-bench
+ci-bench: bench-top bench-chan depths
 	$(MAKE) -j 1 mutants
 
 # partition through global placement with its gate checks, its views, the top's
@@ -257,4 +251,3 @@ chan-views-only:
 clean:
 	rm -rf $(BUILD)/flow-chan $(BUILD)/flow-top $(BUILD)/signoff-* $(BUILD)/eco-*
 include flow/handoff.mk
-include flow/eco.mk

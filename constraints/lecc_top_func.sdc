@@ -58,6 +58,12 @@ set_input_delay {*}$dfi_clock -min 0 $dfi_inputs
 set_output_delay {*}$dfi_clock -max 330 $dfi_outputs
 set_output_delay {*}$dfi_clock -min 0 $dfi_outputs
 
+# the divided clocks' phase, north edge: registered on clk_dfi and sampled by the SoC on clk_dfi, which
+# lines up its own clk_ctl and clk_reg with the edges that it marks; the PHY ports' budget
+set phase_outputs [get_ports clk_phase*]
+set_output_delay {*}$dfi_clock -max 330 $phase_outputs
+set_output_delay {*}$dfi_clock -min 0 $phase_outputs
+
 # register port, west edge
 set reg_inputs [get_ports -filter "direction == input" reg_*]
 set reg_outputs [get_ports -filter "direction == output" reg_*]

@@ -39,7 +39,7 @@ set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 # functional ports
 # they carry no data in shift and get the scan ports' budget, so that every endpoint stays constrained
 set quiet_inputs [get_ports -filter "direction == input" {ctl_* dfi_* reg_*}]
-set quiet_outputs [get_ports -filter "direction == output" {ctl_* dfi_* reg_*}]
+set quiet_outputs [get_ports -filter "direction == output" {ctl_* dfi_* reg_* clk_phase*}]
 set_input_delay {*}$scan_clock -max 2000 $quiet_inputs
 set_input_delay {*}$scan_clock -min 0 $quiet_inputs
 set_output_delay {*}$scan_clock -max 2000 $quiet_outputs

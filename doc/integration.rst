@@ -16,12 +16,16 @@ controller core and the register master must run their own ``clk_ctl`` and
 ``clk_reg`` on the same clk_dfi edges as the block's, and the PHY slices and
 the controller core are built to the block's insertion delay.
 
-The divider's phase is set only by a full reset. Counting as edge 1 the first
-clk_dfi edge that samples ``rst_dfi_n`` high, the phase is loaded at edge 3.
-``clk_ctl`` then next rises at edge 5 and every second edge after it, and
-``clk_reg`` at edge 7 and every fourth edge after it. A reset of one domain
-alone keeps the phase. After scan shift, a full reset is needed before
-traffic.
+The divider's phase is set only by a full reset, and a reset of one domain
+alone keeps it. After scan shift, a full reset is needed before traffic. The
+block gives its phase at the port ``clk_phase``, timed against ``clk_dfi``
+(interface specification, section Ports). Bit 0 is high in each clk_dfi cycle
+that ends on a ``clk_ctl`` edge, and bit 1 in each that ends on a ``clk_reg``
+edge. The SoC samples both bits on ``clk_dfi`` and lines up its own
+``clk_ctl`` and ``clk_reg`` with them, for example by loading its divider from
+them, before it releases ``rst_ctl_n`` and ``rst_reg_n`` or starts traffic on
+a port of either clock. A full reset moves the phase, so the SoC must line up
+again after each one.
 
 Resets
 ------
@@ -38,7 +42,7 @@ given in the specification, section Resets.
      - Release
    * - ``rst_dfi_n``
      - 16 clk_dfi cycles
-     - asynchronous when alone, synchronous to ``clk_dfi`` in a full reset
+     - asynchronous
    * - ``rst_ctl_n``
      - 16 clk_dfi cycles
      - asynchronous
@@ -49,9 +53,8 @@ given in the specification, section Resets.
      - all three for 32 clk_dfi cycles
      - ``rst_dfi_n`` first or together with the other two
 
-In a full reset, ``rst_dfi_n`` must meet setup and hold at the first stage of
-its synchroniser, so that edge 1 is known. ``rst_ctl_n`` and ``rst_reg_n`` must
-be released no earlier than ``rst_dfi_n``, and together with it is fine. The
+In a full reset, ``rst_ctl_n`` and ``rst_reg_n`` must be released no earlier
+than ``rst_dfi_n``, and together with it is fine. The
 phase load samples them on clk_dfi and is skipped if either is released first
 (interface specification, section Resets at the ports). A channel reset must be
 released only when the PHY will return no further read burst for reads granted
@@ -90,6 +93,11 @@ drives 10 fF.
      - ``clk_reg``
      - 1,875 ps in and out
      - 50%
+   * - ``clk_phase``
+     - north
+     - ``clk_dfi``
+     - 330 ps out
+     - 35%
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - west
      - ``clk_dfi``
@@ -120,7 +128,7 @@ drives 10 fF.
      - ``clk_scan``
      - 2,000 ps in and out
      - 20%
-   * - ``ctl_*``, ``dfi_*``, ``reg_*``
+   * - ``ctl_*``, ``dfi_*``, ``reg_*``, ``clk_phase``
      - north, south, west
      - ``clk_scan``
      - 2,000 ps in and out
@@ -395,9 +403,9 @@ registers and every ``ctl_`` output is launched only from them, and the
 The block launches and samples these ports only on its ``clk_ctl`` and
 ``clk_reg`` edges, which are every second and every fourth ``clk_dfi`` edge.
 The SoC must create its own ``clk_ctl`` and ``clk_reg`` from ``clk_dfi``,
-rising with it on those edges (``-edges {1 2 5}`` and ``-edges {1 2 9}``, as in
-the block's constraints), and must time the ports with the following
-multicycles.
+rising with it on the edges that ``clk_phase`` marks (``-edges {1 2 5}`` and
+``-edges {1 2 9}``, as in the block's constraints), and must time the ports
+with the following multicycles.
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +450,10 @@ transfer has a whole period of the divided clock (1,875 ps and 3,750 ps)
 between the launching and the sampling edge, and its hold is checked at the
 launching edge. Without them the SoC would time these ports over one
 ``clk_dfi`` period. They hold only while the SoC's divided clocks rise on the
-same ``clk_dfi`` edges as the block's. The block's phase is fixed by the full
-reset (``clk_ctl`` rises at edge 5 and ``clk_reg`` at edge 7, section Clocks),
-and the SoC must start its own divided clocks on those edges. ``make
-alignment`` is the simulation of the final netlists that shows ``clk_ctl`` and
-``clk_reg`` rising with ``clk_dfi`` after reset and after return from scan
+same ``clk_dfi`` edges as the block's, which the SoC sees at ``clk_phase``
+(section Clocks). ``make alignment`` is the simulation of the final netlists
+that shows ``clk_ctl`` and ``clk_reg`` rising with ``clk_dfi``, and
+``clk_phase`` marking those edges, after reset and after return from scan
 shift.
 
 Like every arc of the views, these arcs leave out the constraints' timing

@@ -203,6 +203,18 @@ Clock, reset and test
      - out
      - 36
      - chain outputs, same order
+   * - ``clk_phase``
+     - out
+     - 2
+     - phase of the divided clocks, on ``clk_dfi``
+
+``clk_phase`` is launched at every clk_dfi edge. Bit 0 is high in each clk_dfi
+cycle that ends on a rising edge of ``clk_ctl``, and bit 1 in each that ends on
+a rising edge of ``clk_reg``, so bit 1 is high only with bit 0. Both bits
+follow the divider through every reset, from the cycle after a phase load on.
+The SoC samples them on ``clk_dfi`` and runs its own ``clk_ctl`` and
+``clk_reg`` on the edges that they mark. In shift mode the two registers are
+part of a scan chain.
 
 Handshakes
 ----------
@@ -398,9 +410,8 @@ A counter read returns the count at the clk_reg edge that samples ``reg_req``,
 so every increment at an earlier clk_dfi edge is included and none at that edge
 or later. A write to CNT_CE(c) or CNT_UE(c) clears all four counters of
 channel c at the second clk_dfi edge after the edge that samples the request.
-In release 1.3 an increment at that edge is lost. In release 1.4 (the
-counter-clear ECO) it is counted after the clear, so each counter that steps at
-that edge holds 1 after it and the others hold 0.
+An increment at that edge is counted after the clear, so each counter that
+steps at that edge holds 1 after it and the others hold 0.
 
 Busy and WLAT
 ~~~~~~~~~~~~~
@@ -486,8 +497,7 @@ Where requests meet
      - The count as it stands at the edge that samples ``reg_req``, as
        given under Counters.
    * - Counter clear and counter update at one clk_dfi edge
-     - Release 1.3: the clear wins. Release 1.4: the update is counted after
-       the clear, as given under Counters.
+     - The update is counted after the clear, as given under Counters.
    * - STATUS bit set and its W1C write at one edge
      - The bit stays set.
    * - Error event entering the log and LOG_POP at one edge

@@ -632,8 +632,8 @@ rotates the requests so that the channel after the last one taken comes first,
 and a priority encoder then picks the first full copy. The take goes back to the
 retry unit through a clk_dfi register there, so that no logic follows the long
 wire. The counters count every error, while the log records what it can take.
-In release 1.3 an error at the edge that clears a channel's counters is lost;
-release 1.4, the counter-clear ECO, counts it after the clear.
+An error at the edge that clears a channel's counters is counted after the
+clear.
 The register view and the timing of takes and drops are in the interface
 specification, sections Registers and Error log.
 
@@ -711,6 +711,11 @@ at edge 7 and then at every fourth edge. The load can
 only lengthen one cycle of each divided clock, never shorten one. A reset of
 one domain alone leaves the phase as it was. After scan shift a full reset is
 needed before traffic.
+
+The port ``clk_phase`` gives the SoC the phase. Two registers on the
+``clk_dfi`` tree take the counter's next value at every
+edge (0 when the phase loads) and hold whether the next edge is a ``clk_ctl``
+edge (bit 0) and a ``clk_reg`` edge (bit 1).
 
 Distribution
 ~~~~~~~~~~~~
@@ -1196,11 +1201,13 @@ The static IR-drop limit of 3% per rail is shared out as 1.5% at the top and
 enters from the SoC grid at feed points on M7, which are given to sign-off as
 power sources.
 
-Each SRAM is counted at 1.5 mW at full rate, 36 mW for the 24. The kit's view
-gives about 5.9 mW (1.345 pJ per clock edge on two clock pins, plus leakage),
-so the flow makes a run-time copy of the view, outside the repository, with its
-internal energy scaled to 1.5 mW at full rate. Power and IR figures that rest
-on this copy, which is a single typical view, are estimates.
+Each SRAM is counted at 1.5 mW at full rate, 36 mW for the 24, whatever the
+workload. The top's sign-off adds 1.5 mW to each SRAM instance as macro power
+and reads a run-time copy of the kit's view, outside the repository, with its
+internal energy and leakage set to zero (the kit's view gives about 5.9 mW at
+full rate, 1.345 pJ per clock edge on two clock pins, plus leakage). Power and
+IR figures that rest on this copy, which is a single typical view, are
+estimates.
 
 Scan
 ----

@@ -152,9 +152,10 @@ class LaneCounters:
             elif kind == UNCORRECTABLE:
                 self.uncorrectable[lane] = min(self.uncorrectable[lane] + 1, COUNT_MAX)
 
-    def clear(self):
+    def clear(self, classes_at_clear=()):
         self.corrected = [0, 0]
         self.uncorrectable = [0, 0]
+        self.update(classes_at_clear)
 
     def register_ce(self):
         return self.corrected[0] | (self.corrected[1] << 16)
@@ -395,7 +396,7 @@ class Registers:
             return counters.register_ue() if addr & 4 else counters.register_ce()
         return 0
 
-    def write(self, addr, value, busy=0, sequencers_idle=True):
+    def write(self, addr, value, busy=0, sequencers_idle=True, classes_at_clear=()):
         if addr == 0x0004:
             if busy == 0 and sequencers_idle and WLAT_MIN <= (value & 0xFF) <= 2 * WINDOW_DEPTH:
                 self.wlat = value & 0xFF
@@ -410,4 +411,4 @@ class Registers:
             if self.log:
                 self.log.pop(0)
         elif 0x0100 <= addr < 0x0100 + 8 * CHANNELS:
-            self.channel_counters[(addr - 0x0100) // 8].clear()
+            self.channel_counters[(addr - 0x0100) // 8].clear(classes_at_clear)

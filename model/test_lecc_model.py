@@ -213,6 +213,43 @@ def test_counters_saturate_and_clear():
     assert counters.register_ce() == 0 and counters.register_ue() == 0
 
 
+# a burst read at the clearing edge, one per counter (CE lane 0, CE lane 1, UE lane 0, UE lane 1), then
+# bursts that step two counters
+@pytest.mark.parametrize("classes, ce, ue", [
+    ([m.CORRECTED, m.CLEAN], 1, 0),
+    ([m.CLEAN, m.CORRECTED], 1 << 16, 0),
+    ([m.UNCORRECTABLE, m.CLEAN], 0, 1),
+    ([m.CLEAN, m.UNCORRECTABLE], 0, 1 << 16),
+    ([m.CORRECTED, m.CORRECTED], 1 | (1 << 16), 0),
+    ([m.CORRECTED, m.UNCORRECTABLE], 1, 1 << 16),
+    ([m.UNCORRECTABLE, m.CORRECTED], 1 << 16, 1),
+    ([m.UNCORRECTABLE, m.UNCORRECTABLE], 0, 1 | (1 << 16)),
+])
+def test_clear_counts_an_increment_at_its_edge(classes, ce, ue):
+    registers = m.Registers()
+    counters = registers.channel_counters[5]
+    for kinds in ([m.CORRECTED, m.CORRECTED], [m.UNCORRECTABLE, m.UNCORRECTABLE]):
+        counters.update(kinds)
+    registers.write(0x0100 + 8 * 5 + 4, 0, classes_at_clear=classes)
+    assert registers.read(0x0100 + 8 * 5) == ce
+    assert registers.read(0x0104 + 8 * 5) == ue
+    counters.update(classes)
+    assert registers.read(0x0100 + 8 * 5) == 2 * ce
+    assert registers.read(0x0104 + 8 * 5) == 2 * ue
+
+
+# saturated counters, two of them stepped at the clearing edge
+def test_clear_of_saturated_counters():
+    registers = m.Registers()
+    counters = registers.channel_counters[2]
+    for _ in range(m.COUNT_MAX + 5):
+        counters.update([m.CORRECTED, m.CORRECTED])
+        counters.update([m.UNCORRECTABLE, m.UNCORRECTABLE])
+    registers.write(0x0100 + 8 * 2, 0, classes_at_clear=[m.CORRECTED, m.UNCORRECTABLE])
+    assert registers.read(0x0100 + 8 * 2) == 1
+    assert registers.read(0x0104 + 8 * 2) == 1 << 16
+
+
 def test_wlat_write_rules():
     registers = m.Registers()
     middle = 3 * m.WLAT_RESET // 4

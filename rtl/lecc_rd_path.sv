@@ -122,10 +122,13 @@ module lecc_rd_path
   // error counters, saturating
   assign count_event = {r3_ue, r3_ce} & {4{r3_valid}};
 
+  // an increment at the clearing edge is counted
   always_ff @(posedge clk_dfi) begin
     for (int i = 0; i < 4; i++) begin
-      if (reset || cnt_clear)
+      if (reset)
         count[i] <= '0;
+      else if (cnt_clear)
+        count[i] <= COUNT_W'(count_event[i]);
       else if (count_event[i] && count[i] != '1)
         count[i] <= count[i] + 1'b1;
     end

@@ -13,6 +13,8 @@ module lecc_top
   input  logic [CHAINS-1:0]            scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [CHAINS-1:0]            scan_out,
+  // divided clocks' phase, clk_dfi
+  output logic [1:0]                   clk_phase,
 
   // controller, clk_ctl
   input  logic [CHANNELS-1:0]          ctl_req_valid,
@@ -112,6 +114,17 @@ module lecc_top
     .clk_ctl    (clk_ctl_root),
     .clk_reg    (clk_reg_root)
   );
+
+  // divided clocks' phase at the boundary
+  // clk_phase[0] is high in each clk_dfi cycle that ends on a rising edge of clk_ctl, clk_phase[1] in each
+  // that ends on a rising edge of clk_reg: the divider's next phase, registered on clk_dfi, so that it is
+  // right from the cycle after a phase load.
+  logic [1:0] phase_next;
+  assign phase_next = phase_load ? 2'd0 : phase + 2'd1;
+
+  always_ff @(posedge clk_dfi_root) begin
+    clk_phase <= {&phase_next, phase_next[0]};
+  end
 
   // resets
   lecc_rst u_rst (

@@ -262,7 +262,7 @@ def check_keepouts(block):
 
 # top level: port patterns by edge and layers
 TOP_PINS = [
-    (r"ctl_|rst_ctl_n$", "north", {"M5", "M7"}),
+    (r"ctl_|rst_ctl_n$|clk_phase\[", "north", {"M5", "M7"}),
     (r"dfi_|clk_dfi$|rst_dfi_n$", "south", {"M5"}),
     (r"reg_|rst_reg_n$|clk_scan$|scan_", "west", {"M4"}),
 ]

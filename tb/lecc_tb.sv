@@ -16,6 +16,7 @@ module lecc_tb;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [1:0] clk_phase;
 
   // controller side
   logic [C-1:0] ctl_req_valid;
@@ -67,6 +68,7 @@ module lecc_tb;
     .scan_en,
     .scan_in,
     .scan_out,
+    .clk_phase,
     .ctl_req_valid,
     .ctl_req_ready,
     .ctl_req_write,
@@ -186,6 +188,40 @@ module lecc_tb;
     reg_edge = phase_known && cycle > phase_origin && is_reg_edge(cycle);
   end
 
+  // clk_phase against the modelled clk_ctl and clk_reg edges
+  // It is sampled a quarter period before each rising edge, once the falling-edge tasks have moved the
+  // phase origin. A full reset's origin applies only after its load edge, because the divider runs on the
+  // old phase until then. Shift leaves the phase unknown until the next load.
+  int phase_check_origin;
+  bit phase_check_known;
+  int phase_checks;
+  int phase_misses;
+  int phase_loads;
+
+  always @(negedge clk_dfi) begin
+    int next;
+    logic [1:0] expected;
+    #(period_ns * 0.25ns);
+    next = cycle + 1;
+    if (scan_mode !== 1'b0) begin
+      phase_check_known = 1'b0;
+    end else if (phase_known && next > phase_origin && !(phase_check_known && phase_check_origin == phase_origin)) begin
+      phase_check_origin = phase_origin;
+      phase_check_known = 1'b1;
+      phase_loads++;
+    end
+    if (phase_check_known) begin
+      expected = {(next - phase_check_origin) % 4 == 0, (next - phase_check_origin) % 2 == 0};
+      phase_checks++;
+      if (clk_phase !== expected) begin
+        phase_misses++;
+        if (phase_misses <= 4)
+          fail($sformatf("clk_phase is %b before clk_dfi edge %0d, %0d edges after the phase load, expected %b",
+                         clk_phase, next, next - phase_check_origin, expected));
+      end
+    end
+  end
+
   // ports on the divided clocks change only at their edges
   logic [C*(5 + 256 + ADDR_W)-1:0] ctl_outputs;
   logic [C*(5 + 256 + ADDR_W)-1:0] ctl_outputs_before;
@@ -289,6 +325,13 @@ module lecc_tb;
     sampled_write = reg_write;
     sampled_addr = reg_addr;
     sampled_wdata = reg_wdata;
+  end
+
+  // counter clears as the register port requests them
+  always @(negedge clk_dfi) begin
+    if (reg_edge && sampled_request && sampled_write && rst_reg_n === 1'b1 && sampled_addr >= 16'h0100
+        && sampled_addr < 16'(16'h0100 + 8 * C) && sampled_addr[1:0] == 2'b00)
+      clear_at[sampled_addr[5:3]] = cycle + REQUEST_TO_CLEAR;
   end
 
   always @(negedge clk_dfi) begin
@@ -947,6 +990,15 @@ module lecc_tb;
     start_workload(1, 40);
     wait_cycles(300);
 
+    // A full reset one cycle longer, started after a clk_reg edge, is released against the running phase,
+    // so the load lengthens a clk_ctl cycle and moves clk_phase.
+    do
+      @(negedge clk_dfi);
+    while (!reg_edge);
+    full_reset(FULL_RESET_MIN + 1, 1'b1);
+    start_workload(1, 40);
+    wait_cycles(300);
+
     // busy bits and counters read 0 in a channel reset, WLAT is taken right after it,
     // and an uncorrectable response's error flag does not come back after the reset
     for (int kind = 0; kind < 3; kind++) begin
@@ -1106,10 +1158,8 @@ module lecc_tb;
     check_counters();
 
     // counter clear, by either register of a channel
-    for (int c = 0; c < C; c += 2) begin
+    for (int c = 0; c < C; c += 2)
       registers.write(16'(16'h0100 + 8*c + 4*(c/2 % 2)), 32'h0);
-      clear_counters(c);
-    end
     check_counters();
 
     // the log: read errors with their addresses and one write flag
@@ -1150,10 +1200,123 @@ module lecc_tb;
     for (int c = 0; c < C; c++)
       check_flip_always[c] = '0;
     check_counters();
-    for (int c = 0; c < C; c++) begin
+    for (int c = 0; c < C; c++)
       registers.write(16'(16'h0100 + 8*c + 4*(c % 2)), 32'h0);
-      clear_counters(c);
+    check_counters();
+  endtask
+
+  // errors that step the given counters, in the order of the register fields: CE lane 0, CE lane 1,
+  // UE lane 0, UE lane 1
+  function automatic inject_t counter_errors(logic [3:0] counters);
+    inject_t injection = '{data_flip: '0, check_flip: '0};
+    if (counters[0])
+      injection.data_flip |= single_flip(0);
+    if (counters[1])
+      injection.data_flip |= single_flip(1);
+    if (counters[2])
+      injection.check_flip[7:0] = 8'h03;
+    if (counters[3])
+      injection.check_flip[15:8] = 8'h03;
+    return injection;
+  endfunction
+
+  // error bursts on one channel at the given edges around a counter clear, and the counters read after it
+  task automatic clear_among_errors(int c, logic [3:0] counters, int offsets [$], int tag);
+    int sample;
+    int clear_edge;
+    int steps = 0;
+    string edges = "";
+    logic [63:0] expected = '0;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    do
+      @(negedge clk_dfi);
+    while (!reg_edge);
+    sample = cycle + 48;
+    clear_edge = sample + REQUEST_TO_CLEAR;
+    foreach (offsets[i]) begin
+      requests[c].push_back(read_request(ADDR_W'({4'(c), 8'hcc, 8'(tag), 8'(i)})));
+      injections[c].push_back(counter_errors(counters));
+      return_times[c].push_back(clear_edge + offsets[i] - READ_TO_COUNT);
+      if (offsets[i] >= 0)
+        steps++;
+      edges = {edges, (i > 0) ? ", C" : "C"};
+      if (offsets[i] != 0)
+        edges = {edges, (offsets[i] > 0) ? "+" : "", $sformatf("%0d", offsets[i])};
     end
+    for (int k = 0; k < 4; k++)
+      if (counters[k])
+        expected[16*k +: 16] = 16'(steps);
+    wait_cycles(sample - 8 - cycle);
+    registers.write(16'(16'h0100 + 8*c + 4*(tag % 2)), 32'h0);
+    wait_cycles(16);
+
+    registers.read(16'(16'h0100 + 8*c), corrected);
+    registers.read(16'(16'h0104 + 8*c), uncorrectable);
+    if ({uncorrectable, corrected} !== expected)
+      fail($sformatf("channel %0d: counters %h after a clear at %0d with errors on counters %b at %s, expected %h",
+                     c, {uncorrectable, corrected}, clear_edge, counters, edges, expected));
+  endtask
+
+  // read errors at a counter clear's edge and on the edges around it
+  // Bursts come at most every second edge, so each set of counters takes two clears: errors one edge
+  // before and one after the clearing edge C, then at C-2, C and C+2.
+  task automatic run_counter_clear();
+    localparam logic [3:0] PAIRS [4] = '{4'b0011, 4'b1001, 4'b0110, 4'b1100};
+    // Channels 0 to 3 saturate two counters each, by check-bit flips on every read (one bit is a
+    // correctable error, two an uncorrectable one), and one of the two steps again at the clearing edge.
+    localparam logic [3:0] SATURATED [4] = '{4'b1001, 4'b0110, 4'b0011, 4'b1100};
+    localparam logic [15:0] SATURATING_FLIP [4] = '{16'h0301, 16'h0103, 16'h0101, 16'h0303};
+    localparam logic [3:0] STEPPED_AT_CLEAR [4] = '{4'b0001, 4'b0100, 4'b0010, 4'b1000};
+    int start [4];
+    bit saturating;
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [63:0] counts;
+
+    // one counter
+    for (int c = 0; c < C; c++) begin
+      clear_among_errors(c, 4'(1 << (c % 4)), '{-1, 1}, 0);
+      clear_among_errors(c, 4'(1 << (c % 4)), '{-2, 0, 2}, 1);
+    end
+
+    // two counters stepped by one burst, one on each lane
+    for (int c = 0; c < C; c++) begin
+      clear_among_errors(c, PAIRS[c % 4], '{-1, 1}, 2);
+      clear_among_errors(c, PAIRS[c % 4], '{-2, 0, 2}, 3);
+    end
+
+    // saturated counters
+    for (int c = 0; c < 4; c++) begin
+      start[c] = accepted[c];
+      workload[c] = 1;
+      read_percent[c] = 100;
+      check_flip_always[c] = SATURATING_FLIP[c];
+    end
+    do begin
+      wait_cycles(256);
+      saturating = 1'b0;
+      for (int c = 0; c < 4; c++)
+        if (accepted[c] < start[c] + (1 << COUNT_W) + 8)
+          saturating = 1'b1;
+    end while (saturating);
+    drain();
+    for (int c = 0; c < 4; c++)
+      check_flip_always[c] = '0;
+    check_counters();
+    for (int c = 0; c < 4; c++) begin
+      registers.read(16'(16'h0100 + 8*c), corrected);
+      registers.read(16'(16'h0104 + 8*c), uncorrectable);
+      counts = {uncorrectable, corrected};
+      for (int k = 0; k < 4; k++)
+        if (SATURATED[c][k] && counts[16*k +: 16] !== 16'hffff)
+          fail($sformatf("channel %0d: counters %h after %0d reads with errors on counters %b, expected ffff in each",
+                         c, counts, accepted[c] - start[c], SATURATED[c]));
+    end
+
+    // the clear, with an error at its edge on one saturated counter
+    for (int c = 0; c < 4; c++)
+      clear_among_errors(c, STEPPED_AT_CLEAR[c], '{-2, 0}, 4 + c);
     check_counters();
   endtask
 
@@ -1529,6 +1692,7 @@ module lecc_tb;
       "ecc": run_ecc();
       "saturate": run_saturate();
       "registers": run_registers();
+      "counter_clear": run_counter_clear();
       default: fail($sformatf("no run named %s", test));
     endcase
     drain();
@@ -1541,6 +1705,12 @@ module lecc_tb;
     for (int c = 0; c < C; c++)
       $display("channel %0d: %0d requests, %0d read responses, %0d DFI write bursts, %0d replay rounds",
                c, accepted[c], responses[c], departures[c], rounds[c]);
+    $display("clk_phase: %0d clk_dfi edges checked after %0d phase loads, %0d wrong", phase_checks, phase_loads,
+             phase_misses);
+    if (phase_checks == 0)
+      fail("clk_phase was never checked");
+    else if (phase_misses > 0)
+      fail($sformatf("clk_phase wrong before %0d of %0d clk_dfi edges", phase_misses, phase_checks));
     if (read_latency_worst > 0)
       $display("FIGURE read_latency_cycles %0d", read_latency_worst);
     if (errors == 0)

@@ -8,6 +8,10 @@ package lecc_tb_pkg;
   localparam int READ_TO_RESPONSE = 4;
   localparam int PHASE_LOAD_EDGE = 3;
   localparam int REG_ACK_EDGES = 1;
+  // a counter steps at d+4 for a burst whose word 0 is sampled at d, and a clear
+  // requested at clk_reg edge s takes effect at s+2
+  localparam int READ_TO_COUNT = 4;
+  localparam int REQUEST_TO_CLEAR = 2;
   // the partition raises a read error event at d+4 and the event register takes it one edge later
   localparam int READ_TO_EVENT = 5;
   localparam int EVENT_TO_TAKE = 5;
@@ -77,6 +81,7 @@ package lecc_tb_pkg;
   int channel_reset_at = -1;
   int channel_release_at = -1;
   bit channel_reset_pin;
+  int clear_at [CHANNELS] = '{default: -1};
   bit log_tracking;
   bit end_check;
   int errors;

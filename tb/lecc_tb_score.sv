@@ -62,6 +62,12 @@ module lecc_tb_score
     bit err;
   } response_expect_t;
 
+  typedef struct {
+    int step;
+    int class0;
+    int class1;
+  } count_step_t;
+
   localparam int IDLE = 0;
   localparam int PENDING = 1;
   localparam int ACTIVE = 2;
@@ -71,6 +77,7 @@ module lecc_tb_score
   read_t waiting [$];
   read_t granted [$];
   response_expect_t responses_due [$];
+  count_step_t count_steps [$];
   logic [255:0] written [logic [ADDR_W-1:0]];
   bit unknown [logic [ADDR_W-1:0]];
   bit flag_seen [1024];
@@ -133,6 +140,7 @@ module lecc_tb_score
     waiting.delete();
     granted.delete();
     responses_due.delete();
+    count_steps.delete();
     checked = serial;
     frozen = 1'b0;
     round_state = IDLE;
@@ -310,14 +318,7 @@ module lecc_tb_score
                      CHANNEL, read.addr, read.granted));
     responses_due.push_back('{due: next_ctl_edge(read_first_edge + READ_TO_RESPONSE),
                              sampled: read_first_edge, data: corrected, err: err});
-    if (class0 == CLASS_CORRECTED)
-      saturating_add(corrected_count[CHANNEL][0]);
-    if (class0 == CLASS_UNCORRECTABLE)
-      saturating_add(uncorrectable_count[CHANNEL][0]);
-    if (class1 == CLASS_CORRECTED)
-      saturating_add(corrected_count[CHANNEL][1]);
-    if (class1 == CLASS_UNCORRECTABLE)
-      saturating_add(uncorrectable_count[CHANNEL][1]);
+    count_steps.push_back('{step: read_first_edge + READ_TO_COUNT, class0: class0, class1: class1});
     if (log_tracking && (class0 != CLASS_CLEAN || class1 != CLASS_CLEAN))
       expected_log[CHANNEL].push_back('{kind: err ? 2 : 1, entry: 0, addr: read.addr});
     if (log_model_on && (class0 != CLASS_CLEAN || class1 != CLASS_CLEAN))
@@ -378,6 +379,24 @@ module lecc_tb_score
       fail($sformatf("channel %0d: outputs active in reset (ready %b grant %b rsp %b rpl %b wr %b)", CHANNEL,
                      req_ready, rd_grant, rsp_valid, rpl_valid, wr_valid));
   endfunction
+
+  // counters at the edges where they step, a clear first, so that a step at its edge is counted
+  always @(negedge clk_dfi) begin
+    count_step_t step;
+    if (clear_at[CHANNEL] == cycle)
+      clear_counters(CHANNEL);
+    while (count_steps.size() > 0 && count_steps[0].step <= cycle) begin
+      step = count_steps.pop_front();
+      if (step.class0 == CLASS_CORRECTED)
+        saturating_add(corrected_count[CHANNEL][0]);
+      if (step.class0 == CLASS_UNCORRECTABLE)
+        saturating_add(uncorrectable_count[CHANNEL][0]);
+      if (step.class1 == CLASS_CORRECTED)
+        saturating_add(corrected_count[CHANNEL][1]);
+      if (step.class1 == CLASS_UNCORRECTABLE)
+        saturating_add(uncorrectable_count[CHANNEL][1]);
+    end
+  end
 
   always @(negedge clk_dfi) begin
     if (end_check && checks_on) begin

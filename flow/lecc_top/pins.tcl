@@ -42,6 +42,9 @@ set clock_x [on_track M5 $centre_x]
 put_pin clk_dfi M5 $clock_x 0
 put_pin rst_dfi_n M5 [on_track M5 [expr {$centre_x + 1.0}]] 0
 put_pin rst_ctl_n M7 [on_track M7 $centre_x] $die_uy
+# the divided clocks' phase beside it on M5, inside the half micron that the controller pins leave free
+put_pin {clk_phase[0]} M5 [on_track M5 [expr {$centre_x - 0.24}]] $die_uy
+put_pin {clk_phase[1]} M5 [on_track M5 [expr {$centre_x + 0.24}]] $die_uy
 
 # PHY pins straight under the partition pin that they feed, on its layer
 set controller [dict create]

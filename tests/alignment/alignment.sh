@@ -44,4 +44,6 @@ grep -q "^ALIGN FAIL" "$work/run.log" && fail "$(grep -m1 '^ALIGN FAIL' "$work/r
 grep -q "^ALIGNMENT PASS" "$work/run.log" || fail "no verdict in $work/run.log"
 # nineteen pins after each of the two resets
 grep -c "^EDGES reset [12] " "$work/run.log" | grep -qx 38 || fail "the edge table in $work/run.log is incomplete"
+# both clk_phase bits after each reset
+grep -c "^PHASE reset [12] " "$work/run.log" | grep -qx 4 || fail "the clk_phase table in $work/run.log is incomplete"
 echo "SIM $name PASS"

@@ -23,6 +23,7 @@ module alignment_tb;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [1:0] clk_phase;
 
   // clk_dfi at 1066.7 MHz, rising at odd multiples of half a period
   always #(PERIOD / 2) dfi_phase = ~dfi_phase;
@@ -38,6 +39,7 @@ module alignment_tb;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
+    .clk_phase     (clk_phase),
     .ctl_req_valid ('0),
     .ctl_req_ready (),
     .ctl_req_write ('0),
@@ -85,6 +87,9 @@ module alignment_tb;
   logic [EDGES:1] unknown_rise [PROBES];
   int shift_rises [PROBES];
   int probe_failures [PROBES];
+
+  logic [1:0] phase_sample [EDGES:1];
+  int phase_edge;
 
   bit shifting = 1'b0;
   bit window_open = 1'b0;
@@ -185,6 +190,15 @@ module alignment_tb;
     previous = probe;
   end
 
+  // clk_phase as the SoC samples it, a quarter period before each rising clk_dfi edge of the window
+  always @(negedge clk_dfi) begin
+    #(PERIOD / 4);
+    if (window_open) begin
+      phase_edge = $rtoi(($realtime + PERIOD / 4 - edge1_time) / PERIOD + 0.5) + 1;
+      if (phase_edge >= 1 && phase_edge <= EDGES) phase_sample[phase_edge] = clk_phase;
+    end
+  end
+
   // All three resets for the minimum length, released a quarter period after a rising edge. Where the phase is
   // known, the release is placed so that the free-running phase would give clk_ctl and clk_reg at edge 2, which
   // the load must move to edges 5 and 7.
@@ -207,6 +221,7 @@ module alignment_tb;
       rose[index] = '0;
       unknown_rise[index] = '0;
     end
+    for (int edge_index = 1; edge_index <= EDGES; edge_index++) phase_sample[edge_index] = 2'bxx;
     @(posedge clk_dfi);
     edge1_time = $realtime;
     window_open = 1'b1;
@@ -240,6 +255,29 @@ module alignment_tb;
       end
       $display("EDGES reset %0d (%s) %s: rises at%s, unknown at%s", reset, label, probe_name[index],
                edge_list(rose[index] & ~unknown_rise[index], SHOWN_EDGES), edge_list(unknown_rise[index], SHOWN_EDGES));
+    end
+
+    // clk_phase bit 0 before each rise of the clk_ctl root, bit 1 before each of the clk_reg root, from the
+    // cycle after the load
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      logic [EDGES:1] high = '0;
+      logic [EDGES:1] unknown = '0;
+      bit reported = 1'b0;
+      for (int edge_index = 4; edge_index <= EDGES; edge_index++) begin
+        logic sample = phase_sample[edge_index][bit_index];
+        logic divided = rose[1 + bit_index][edge_index] & ~unknown_rise[1 + bit_index][edge_index];
+        high[edge_index] = sample === 1'b1;
+        unknown[edge_index] = $isunknown(sample);
+        if (sample !== divided && !reported) begin
+          if (divided) seen = "rises";
+          else seen = "does not rise";
+          fail($sformatf("reset %0d (%s): clk_phase[%0d] is %b before clk_dfi edge %0d, where the %s %s", reset, label,
+                         bit_index, sample, edge_index, probe_name[1 + bit_index], seen));
+          reported = 1'b1;
+        end
+      end
+      $display("PHASE reset %0d (%s) clk_phase[%0d]: high before%s, unknown before%s", reset, label, bit_index,
+               edge_list(high, SHOWN_EDGES), edge_list(unknown, SHOWN_EDGES));
     end
   endtask
 

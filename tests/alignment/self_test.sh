@@ -7,7 +7,7 @@ root=$(cd "$here/../.." && pwd)
 name=alignment-self-test
 chan_netlist=${1:-${CHAN_NETLIST:-$root/build/flow-chan/results/asap7/lecc_chan/base/6_final.v}}
 top_netlist=${2:-${TOP_NETLIST:-$root/build/flow-top/results/asap7/lecc_top/base/6_final.v}}
-work=$root/build/alignment/self_test
+work=${ALIGNMENT_SELF_TEST_WORK:-$root/build/alignment/self_test}
 
 fail() {
   echo "SIM $name FAIL $*"
@@ -62,5 +62,12 @@ run_broken tied "reset 1 (power-up): clk_ctl root rises at clk_dfi edge 4"
 # no load at all, so the four-state phase stays unknown after the release
 break_phase "$work/lecc_top_unloaded.v" QN
 run_broken unloaded "clk_ctl root is unknown"
+
+# clk_phase bits swapped at the port, so bit 0 marks the clk_reg edges
+sed -e 's/clk_phase\[0\]/clk_phase[swap]/g' -e 's/clk_phase\[1\]/clk_phase[0]/g' -e 's/clk_phase\[swap\]/clk_phase[1]/g' \
+  "$top_netlist" > "$work/lecc_top_swapped.v"
+cmp -s "$top_netlist" "$work/lecc_top_swapped.v" && fail "no clk_phase bit in $top_netlist"
+diff "$top_netlist" "$work/lecc_top_swapped.v" | grep "^>" | sed 's/^/  /'
+run_broken swapped "reset 1 (power-up): clk_phase\[0\] is 0 before clk_dfi edge 5,"
 
 echo "SIM $name PASS"

@@ -33,6 +33,7 @@ module flush_tb;
     .scan_en       (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
+    .clk_phase     (),
     .ctl_req_valid ('0),
     .ctl_req_ready (),
     .ctl_req_write ('0),

@@ -12,7 +12,7 @@ if [ "${1:-}" = --self-test ]; then
 fi
 chan_netlist=${1:-$root/build/flow-chan/results/asap7/lecc_chan/base/6_final.v}
 top_netlist=${2:-$root/build/flow-top/results/asap7/lecc_top/base/6_final.v}
-work=$root/build/sims/$name
+work=${XPROP_WORK:-$root/build/sims/$name}
 
 fail() {
   echo "SIM $name FAIL $*"

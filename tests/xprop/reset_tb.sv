@@ -24,6 +24,7 @@ module reset_tb;
   logic [CHANNELS-1:0] ctl_rpl_valid;
   logic [CHANNELS-1:0] dfi_wr_valid;
   logic reg_ack;
+  logic [1:0] clk_phase;
 
   // clk_dfi at 1066.7 MHz, clk_scan at 100 MHz
   always #(PERIOD / 2) clk_dfi = ~clk_dfi;
@@ -40,6 +41,7 @@ module reset_tb;
     .scan_en       (1'b0),
     .scan_in       ({CHAINS{1'b0}}),
     .scan_out      (scan_out),
+    .clk_phase     (clk_phase),
     .ctl_req_valid ({CHANNELS{1'b0}}),
     .ctl_req_ready (ctl_req_ready),
     .ctl_req_write ({CHANNELS{1'bx}}),
@@ -83,12 +85,14 @@ module reset_tb;
     check("ctl_rpl_valid", ctl_rpl_valid);
     check("dfi_wr_valid", dfi_wr_valid);
     check("reg_ack", {{CHANNELS - 1{1'b0}}, reg_ack});
+    check("clk_phase", {{CHANNELS - 2{1'b0}}, clk_phase});
   endtask
 
   always @(posedge clk_dfi) cycle <= cycle + 1;
 
   // every change of a control output, and every half cycle
-  always @(ctl_req_ready or ctl_rd_grant or ctl_rsp_valid or ctl_rpl_valid or dfi_wr_valid or reg_ack) check_all();
+  always @(ctl_req_ready or ctl_rd_grant or ctl_rsp_valid or ctl_rpl_valid or dfi_wr_valid or reg_ack or clk_phase)
+    check_all();
   always @(clk_dfi) check_all();
 
   initial begin

@@ -11,6 +11,18 @@ link ECC per byte lane, corrects read bursts, and holds every write inside the
 device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
+Release 1.5 is laid out from the RTL, which now holds the counter-clear change
+of release 1.4, and adds two mends. The port `clk_phase` gives the SoC the
+phase of the divided clocks, timed against `clk_dfi` in the constraints, the
+hand-off SDC and the timing views (interface specification, section Ports;
+integration notes, section Clocks). The top's sign-off counts each SRAM at
+1.5 mW as macro power, whatever the workload (specification, section Power).
+Its whole sign-off has not yet been run at this commit, so the figures below
+are release 1.4's and release 1.3's. The counter-clear ECO's scripts, patch and
+configurations (`eco/`, `flow/eco/`, `flow/eco.mk`,
+`signoff/*_counter_clear.toml`) stay in the tree outside the build and CI,
+and run at commit 96d6c1b.
+
 Release 1.4, the counter-clear ECO, is signed off at both levels by one
 clean-checkout `make signoff` of commit fa36845 (13:40 to 20:06 UTC on
 2026-12-27), recorded in `runs/eco_counter_clear.rst` (section Whole run) with
@@ -174,8 +186,7 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make top-congestion` | global route of the placed top with a short congestion search |
 | `make chan-route` | partition through clock tree, routing, extraction and GDS, and the last repair on the routed database (`make chan-eco`: hold on the routed parasitics, every net routed again, then slew on the extraction of that route, mended by faster flavours of the drivers) |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`, with the same slew stage after its route) |
-| `make signoff` | release 1.3 and then the counter-clear ECO: both levels to GDS, whole `signoff` at each level for the release and the ECO, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views; `make signoff-1.3` does the same for release 1.3 alone |
-| `make eco-copy`, `make chan-eco-counter-clear`, `make top-eco-counter-clear` | the patched copy of the repository in `build/eco-counter_clear`, and the ECO's stages on the released databases at each level; `make eco-bench` runs the ECO's configurations' lock, design and bench checks (in CI), `make eco-signoff-chan`, `make eco-signoff-top` their whole sign-off, `make eco-final-checks` the project's checks and the hand-off on the ECO's databases, `make eco-selftest` the changed-register comparison on bad inputs |
+| `make signoff` | both levels to GDS from the RTL, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner with a min view of the earliest arrivals, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies; `make handoff-tables RUN=...` writes the integration notes' tables from them |
 | `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
 | `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
@@ -191,8 +202,7 @@ is not part of the repository, and OpenROAD with OpenROAD-flow-scripts
 Icarus Verilog, Rumur (Debian package `rumur`, for `make model` only), Python 3
 with pytest and docutils (Debian packages `python3-pytest`,
 `python3-docutils`), and the Python that has the KLayout module (`$PYTHON_EXE`)
-for the hand-off read-back, and `git` and `patch` for the ECO's copy of the
-repository. `.ci/run` installs the Debian packages it uses.
+for the hand-off read-back. `.ci/run` installs the Debian packages it uses.
 
 ## Layout of the repository
 
@@ -204,8 +214,8 @@ repository. `.ci/run` installs the Debian packages it uses.
 | `protocol/` | Rumur models of the tracker and retry protocol |
 | `tests/cases/` | vectors written by `scripts/gen_cases.py` from the model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configurations and hook scripts by level; `flow/eco/` the ECO's stages on the released databases |
-| `eco/` | the ECO's patch of the RTL, model and benches, and the script that applies it to a copy |
+| `flow/` | ORFS configurations and hook scripts by level; `flow/eco/` and `flow/eco.mk` the counter-clear ECO's stages on release 1.3's databases (run at commit 96d6c1b) |
+| `eco/` | the counter-clear ECO's patch of release 1.3's RTL, model and benches, and the script that applies it to a copy (run at commit 96d6c1b) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and records |
