@@ -225,10 +225,13 @@ Write request
 A request is held unchanged from the cycle in which ``ctl_req_valid`` rises
 until it is accepted. ``ctl_req_ready`` does not depend on
 ``ctl_req_valid``. It is set at every clk_ctl edge, and it is low for the
-following cycle only while the channel is in reset, while a replay is pending
-(from the flag decision to the end of the round), or when the tracker ring or
-the read queue will have no free place after that edge. A read granted at that
-edge still counts as queued.
+following cycle only while the channel is in reset, while a replay is pending,
+or when the tracker ring or the read queue will have no free place after that
+edge. A read granted at that edge still counts as queued. A replay is pending
+when ready is set at a clk_ctl edge from D+2, the second clk_dfi edge after the
+flag decision D, up to a+2, where a accepts the last replay of a round that no
+recorded flag follows. Ready set at D or D+1 is still high, and a write
+accepted on it departs before the round and is replayed in it, in order.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +256,8 @@ edge still counts as queued.
 The controller issues the write command so that the device takes the data
 launched at c+3 and c+4. The PHY drives ``dfi_wr_err`` high in the cycle that
 ends at c+3+L to report an error on this burst. The flag is ignored at every
-edge that follows no departure by exactly L.
+edge that follows no departure by exactly L. The flag decision is taken at
+D = c+5+L, two clk_dfi edges after the sample.
 
 Read request, grant and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +302,10 @@ Replay request
 A replay round sends a request for each replayed burst in order.
 ``ctl_rpl_valid`` is raised with ``ctl_rpl_addr`` and stays high, with the
 address unchanged, until the controller raises ``ctl_rpl_ready``. At most one
-replay request is outstanding per channel. While ``ctl_rpl_valid`` is low,
+replay request is outstanding per channel. The round's first
+``ctl_rpl_valid`` rises 17, 18 or 19 clk_dfi edges after the flag decision, or
+18 edges after the acceptance of the previous round's last replay when the
+round follows a flag recorded during that round. While ``ctl_rpl_valid`` is low,
 ``ctl_rpl_addr`` holds the address of the last replay request. It has no reset,
 so it is undefined until the first replay request after power-up.
 
@@ -430,7 +437,9 @@ Error log
 Each channel has an event register that holds one event. It takes the read
 error events of its partition and the write error of each replay round. The log
 takes at most one event per clk_reg cycle, round robin over the channels, and
-keeps the events in the order taken.
+keeps the events in the order taken. After a register reset, channel 0 comes
+first. A read event enters at d+5, and a round's write error at the edge that
+raises the round's first ``ctl_rpl_valid`` or one clk_dfi edge before it.
 
 An event that enters its channel's event register at clk_dfi edge e is taken
 into the log at the first clk_reg edge T at or after e+5, unless the round
@@ -446,11 +455,13 @@ that refills the register at T+2 or T+3 is taken at T+8 at the earliest.
    * - An event is dropped when
      - STATUS[1] is set at
    * - it finds its channel's event register full
-     - the first clk_reg edge at least 2 clk_dfi edges after the drop
+     - the first clk_reg edge at least 2 clk_dfi edges after the drop (but
+       see Resets at the ports for a channel reset)
    * - a read event and a write error of the same channel arrive at the same
        edge (the write error is kept)
-     - the first clk_reg edge at least 2 clk_dfi edges after the drop
-   * - the log already holds 16 entries when it is taken
+     - the first clk_reg edge at least 2 clk_dfi edges after the drop (same)
+   * - the log holds 16 entries when it is taken and no LOG_POP takes effect
+       at that edge
      - the taking clk_reg edge
 
 Where requests meet
@@ -488,8 +499,9 @@ Where requests meet
      - The first such flag is recorded. The current round completes, and a
        new round starts at the recorded burst.
    * - New write or read while a flag is pending or a round runs
-     - Not accepted, because ``ctl_req_ready`` is low. A write accepted before
-       ready fell departs normally and is part of the round.
+     - Not accepted while a replay is pending (see Write request), because
+       ``ctl_req_ready`` is low. A write accepted before ready fell, on a
+       ready set at D or D+1 too, departs normally and is part of the round.
    * - Replay request and a read grant in the same cycle
      - Both are given. Reads whose addresses match no entry of the round keep
        being granted during the round.
@@ -529,13 +541,21 @@ specification, section Resets.
      - Ports while it is asserted
    * - channel reset (``rst_dfi_n`` or ``rst_ctl_n``)
      - ``ctl_req_ready``, ``ctl_rd_grant``, ``ctl_rsp_valid``,
-       ``ctl_rpl_valid`` and ``dfi_wr_valid`` are low in every channel, and
-       ``dfi_rd_valid`` and ``dfi_wr_err`` are ignored
+       ``ctl_rpl_valid`` and ``dfi_wr_valid`` are low in every channel.
+       ``dfi_rd_valid`` and ``dfi_wr_err`` are ignored from the edge at which
+       the reset takes effect (at the latest the edge at which
+       ``ctl_req_ready`` falls) until the release, and before that the PHY
+       keeps to the read and flag rules
    * - register reset (``rst_reg_n``)
      - ``reg_req`` is ignored and ``reg_ack`` stays low
 
 A channel reset discards every write in the tracker, every queued and
-outstanding read, any replay round and each channel's event register. A burst
+outstanding read, any replay round and each channel's event register. The log
+keeps a clk_reg copy of each event register, which the channel reset does not
+clear, so an event that its register held at a clk_reg edge before the reset
+took effect can still be taken at the next clk_reg edge. A drop's setting of
+STATUS[1] is discarded when the reset takes effect between the drop and 2
+clk_dfi edges before the clk_reg edge that would set it. A burst
 cut by the reset is not completed, and a raised ``ctl_rpl_valid`` falls without
 acceptance. ``ctl_rsp_err`` is cleared and then holds 0 until the next
 response. ``ctl_rsp_rdata`` has no reset, and it can take the data of a pending

@@ -564,7 +564,7 @@ The drain and the round follow these rules, which the pipeline model required
   is left in the write pipe, waiting to depart or waiting for its row write.
   Without the first condition, a write accepted on a ready that was still high
   from the last clk_ctl edge would depart after the round had started, out of
-  issue order. This shows only when L + P + 3 is odd.
+  issue order.
 * Every round starts only after ``seq_drained``, including a round restarted
   after a flag during a round.
 * The length of a round is fixed when it starts, as the count of entries from F
