@@ -17,7 +17,11 @@ phase of the divided clocks, timed against `clk_dfi` in the constraints, the
 hand-off SDC and the timing views (interface specification, section Ports;
 integration notes, section Clocks). The top's sign-off counts each SRAM at
 1.5 mW as macro power, whatever the workload (specification, section Power).
-Its whole sign-off has not yet been run at this commit, so the figures below
+Release 1.5 is not signed off. Its whole run of commit bf6e63e
+(`runs/release_1_5.rst`) was interrupted once and resumed: the partition gives
+**SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps, IR 0.37%, 9.47 mW),
+and the top's flow, its sign-off with the SRAMs at 1.5 mW, the project's own
+checks and the hand-off had not finished at this commit. The figures below
 are release 1.4's and release 1.3's. The counter-clear ECO's scripts, patch and
 configurations (`eco/`, `flow/eco/`, `flow/eco.mk`,
 `signoff/*_counter_clear.toml`) stay in the tree outside the build and CI,
