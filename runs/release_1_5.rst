@@ -40,6 +40,15 @@ sign-off within this session.
      - 05:56
      - running at the time of writing
 
+The run cannot sign off the top either way. CI's early sign-off of the top on
+commit 56094d3 failed ``sdc``: ``output_delay/func: clk_phase[0],
+clk_phase[1]: no [[timing.port]] gives output_ns (the SDC has [0, 0.33] ns as
+written at SS)``. The sign-off configuration of bf6e63e gave the new port no
+budget. The next commit adds one (``clk_phase*``, 0 to 0.33 ns in ``func``, as
+the PHY ports), with which ``make early-top`` passes (``sdc`` 21 of 21). The
+constraints and the flow are unchanged, so the partition's figures below
+stand.
+
 Partition
 ~~~~~~~~~
 
