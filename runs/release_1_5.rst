@@ -36,9 +36,9 @@ sign-off within this session.
    * - partition sign-off
      - 05:56
      - 06:34
-   * - top, placement to clock tree
+   * - top, placement and clock tree
      - 05:56
-     - running at the time of writing
+     - stopped at 07:50 in the clock tree stage, at the landing
 
 The run cannot sign off the top either way. CI's early sign-off of the top on
 commit 56094d3 failed ``sdc``: ``output_delay/func: clk_phase[0],
@@ -105,8 +105,11 @@ Two development runs of the top, on the partition's views from placement
 drop with the grid as it is and with the M7 strap pitch halved to 5.4 um,
 which doubles the M7 straps and the feed points (790 for each net). At
 placement, global route gave 354 and 460 overflows, none of them on M7 with
-the halved pitch. Neither run had reached the sign-off at the time of
-writing.
+the halved pitch. The run with the grid as it is was stopped in detailed
+routing to give the whole run its cores. The run with the halved pitch was
+stopped at the landing, at the end of its first detailed route (8 markers
+left in the fourth pass), before its sign-off, so neither grid has a drop
+figure yet. The halved pitch is not in the repository.
 
 Benches on the RTL
 ------------------
@@ -125,4 +128,7 @@ Open
 
 * The top's flow, its sign-off, the project's own checks and the hand-off of
   release 1.5 have not finished. Release 1.5 is not signed off.
-* The top's static drop with 1.5 mW per SRAM is not yet measured.
+* The top's static drop with 1.5 mW per SRAM is not yet measured, on either
+  grid.
+* The whole run of commit eb0ef59 or later, from a clean checkout, is still
+  to be made.
