@@ -248,21 +248,23 @@ Power
 -----
 
 The static IR-drop limit is 3% per rail, 1.5% at the top and 1.5% in a
-partition. Each SRAM is counted at 1.5 mW at full rate, and power and IR
-figures that rest on the scaled SRAM view are estimates. The block routes to
-M7, so the SoC's grid runs above it from M8 up. Its M8 straps run east to west
-with one VDD and one VSS strap every 25 um, half a pitch apart, and each must
-connect to every M7 strap of its net that it crosses. Sign-off takes those
-crossings as the power sources, 424 for VDD and 417 for VSS
+partition. The block routes to M7, so the SoC's grid runs above it from M8 up.
+Its M8 straps run east to west with one VDD and one VSS strap every 25 um, half
+a pitch apart, and each must connect to every M7 strap of its net that it
+crosses. The top has an M7 strap of each net every 5.4 um, and sign-off takes
+the crossings as the power sources, 790 for each net
 (``scripts/feed_points.tcl``). The drop in the SoC's own grid is outside the
 block's budget. The partitions are fed from the top's M7 straps through their
-M6 supply pins. The SRAM view used for power is the kit's typical view scaled
-to 1.5 mW per SRAM at full rate by ``scripts/scale_sram_power.py``, a run-time
-copy that is not part of the repository.
+M6 supply pins, and the SRAMs through the top's M5 and M6 straps.
 
-With those sources the top's static drop is at most 1.42% on either rail
-(release 1.2, an estimate, since it rests on the scaled SRAM view), and a
-partition's own drop from its pins is 0.40% (release 1.2).
+Each SRAM is counted at 1.5 mW at full rate, whatever the workload. The top's
+sign-off adds that figure to each SRAM instance as macro power and reads a
+run-time copy of the kit's typical view with its internal energy and leakage
+set to zero (``scripts/scale_sram_power.py --target-mw 0``). Power and IR
+figures that rest on this single typical view are estimates.
+
+A partition's own drop from its pins is 0.37% (release 1.5, partition
+sign-off). The top's drop at these loads has no signed-off figure yet.
 
 Hand-off views
 --------------
