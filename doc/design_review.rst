@@ -96,10 +96,12 @@ has been run and does not yet pass.
      - The kit's SRAM view draws about 5.9 mW at full rate, four times the
        1.5 mW that the IR budget assumes.
      - minor
-     - A run-time copy of the view scaled to 1.5 mW at full rate. Power and
-       IR figures that rest on it are marked as estimates.
-     - top sign-off power and IR drop: 101.0 mW, drop 1.10% (VDD) and
-       1.43% (VSS), estimates (run record lecc_top: route 3)
+     - The top's sign-off adds 1.5 mW to each SRAM as macro power and reads
+       a run-time copy of the view with no power of its own. Power and IR
+       figures that rest on it are marked as estimates.
+     - top sign-off power and IR drop of release 1.5, not yet run (release
+       1.3, on a copy scaled to 1.5 mW at full rate: 98.4 mW, drop 1.42%,
+       estimates)
    * - DR-10
      - A corrected read error reached the log with no address, because the
        read path carries none.

@@ -1,10 +1,10 @@
 Release 1.5 runs
 ================
 
-Release 1.5 is laid out from the RTL of commit bf6e63e. Against release 1.4 it
-adds the port ``clk_phase`` (the divided clocks' phase, timed against
-``clk_dfi``) and counts each of the 24 SRAMs at 1.5 mW of macro power in the
-top's sign-off. The counter-clear change of release 1.4 is part of the RTL, so
+Release 1.5 is laid out from the RTL. Against release 1.4 it adds the port
+``clk_phase`` (the divided clocks' phase, timed against ``clk_dfi``), counts
+each of the 24 SRAMs at 1.5 mW of macro power in the top's sign-off, and gives
+the top an M7 strap of each net every 5.4 um. The counter-clear change of release 1.4 is part of the RTL, so
 no ECO runs.
 
 Whole run of bf6e63e
@@ -87,29 +87,78 @@ databases: **SIGNOFF PASS**, 25 passed.
      - 24 of 24
      - 24 of 24
 
+Whole run of df54e97
+--------------------
+
+The steps of ``make signoff`` were run one by one in a fresh clone with an
+empty ``build/`` (``NUM_CORES=8``). ``make chan-views`` started at 08:07 UTC
+on 2026-12-28 at commit b927bd3. When it ended at 10:36, the clone was brought
+forward to df54e97, which changes only the top's grid, its feed points and
+the integration notes, none of which the partition's flow reads, and the two
+remaining steps of the target were started (``make -j 2 -k signoff-chan-only
+top-route-only OFF_PATH='nice -n 10'``, then ``make -j 2 -k signoff-top-only
+final-checks``). A development run of the top's detailed route shared the
+machine with the whole run until 11:54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Start
+     - End
+   * - partition, synthesis to views
+     - 08:07
+     - 10:36
+   * - partition sign-off
+     - 10:36
+     - 11:07
+   * - top, synthesis to placement
+     - 10:37
+     - 10:54
+   * - top, clock tree
+     - 10:54
+     - 12:44
+   * - top, global route
+     - 12:44
+     - 13:00
+   * - top, detailed route
+     - 13:01
+     - not finished at the landing (1,105 markers after its third pass)
+
+The partition gives **SIGNOFF PASS**, 25 passed, with the same figures as the
+run of bf6e63e below, digit for digit (setup +21.9 ps, hold +6.7 ps, IR
+0.37%, 9.47 mW, 25,986 cells, mutants 96.7% and 100%). At placement the top's
+report gives clk_dfi setup -0.9 ps at the slow corner with ideal clocks and
+every other group met, and global route after the clock tree gives no
+overflow on any layer. The top's route, its sign-off with the SRAMs at
+1.5 mW, the project's own checks and the hand-off have not run.
+
 Static IR drop of the top with each SRAM at 1.5 mW
 --------------------------------------------------
 
 Release 1.4's top read 1.42% against its 1.5% share with the SRAMs' power
 taken from the workload, in which the SRAM clocks seldom run. With 1.5 mW per
 SRAM the top carries about 33 mW more, all of it in the band along the north
-edge. The SoC's M8 straps feed the top's M7 straps every 25 um, so the last
-VDD feed row lies at y = 218.8 um, and the band's upper 19 um is fed from below
-only, over M7 straps 10.8 um apart. A first estimate with OpenROAD's
-``analyze_power_grid`` on the placed top gave no usable figure: it put the
-SRAMs' current on M1 rails beside them and read 27.7% whatever the load. The
-sign-off's own ``ir`` check needs a routed database.
+edge (y = 198.6 to 232.2 um). The SoC's M8 straps feed the top's M7 straps
+every 25 um, so VDD enters the band at y = 193.8 and 218.8 um only, and with
+M7 straps 10.8 um apart an SRAM 8.36 um wide can have no VDD strap above it at
+all, so its current takes the M6 straps sideways. With the kit's sheet
+resistance of M7 (about 0.4 ohm per square), a 0.544 um strap carrying the
+upper third of an SRAM's 2.1 mA over 13 um already drops about 4 mV, a
+quarter of the top's 10.5 mV share, before M6, M5 and the vias.
 
-Two development runs of the top, on the partition's views from placement
-(``make ci-views``) and each on 5 threads beside the whole run, measure the
-drop with the grid as it is and with the M7 strap pitch halved to 5.4 um,
-which doubles the M7 straps and the feed points (790 for each net). At
-placement, global route gave 354 and 460 overflows, none of them on M7 with
-the halved pitch. The run with the grid as it is was stopped in detailed
-routing to give the whole run its cores. The run with the halved pitch was
-stopped at the landing, at the end of its first detailed route (8 markers
-left in the fourth pass), before its sign-off, so neither grid has a drop
-figure yet. The halved pitch is not in the repository.
+Commit df54e97 halves the M7 strap pitch to 5.4 um, so that every SRAM has an
+M7 strap of each net above it and the band's current reaches the feed rows
+over twice the straps. The feed points are generated again from the new
+floorplan: 790 for each net, against 424 and 417. Global route of the whole
+run's top on the new grid gives no overflow on any layer (5_1_grt.log), so
+the mend costs no routing resource that the top needs.
+
+A first estimate with OpenROAD's ``analyze_power_grid`` on the placed top gave
+no usable figure: it put the SRAMs' current on M1 rails beside them and read
+27.7% whatever the load. The sign-off's own ``ir`` check needs a routed
+database, since its ``power`` check extracts the routed nets.
 
 Benches on the RTL
 ------------------
@@ -126,9 +175,9 @@ simulation, the four-state run and the scan flush have not run on release
 Open
 ----
 
-* The top's flow, its sign-off, the project's own checks and the hand-off of
+* The top's route, its sign-off, the project's own checks and the hand-off of
   release 1.5 have not finished. Release 1.5 is not signed off.
-* The top's static drop with 1.5 mW per SRAM is not yet measured, on either
-  grid.
-* The whole run of commit eb0ef59 or later, from a clean checkout, is still
-  to be made.
+* The top's static drop with 1.5 mW per SRAM has no sign-off figure on either
+  grid. The whole run of df54e97 measures it on the halved pitch.
+* The whole run was started at b927bd3 and brought forward to df54e97 between
+  its steps, so it is not one clean-checkout ``make signoff`` of one commit.
