@@ -155,6 +155,24 @@ floorplan: 790 for each net, against 424 and 417. Global route of the whole
 run's top on the new grid gives no overflow on any layer (5_1_grt.log), so
 the mend costs no routing resource that the top needs.
 
+A development run measured the grid as it was, before the mend: the top of
+the earlier development run on the 10.8 um pitch (partition views from
+placement), routed on 4 threads to 0 markers and taken through ``signoff run
+signoff/lecc_top.toml --only power,ir`` with the partition at 9.47 mW (its
+whole run's figure) and each SRAM at 1.5 mW. It draws 127.5 mW (typical,
+estimate), of which 111.8 mW is the partitions' and SRAMs' stated power, and
+the drop fails on VDD.
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 890 s
+           fail drop/VDD: 1.5556 % (at most 1.5), 10.9 mV at clkbuf_3_1_0_clk_dfi_u_chan6_sinks_regs (376.596, 198.45)
+   drop/VSS: 1.4563 % (at most 1.5), 10.2 mV at clkbuf_0_clk_dfi_u_chan3_sinks_regs (217.188, 209.52)
+
+Both worst points lie at the SRAM band's south edge, between the VDD feed rows
+at y = 193.8 and 218.8 um, as reasoned above. These figures are estimates and
+come from a development database, not from a release run.
+
 A first estimate with OpenROAD's ``analyze_power_grid`` on the placed top gave
 no usable figure: it put the SRAMs' current on M1 rails beside them and read
 27.7% whatever the load. The sign-off's own ``ir`` check needs a routed
@@ -177,7 +195,8 @@ Open
 
 * The top's route, its sign-off, the project's own checks and the hand-off of
   release 1.5 have not finished. Release 1.5 is not signed off.
-* The top's static drop with 1.5 mW per SRAM has no sign-off figure on either
-  grid. The whole run of df54e97 measures it on the halved pitch.
+* The top's static drop with 1.5 mW per SRAM has no sign-off figure from a
+  release run. On the old 10.8 um pitch a development run reads 1.56% (VDD,
+  a miss) and 1.46% (VSS). The whole run of df54e97 measures the halved pitch.
 * The whole run was started at b927bd3 and brought forward to df54e97 between
   its steps, so it is not one clean-checkout ``make signoff`` of one commit.
