@@ -42,6 +42,7 @@ module lecc_log
 
   logic [2*CHANNELS-1:0] rotated;
   logic                 found;
+  logic                 live;
   logic [CHANNEL_W-1:0] offset;
   logic [CHANNEL_W-1:0] chosen;
   logic [CHANNELS-1:0]  taking;
@@ -55,7 +56,7 @@ module lecc_log
   // The copies are taken on clk_reg, so the selection below has a whole clk_reg
   // cycle. The event register of a channel taken at this edge is freed only two
   // clk_dfi edges later, so its copy is cleared here and the event is never taken
-  // twice.
+  // twice. In reset nothing is taken, so the copies keep every waiting event.
   always_ff @(posedge clk_reg) begin
     copy_full_q <= event_full & ~taking;
     copy_class_q <= event_class;
@@ -83,12 +84,13 @@ module lecc_log
   end
 
   assign chosen = next_q + offset;
-  assign taking = found ? (CHANNELS'(1) << chosen) : '0;
+  assign live = found & ~rst;
+  assign taking = live ? (CHANNELS'(1) << chosen) : '0;
 
   assign record = {copy_class_q[chosen*2 +: 2], chosen, copy_entry_q[chosen*ENTRY_W +: ENTRY_W], copy_addr_q[chosen*ADDR_W +: ADDR_W]};
   assign pull = pop & (count_q != '0);
   assign room = (count_q != (PTR_W+1)'(LOG_DEPTH)) | pull;
-  assign push = found & room;
+  assign push = live & room;
 
   always_ff @(posedge clk_reg) begin
     if (rst) begin
@@ -122,7 +124,7 @@ module lecc_log
   assign head = (count_q != '0) ? store_q[read_ptr_q] : '0;
 
   assign take = take_q;
-  assign dropped = found & ~room;
+  assign dropped = live & ~room;
   assign channel_lost = |copy_lost_q;
   assign count = count_q;
   assign head_class = head[RECORD_W-1 -: 2];

@@ -255,6 +255,14 @@ module lecc_tb;
     end
   end
 
+  // edge at which each channel's last read burst was sampled
+  int read_started [C];
+
+  always @(negedge clk_dfi)
+    for (int c = 0; c < C; c++)
+      if (return_valid[c] === 1'b1)
+        read_started[c] = cycle;
+
   // error log as the interface specification times its takes and drops
   typedef struct {
     int kind;
@@ -1456,6 +1464,7 @@ module lecc_tb;
     run_log_timing();
     run_log_collision();
     run_log_in_register_reset();
+    run_log_reset_order();
   endtask
 
   // events while the register domain is in reset wait in their event registers, and one
@@ -1497,6 +1506,66 @@ module lecc_tb;
       fail($sformatf("events in a register reset: logged %b of the first, the dropped second and the other channel's",
                      {found[0], found[1], found[2]}));
     registers.expect_read(16'h0008, 32'h0, 32'h2);
+  endtask
+
+  // events of two channels that wait through a register reset are taken lowest channel
+  // first, whichever parity of clk_reg edges they spend in reset
+  task automatic run_log_reset_order();
+    int pairs [2][2] = '{'{0, 2}, '{3, 5}};
+    // reset length, then the edges at which the two events enter, after the pin falls
+    int cases [4][3] = '{'{REG_RESET_MIN, 16, 16}, '{REG_RESET_MIN + 4, 16, 20},
+                         '{REG_RESET_MIN, 20, 17}, '{REG_RESET_MIN + 4, 22, 19}};
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int k = 0; k < 4; k++) begin
+        int fall;
+        int entry [2];
+        logic [ADDR_W-1:0] sent [2];
+        logic [31:0] info;
+        logic [31:0] addr;
+        string name;
+        wait_quiet();
+        empty_log();
+        do
+          @(negedge clk_dfi);
+        while (!reg_edge);
+        fall = cycle + 56;
+        name = $sformatf("channels %0d and %0d, events %0d and %0d clk_dfi edges into a register reset of %0d",
+                         pairs[pair][0], pairs[pair][1], cases[k][1], cases[k][2], cases[k][0]);
+
+        for (int i = 0; i < 2; i++) begin
+          int c = pairs[pair][i];
+          entry[i] = fall + cases[k][i + 1];
+          sent[i] = ADDR_W'({4'(c), 8'h17, 8'(4 * pair + k), 8'(i)});
+          requests[c].push_back(read_request(sent[i]));
+          injections[c].push_back('{data_flip: single_flip(i), check_flip: '0});
+          return_times[c].push_back(entry[i] - READ_TO_EVENT);
+        end
+
+        wait_cycles(fall - 1 - cycle);
+        register_reset(cases[k][0]);
+        wait_cycles(4 * REG_USABLE);
+
+        // entry edges as planned, since a late read command moves its return
+        for (int i = 0; i < 2; i++)
+          if (read_started[pairs[pair][i]] + READ_TO_EVENT != entry[i])
+            fail($sformatf("%s: event of channel %0d entered at %0d, planned %0d", name, pairs[pair][i],
+                           read_started[pairs[pair][i]] + READ_TO_EVENT, entry[i]));
+
+        // head, pop, head, pop
+        registers.expect_read(16'h000C, 2, 32'h1f);
+        for (int i = 0; i < 2; i++) begin
+          logic [31:0] expected = {1'b1, 5'b0, 2'(CLASS_CORRECTED), 5'b0, 3'(pairs[pair][i]), 16'b0};
+          registers.read(16'h0010, info);
+          registers.read(16'h0014, addr);
+          registers.write(16'h0018, 32'h0);
+          if (info !== expected || addr[ADDR_W-1:0] !== sent[i])
+            fail($sformatf("%s: log entry %0d is %h address %h, expected %h address %h", name, i, info,
+                           addr[ADDR_W-1:0], expected, sent[i]));
+        end
+        registers.expect_read(16'h000C, 0, 32'h1f);
+        registers.expect_read(16'h0008, 32'h0, 32'h2);
+      end
+    end
   endtask
 
   // takes and drops of the log against its model: read errors on every channel at
