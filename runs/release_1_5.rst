@@ -4,8 +4,10 @@ Release 1.5 runs
 Release 1.5 is laid out from the RTL. Against release 1.4 it adds the port
 ``clk_phase`` (the divided clocks' phase, timed against ``clk_dfi``), counts
 each of the 24 SRAMs at 1.5 mW of macro power in the top's sign-off, and gives
-the top an M7 strap of each net every 5.4 um. The counter-clear change of release 1.4 is part of the RTL, so
-no ECO runs.
+the top an M7 strap of each net every 5.4 um. Its error log keeps every event
+that waits through a register reset, so that after the reset the lowest
+channel is taken first. The counter-clear change of release 1.4 is part of
+the RTL, so no ECO runs.
 
 Whole run of bf6e63e
 --------------------
@@ -173,10 +175,83 @@ Both worst points lie at the SRAM band's south edge, between the VDD feed rows
 at y = 193.8 and 218.8 um, as reasoned above. These figures are estimates and
 come from a development database, not from a release run.
 
+The same check on the top of the whole run of df54e97, with the 5.4 um pitch
+and the routed partition, read the database after fill and before the top's
+ECO stage, which the stop of that session left unrun (18:40 to 19:02 UTC on
+2026-12-28, ``signoff run signoff/lecc_top.toml --only power,ir``):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 785 s
+   drop/VDD: 0.94029 % (at most 1.5), 6.58 mV at clkbuf_0_clk_dfi_u_chan4_sinks_regs (284.85, 202.77)
+   drop/VSS: 1.1497 % (at most 1.5), 8.05 mV at clkbuf_3_1_0_clk_dfi_u_chan6_sinks_regs (376.488, 198.18)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (estimates)
+     - M7 pitch 10.8 um
+     - M7 pitch 5.4 um
+   * - drop on VDD
+     - 1.56% (10.9 mV)
+     - 0.94% (6.58 mV)
+   * - drop on VSS
+     - 1.46% (10.2 mV)
+     - 1.15% (8.05 mV)
+   * - power, typical
+     - 127.5 mW
+     - 125.9 mW
+   * - of which partitions and SRAMs
+     - 111.8 mW
+     - 111.8 mW
+
+Neither database is a release run's final one, so the release figure comes
+from the whole run below.
+
 A first estimate with OpenROAD's ``analyze_power_grid`` on the placed top gave
 no usable figure: it put the SRAMs' current on M1 rails beside them and read
 27.7% whatever the load. The sign-off's own ``ir`` check needs a routed
 database, since its ``power`` check extracts the routed nets.
+
+Error log after a register reset
+--------------------------------
+
+Events of several channels that wait through a register reset must be taken
+lowest channel first (interface specification, sections Error log and Resets
+at the ports). The log's clk_reg copy of the event registers was cleared by
+the round robin's selection also while the reset held the take at 0, so a
+waiting event's copy was cleared at every second clk_reg edge of the reset,
+and at the first edge out of reset the round robin could pass over it.
+Commit 521c6d1 lets the selection count only out of reset, for the copies,
+the store write and the drop flag.
+
+The top bench's ``registers`` run gains a test of two channels' events (0 and
+2, 3 and 5) that enter their event registers during a register reset, with
+four reset lengths and arrival edges that cover both parities of the clk_reg
+edges spent in reset. ``signoff run signoff/lecc_top.toml --only bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - before the mend
+     - 15 of 16; ``registers`` fails with 8 errors, the first ``channels 0
+       and 2, events 16 and 16 clk_dfi edges into a register reset of 32: log
+       entry 0 is 81020000 address 2170001, expected 81000000 address
+       0170000``
+   * - with the mend
+     - 16 of 16
+
+Whole run of 521c6d1
+--------------------
+
+``make signoff`` started at 19:09 UTC on 2026-12-28 in a fresh clone of commit
+521c6d1 with an empty ``build/`` (``NUM_CORES=8``), as one command. CI's
+``.ci/run`` on the same commit ran beside its first part.
 
 Benches on the RTL
 ------------------
@@ -197,6 +272,6 @@ Open
   release 1.5 have not finished. Release 1.5 is not signed off.
 * The top's static drop with 1.5 mW per SRAM has no sign-off figure from a
   release run. On the old 10.8 um pitch a development run reads 1.56% (VDD,
-  a miss) and 1.46% (VSS). The whole run of df54e97 measures the halved pitch.
-* The whole run was started at b927bd3 and brought forward to df54e97 between
-  its steps, so it is not one clean-checkout ``make signoff`` of one commit.
+  a miss) and 1.46% (VSS); on the 5.4 um pitch the top of the whole run of
+  df54e97, before its ECO stage, reads 0.94% and 1.15%.
+* The whole run of 521c6d1 had not finished at this commit.

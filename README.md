@@ -12,23 +12,25 @@ device's error-report window until it is known good, replaying flagged writes
 go-back-N.
 
 Release 1.5 is laid out from the RTL, which now holds the counter-clear change
-of release 1.4, and adds two mends. The port `clk_phase` gives the SoC the
+of release 1.4, and adds three mends. The port `clk_phase` gives the SoC the
 phase of the divided clocks, timed against `clk_dfi` in the constraints, the
 hand-off SDC and the timing views (interface specification, section Ports;
 integration notes, section Clocks). The top's sign-off counts each SRAM at
 1.5 mW as macro power, whatever the workload (specification, section Power),
 and the top's grid has an M7 strap of each net every 5.4 um, twice as many as
 before, with 790 feed points for each net (integration notes, section Power).
-Release 1.5 is not signed off. In its whole run of commit df54e97
-(`runs/release_1_5.rst`, section Whole run of df54e97) the partition gives
-**SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps, IR 0.37%,
-9.47 mW), and the top's global route has no overflow on the new grid. The
-top's detailed route, its sign-off with the SRAMs at 1.5 mW (and so its IR
-drop at that load), the project's own checks and the hand-off had not
-finished at this commit. The figures below are release 1.4's and release
-1.3's. The counter-clear ECO's scripts, patch and configurations (`eco/`,
-`flow/eco/`, `flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree
-outside the build and CI, and run at commit 96d6c1b.
+The error log keeps the events that wait through a register reset and takes
+them lowest channel first (interface specification, section Error log).
+Release 1.5 is not signed off: its whole run, one `make signoff` of commit
+521c6d1 from a clean checkout, had not finished at this commit
+(`runs/release_1_5.rst`). An earlier whole run of commit df54e97 gave the
+partition **SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps, IR
+0.37%, 9.47 mW), and its top, read before its ECO stage, a static drop of
+0.94% on VDD and 1.15% on VSS with the SRAMs at 1.5 mW (estimates, SRAM
+view). The figures below are release 1.4's and release 1.3's. The
+counter-clear ECO's scripts, patch and configurations (`eco/`, `flow/eco/`,
+`flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree outside the
+build and CI, and run at commit 96d6c1b.
 
 Release 1.4, the counter-clear ECO, is signed off at both levels by one
 clean-checkout `make signoff` of commit fa36845 (13:40 to 20:06 UTC on
