@@ -10,7 +10,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
 	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco chan-eco \
-	signoff-chan-only top-route-only signoff-top-only final-checks
+	signoff-chan-only top-route-only signoff-top-only final-checks handoff-last handoff-chan-only
 
 all: top-route
 
@@ -173,15 +173,18 @@ own-checks-selftest:
 	CHECK_OUT=$(BUILD)/checks CHAN_RESULTS=$(CHAN_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
 	  MENDED_LIB_DIR=$(BUILD)/flow-top/liberty tests/own_checks/selftest.sh
 
-# Whole sign-off from the RTL in three steps: the partition and its views; the partition's sign-off beside
-# the top's flow; the top's sign-off beside the checks on the final databases. Each step goes on past a
-# failed part (-k) and the target fails if any part failed. The partition's sign-off runs at a lower
-# priority (OFF_PATH), so that it takes only the cores that the top's flow leaves idle; the results are the
-# same, since every tool's thread count is fixed.
+# Whole sign-off from the RTL in three steps: the partition and its views; the partition's sign-off and
+# hand-off views beside the top's flow; the top's sign-off beside the checks on the final databases. Each
+# step goes on past a failed part (-k) and the target fails if any part failed. The partition's sign-off
+# and hand-off run at a lower priority (OFF_PATH), so that they take only the cores that the top's flow
+# leaves idle; the results are the same, since every tool's thread count is fixed.
+# Every flow step of the whole run takes 14 threads (NUM_CORES), unless NUM_CORES is set already: during the
+# partition's flow nothing else runs, and beside the top's flow the other parts run at a lower priority.
+signoff: export NUM_CORES ?= 14
 signoff:
 	$(MAKE) chan-views
-	rc=0; $(MAKE) -j 2 -k signoff-chan-only top-route-only OFF_PATH='nice -n 10' || rc=1; \
-	  $(MAKE) -j 2 -k signoff-top-only final-checks || rc=1; exit $$rc
+	rc=0; $(MAKE) -j 3 -k signoff-chan-only handoff-chan-only top-route-only OFF_PATH='nice -n 10' || rc=1; \
+	  $(MAKE) -j 2 -k signoff-top-only final-checks FINAL_HANDOFF_CHAN=0 || rc=1; exit $$rc
 
 # the whole sign-off runs write their figures into runs/signoff.csv
 signoff-chan-only:
@@ -197,11 +200,22 @@ top-route-only:
 signoff-top-only: $(SRAM_VIEW)
 	$(OFF_PATH) signoff run signoff/lecc_top.toml --record --out $(BUILD)/signoff-top
 
-# the project's checks on the final databases, one after another (-j 1: under make signoff's -j 2 the
-# read-back ran beside the hand-off build and read the top's views before they were written), each run
-# even if one before failed
+# the project's checks on the final databases, four at a time, each run even if another failed. The
+# hand-off's parts run one after another in handoff-last, each only once the one before it has passed,
+# since the read-back reads the views that the hand-off build writes. FINAL_HANDOFF_CHAN=0 leaves out the
+# partition's hand-off, which make signoff builds beside the top's flow.
+FINAL_HANDOFF_CHAN ?= 1
 final-checks:
-	$(OFF_PATH) $(MAKE) -j 1 -k scan-flush xprop alignment feed-points own-checks top-views-only handoff handoff-check
+	$(OFF_PATH) $(MAKE) -j 4 -k scan-flush xprop alignment feed-points own-checks top-views-only handoff-last
+
+handoff-last:
+	$(if $(filter 1,$(FINAL_HANDOFF_CHAN)),$(MAKE) handoff-chan)
+	$(MAKE) handoff-top-only
+	$(MAKE) handoff-manifest
+	$(MAKE) handoff-check
+
+handoff-chan-only:
+	$(OFF_PATH) $(MAKE) handoff-chan
 
 # documents must build without warnings
 docs:

@@ -6,9 +6,12 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHAN ?= $(BUILD)/flow-chan/results/asap7/lecc_chan/base
 HANDOFF_TOP ?= $(BUILD)/flow-top/results/asap7/lecc_top/base
 
-.PHONY: handoff handoff-chan handoff-top handoff-check handoff-selftest handoff-pins handoff-tables
+.PHONY: handoff handoff-chan handoff-top handoff-top-only handoff-manifest handoff-check handoff-selftest handoff-pins handoff-tables
 
 handoff: handoff-chan handoff-top
+	$(MAKE) handoff-manifest
+
+handoff-manifest:
 	scripts/handoff/manifest.sh $(HANDOFF) $(HANDOFF_CHAN) $(HANDOFF_TOP)
 
 # Each session reads the source database through links in a work folder of its own, so that the flow's
@@ -65,6 +68,11 @@ endif
 
 # top, on the handed-off partition's views; the retry SRAM's only view is the kit's typical one
 handoff-top: handoff-chan
+	$(MAKE) handoff-top-only
+
+handoff-top-only:
+	test -s $(call handoff_out,lecc_chan)/lecc_chan_fast_min.lib || \
+	  { echo "handoff-top-only: no partition hand-off in $(HANDOFF)/lecc_chan; make handoff-chan first"; exit 1; }
 	rm -rf $(HANDOFF)/work/lecc_top $(HANDOFF)/lecc_top
 	mkdir -p $(call handoff_results,lecc_top) $(call handoff_out,lecc_top)
 	ln -s $(abspath $(HANDOFF_TOP))/6_final.odb $(call handoff_results,lecc_top)/6_final.odb

@@ -195,7 +195,7 @@ cycles (82.5 ns) instead of the planned 128. Both ends of the allowed range,
 | `make top-congestion` | global route of the placed top with a short congestion search |
 | `make chan-route` | partition through clock tree, routing, extraction and GDS, and the last repair on the routed database (`make chan-eco`: hold on the routed parasitics, every net routed again, then slew on the extraction of that route, mended by faster flavours of the drivers) |
 | `make top-route` | top through clock tree, routing and GDS on the routed partition's views, and the last repair on the routed database (`make top-eco`, with the same slew stage after its route) |
-| `make signoff` | both levels to GDS from the RTL, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views |
+| `make signoff` | both levels to GDS from the RTL, whole `signoff` at each level, scan flush, four-state and divider alignment simulations of the final netlists, feed-point check, the project's own checks and the hand-off views; each flow step on 14 threads unless `NUM_CORES` is set, the partition's sign-off and hand-off beside the top's flow, and the checks on the final databases four at a time |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels (GDS, LEF, Liberty per corner with a min view of the earliest arrivals, netlist, SPEF, SDC per mode) with a manifest in `build/handoff`, and their read-back; `make handoff-selftest` breaks copies; `make handoff-tables RUN=...` writes the integration notes' tables from them |
 | `make top-views` | the top's abstract LEF and its Liberty models at the slow and fast corners |
 | `make own-checks` | flat timing of the hierarchy per mode and corner, insertion delay, skew, the divider alignment table, SLVT share, utilization and channel widths on the final databases; `make own-checks-selftest` feeds each a bad input |
