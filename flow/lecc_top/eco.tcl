@@ -46,7 +46,10 @@ unset ::lecc_clock_slew_find_only
 # Slew on the routed parasitics. The global route's estimate under-reads some routed nets: route 6's second
 # repair read its 11 slew misses of the detailed route (up to 371 ps at _13206_/Y) as within the target and
 # left them. Each net with a pin over the repair's target here gets a buffer beside its driver in the
-# first round, which then drives only that buffer. Nets driven by a partition or a port are listed only.
+# first round, which then drives only that buffer. A net driven by a partition's output gets the buffer at
+# that pin, just outside the partition: in the release 1.5 design's development run, two scan outputs of
+# u_chan2 drove the wire to their port buffers from the pin, and sign-off read 336 and 360 ps of slew at
+# those buffers. Nets driven by a port, and nets that drive a port, are listed only.
 set slew_target [expr {$::env(LECC_SLEW_LIMIT) * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set slow_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -58,11 +61,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
   if {$worst <= $slew_target} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    utl::warn FLW 796 "[$net getName]: [format %.1f $worst] ps, driven by a port or a partition, left as it is"
+  if {$driver eq "NULL"} {
+    utl::warn FLW 796 "[$net getName]: [format %.1f $worst] ps, driven by a port, left as it is"
     continue
   }
-  lappend slow_nets [list [$net getName] [[$driver getInst] getName] $worst]
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    set box [$driver getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set location [[$driver getInst] getLocation]
+  }
+  lappend slow_nets [list [$net getName] [[$driver getInst] getName] $worst $location]
 }
 utl::info FLW 797 "[llength $slow_nets] nets over [format %.1f $slew_target] ps of slew on the routed parasitics"
 
@@ -71,7 +80,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set mended 0
 foreach entry $slow_nets {
-  lassign $entry name driver_name worst
+  lassign $entry name driver_name worst location
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver_name} {
     utl::info FLW 798 "$name: changed by the repair, left to it"
@@ -85,7 +94,7 @@ foreach entry $slow_nets {
     utl::warn FLW 799 "$name: drives a port or no cell, left as it is"
     continue
   }
-  lassign [[[ord::get_db_block] findInst $driver_name] getLocation] x y
+  lassign $location x y
   insert_buffer -buffer_cell $::env(LECC_ECO_SLEW_BUFFER) -load_pins [get_pins $loads] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name slew_mend_$mended -net_name slew_mend_net_$mended
