@@ -348,4 +348,4 @@ Records:
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
 - ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.
 - ``eco_counter_clear.rst``: release 1.4, the counter-clear ECO on release 1.3's routed databases: its estimate, test, the stages of both levels and their sign-off, the review of release 1.3, and one ``make signoff`` from a clean checkout that rebuilt release 1.3 and signed off both levels of the ECO.
-- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase`` and the SRAMs at 1.5 mW: the whole run of bf6e63e so far (interrupted and resumed), the partition signed off, and the top's drop with the grid as it is and with the M7 pitch halved.
+- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase``, the SRAMs at 1.5 mW and the error log's reset mend: the whole runs so far, none ended from a clean checkout; the partition signed off; the top's drop on the grid as it was and with the M7 pitch halved; a development run of the whole design whose top misses slew at two pins and the drop on VSS (1.54%).

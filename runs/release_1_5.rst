@@ -251,7 +251,169 @@ Whole run of 521c6d1
 
 ``make signoff`` started at 19:09 UTC on 2026-12-28 in a fresh clone of commit
 521c6d1 with an empty ``build/`` (``NUM_CORES=8``), as one command. CI's
-``.ci/run`` on the same commit ran beside its first part.
+``.ci/run`` on the same commit ran beside its first part. The partition's
+flow and views ended at 21:38, and its sign-off gave **SIGNOFF PASS**, 25
+passed: setup +22.5 ps, hold +6.2 ps (fast), IR 0.37% on VDD and 0.35% on
+VSS, 9.47 mW, 25,986 cells after synthesis, mutants 96.7% and 100%, clock
+slew 38.2 ps, 243,636 um of wire. The machine was shut down at about 22:20,
+with the top in its clock-tree stage, and the run ended there; nothing of it
+remains.
+
+Its partition's stages repeat the run of df54e97 bit for bit up to the clock
+tree (``4_cts.odb`` has the same SHA-1), and its global route writes the same
+DEF and the same log apart from times, but its ``route.guide`` differs in 45
+of 415,122 lines, so its detailed route and final figures moved (setup 21.9
+to 22.5 ps, hold 6.7 to 6.2 ps). The global route is thus not repeatable at a
+fixed thread count on this machine; a whole run's figures can move by about a
+picosecond from one run to the next.
+
+Development run of 521c6d1's design
+-----------------------------------
+
+A fresh clone of commit dd4b109 (whose flow, RTL and constraints are those of
+521c6d1) ran ``make signoff`` on 8 threads from 23:24 UTC on 2026-12-28, on a
+new machine with an empty cache. It was meant to time the whole run's parts.
+Once the top's global route had ended, it was stopped and the rest run by hand
+in the same clone, brought forward to commit 1427155 (which changes only the
+Makefile's ``signoff`` and ``final-checks`` targets and the hand-off's
+targets), on 14 threads: ``make top-route-only``, then ``make -j 2 -k
+signoff-top-only final-checks``. It is not a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Start
+     - End
+     - Threads
+   * - partition, synthesis to views
+     - 23:24
+     - 00:28
+     - 8
+   * - of which detailed route; the repair on the routed database with its
+       second detailed route
+     - 23:37; 00:01
+     - 00:00; 00:23
+     - 8
+   * - partition sign-off, beside the top
+     - 00:28
+     - 00:41
+     - all, lower priority
+   * - top, synthesis to placement
+     - 00:28
+     - 00:37
+     - 8
+   * - top, clock tree (balance 36 minutes, hold repair 39 s)
+     - 00:37
+     - 01:16
+     - 8
+   * - top, global route
+     - 01:16
+     - 01:26
+     - 8
+   * - top, detailed route (0 violations), fill, final report and GDS
+     - 01:27
+     - 02:13
+     - 14
+   * - top, repair on the routed database and slew stage
+     - 02:13
+     - 03:19
+     - 14
+   * - top sign-off, beside the final checks
+     - 03:19
+     - 03:52
+     - all
+
+The partition gives **SIGNOFF PASS**, 25 passed, with the figures of the run
+of df54e97 to the digit (setup +21.9 ps, hold +6.7 ps, IR 0.37%, 9.47 mW),
+not those of the run of 521c6d1 above. The top's global route ends with no
+overflow on any layer, setup +2.6 ps and hold +10.6 ps on the flow's
+estimates, and its detailed route with no violation after 36.5 minutes on 14
+threads, beside CI's ``.ci/run`` of 1427155 at a lower priority.
+
+The top's repair on the routed database took 56 minutes, 52 of them in its
+second detailed route of every net (0 violations), beside the partition run
+below. ``signoff run signoff/lecc_top.toml --record`` on the result (build
+folder ``signoff-top`` of the clone) gives **SIGNOFF FAIL** on two checks,
+every other check passing:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 98 s
+           fail slew/func/SS: 2 pins over; worst output9021/A 0.36 ns (at most 0.32), output9020/A 0.3361 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst output9021/A 0.36 ns (at most 0.32), output9020/A 0.3361 ns (at most 0.32)
+   FAIL  ir           1 of 2 items passed, 974 s
+           fail drop/VSS: 1.54 % (at most 1.5), 10.8 mV at clkbuf_0_clk_dfi_u_chan0_sinks_regs (62.802, 206.28)
+
+The run's final top with its clock wiring (``scripts/layout_image.tcl`` at
+0.48 um a pixel, reduced to 16 colours by ImageMagick ``convert``):
+
+.. image:: release_1_5_dev.png
+   :alt: lecc_top of the development run of the release 1.5 design, cells and clock wiring
+
+Slew. ``output9020`` and ``output9021`` are the port buffers of ``scan_out[8]``
+and ``scan_out[9]``, at the west edge (x = 2.3 um); their inputs are driven by
+``u_chan2``'s ``scan_out[0]`` and ``scan_out[1]`` at x = 143.9 um, 140 um of
+wire from the pin. The top's repair on the routed database read them at 320.8
+and 359.4 ps and left them, since it buffered only nets driven by a top cell.
+Commit 9006952 gives such a net a buffer at the partition's pin. A probe of
+that code on this run's final top (the slew round alone, placement estimate,
+no new route) puts the new buffers at x = 142.1 um, 22.8 ps at their inputs
+and 150.5 ps at ``output9021/A``. It also buffers ``busy[2]`` (299.1 ps, from
+``u_chan2``). The effect on a routed top is measured by the next whole run.
+
+IR drop, with each SRAM at 1.5 mW (estimates, SRAM view): VDD 1.19% (8.36 mV
+at ``clkbuf_3_3_0_clk_dfi_u_chan6_sinks_regs``, 376.5, 197.9 um), VSS 1.54%.
+The worst VSS point is a ``BUFx24`` clock buffer at the west end of a row
+segment between two SRAMs (``u_retry0.u_ram2`` ends at x = 60.794 um, the
+segment runs from 61.884 to 70.902 um). The grid's M5 VSS strap at 61.80 to
+61.92 um overlaps that segment's rails by 36 nm, too little for a via, so the
+database has no M2 to M5 via stack there: the VSS rails of the segment's west
+end are fed from the next VSS strap, 67.2 um, over 5 um of M1 and M2 rail.
+The VDD strap at 61.992 um lies wholly over the segment and has its vias
+(read from the final database with OpenROAD). The second worst VSS points,
+9.3 mV at ``clkbuf_3_3_0_clk_dfi_u_chan3_sinks_regs`` (210.0, 212.2 um), are
+likewise at a segment's west end. A probe script on the same database (run
+outside the repository) measured, for each rail along each row segment, the
+distance from its ends to the nearest M2 to M3 via of its net: 12,235 of the
+18,928 rails have an end more than 3 um from one, up to 5.376 um, so an end
+fed from one side only is common; the drop misses where such an end carries a
+``BUFx24`` clock buffer. The M7 pitch of 5.4 um mends the band's feed from
+above, and with it attempt 1 of the grid mend stands at 1.54% on VSS. An
+attempt 2, not made yet, has to bring vias of both nets to the ends of the
+segments in the band, for example M5 straps at half the pitch over the band,
+or segment ends placed just outside a strap pair, with a floorplan check of
+the distance above; its drop is measured only on a routed top.
+
+Beside the failed items the top's sign-off passes 26 checks, among them
+slack (setup +81.1 ps, hold +5.6 ps), equivalence, the benches, gate-level
+simulation, mutants, LVS, DRC, routing and power (125.9 mW at the typical
+corner, estimate): ``SIGNOFF FAIL lecc_top (not signed off): 26 passed;
+failed: ir, electrical``.
+
+The final checks on this run (``make -j 2 -k signoff-top-only final-checks``
+of commit 1427155, four at a time, from 03:19): the scan flush, the
+four-state reset run and the divider alignment simulation pass on the final
+netlists, and the feed-point check passes. The project's own checks at the
+slow corner fail the two pending rows (35 pins over the flat slew limit in
+each mode; clock slew up to 85.0 ps against 60) and one item more,
+``top_registers_from_partition_mean_slow`` (51.3 ps against 50), which
+release 1.4's run passed; 53 of their items had passed by then. The fast
+corner of the own checks and the hand-off with its read-back had not ended at
+this commit.
+
+The same partition flow on 14 threads (``make chan-views`` and ``make
+signoff-chan-only`` with ``NUM_CORES=14`` in a fresh clone of commit 1427155,
+02:16 to 03:42 beside the top's repair and sign-off) gives the same figures to
+the digit: **SIGNOFF PASS**, 25 passed, setup +21.9 ps, hold +6.7 ps, 9.47 mW.
+
+Taken together, one ``make signoff`` on 14 threads from a clean checkout
+should take about five hours: the partition about an hour, the top's
+placement and clock tree 50 minutes, its global route 10, its detailed route
+and final stages 45, its repair on the routed database and slew stage 65,
+and its sign-off beside the final checks 35 or more. This is an estimate from
+the parts above, not a measured whole run.
 
 Benches on the RTL
 ------------------
@@ -262,16 +424,23 @@ pass. In every run the top's bench compares ``clk_phase`` with its model of
 no mismatch; the test ``reset_min`` now holds a full reset released against the
 running phase, whose load moves ``clk_phase``. Release 1.4's top fails to build
 against the benches, since it has no ``clk_phase``. The divider alignment
-simulation, the four-state run and the scan flush have not run on release
-1.5's final netlists.
+simulation, the four-state run and the scan flush have run on the final
+netlists of the development run above only, where they pass.
 
 Open
 ----
 
-* The top's route, its sign-off, the project's own checks and the hand-off of
-  release 1.5 have not finished. Release 1.5 is not signed off.
-* The top's static drop with 1.5 mW per SRAM has no sign-off figure from a
-  release run. On the old 10.8 um pitch a development run reads 1.56% (VDD,
-  a miss) and 1.46% (VSS); on the 5.4 um pitch the top of the whole run of
-  df54e97, before its ECO stage, reads 0.94% and 1.15%.
-* The whole run of 521c6d1 had not finished at this commit.
+* Release 1.5 is not signed off: no whole run of it from a clean checkout has
+  ended. The development run of its design gives the partition SIGNOFF PASS
+  and the top SIGNOFF FAIL on slew (2 pins) and on the static drop on VSS.
+* The top's static drop on VSS with 1.5 mW per SRAM: 1.54% against 1.5% in
+  the development run (attempt 1 of the grid mend, the 5.4 um M7 pitch);
+  attempt 2 at the band's row segment ends is not made.
+* The buffer at a partition's output pin in the top's repair (commit 9006952)
+  has been probed on a placement estimate only.
+* The top's repair on the routed database finds no pin for some scan inputs
+  with escaped names (30 ``STA-0363`` warnings in the run's ``eco.log``), so
+  those loads stay on the slow net when it is buffered; sign-off passed them
+  in this run.
+* The partition's global route is not repeatable from run to run at a fixed
+  thread count (the run of 521c6d1 above).

@@ -21,13 +21,18 @@ and the top's grid has an M7 strap of each net every 5.4 um, twice as many as
 before, with 790 feed points for each net (integration notes, section Power).
 The error log keeps the events that wait through a register reset and takes
 them lowest channel first (interface specification, section Error log).
-Release 1.5 is not signed off: its whole run, one `make signoff` of commit
-521c6d1 from a clean checkout, had not finished at this commit
-(`runs/release_1_5.rst`). An earlier whole run of commit df54e97 gave the
-partition **SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps, IR
-0.37%, 9.47 mW), and its top, read before its ECO stage, a static drop of
-0.94% on VDD and 1.15% on VSS with the SRAMs at 1.5 mW (estimates, SRAM
-view). The figures below are release 1.4's and release 1.3's. The
+Release 1.5 is not signed off. Its whole run from a clean checkout of commit
+521c6d1 ended when its machine was shut down during the top's clock tree,
+after its partition had passed. A development run of the same design on 14
+threads (`runs/release_1_5.rst`, section Development run of 521c6d1's design)
+gives the partition **SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps,
+IR 0.37%, 9.47 mW), and the top **SIGNOFF FAIL** on two checks: two port
+buffers behind `u_chan2`'s scan outputs at 336 and 360 ps of slew (limit
+320), which the top's repair on the routed database now buffers at the
+partition's pin (commit 9006952, not yet laid out), and a static drop on VSS
+of 1.54% against 1.5% with the SRAMs at 1.5 mW (VDD 1.19%; estimates, SRAM
+view), at a row segment between two SRAMs whose west end has no via to the
+M5 VSS strap above it; that mend is not made yet. The figures below are release 1.4's and release 1.3's. The
 counter-clear ECO's scripts, patch and configurations (`eco/`, `flow/eco/`,
 `flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree outside the
 build and CI, and run at commit 96d6c1b.
