@@ -399,9 +399,12 @@ netlists, and the feed-point check passes. The project's own checks at the
 slow corner fail the two pending rows (35 pins over the flat slew limit in
 each mode; clock slew up to 85.0 ps against 60) and one item more,
 ``top_registers_from_partition_mean_slow`` (51.3 ps against 50), which
-release 1.4's run passed; 53 of their items had passed by then. The fast
-corner of the own checks and the hand-off with its read-back had not ended at
-this commit.
+release 1.4's run passed. At the fast corner they fail the same two pending
+rows (3 pins over the flat slew limit in each mode; clock slew up to 73.3 ps).
+In all, 119 of their 131 items pass (release 1.4: 120 of 131). The hand-off
+of both levels was built and read back: ``handoff readback: PASS``, 72 of 72
+items. The final checks ended at 04:16 with exit status 2, from the own
+checks.
 
 The same partition flow on 14 threads (``make chan-views`` and ``make
 signoff-chan-only`` with ``NUM_CORES=14`` in a fresh clone of commit 1427155,
