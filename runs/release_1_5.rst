@@ -418,6 +418,47 @@ and final stages 45, its repair on the routed database and slew stage 65,
 and its sign-off beside the final checks 35 or more. This is an estimate from
 the parts above, not a measured whole run.
 
+Row ends in the band (second grid mend)
+---------------------------------------
+
+In the development run above, the worst VSS point (1.54%) was a BUFx24 clock
+buffer at the west end of a band row segment at x = 61.884 um. The M5 VSS
+strap at 61.80 to 61.92 um covered only the last 36 nm of that segment's rail,
+so the grid made no via there, and the end was fed along the M1 and M2 rails
+from the VSS strap at 67.2 um. An SRAM with its two 1.08 um row halos spans
+10.52 um, which is 5.12 um modulo the 5.4 um strap pitch: no position of an
+SRAM puts a whole VSS and VDD strap pair just inside the row ends on both of
+its sides.
+
+Commit 1da8416 keeps the rows 0.972 um (18 sites) from an SRAM's sides, so that
+the SRAM and its halos span 10.304 um, and moves each SRAM by at most 2.7 um
+onto the strap phase at which a whole strap pair stands 0.090 um inside the
+row ends west of it and 0.084 um inside those east of it
+(``flow/lecc_top/macros.tcl``). A check after the power grid
+(``flow/lecc_top/rail_ends.tcl``) stops the flow if any row end in the band,
+above the partitions' halo, lies more than 1 um from an M2-M3 via of either
+rail. The rows in the partitions' halo, between the partitions' tops and the
+band, are not checked: their ends follow the partitions, whose x is fixed by
+the tracks.
+
+The check was run on the development run's floorplan (``2_floorplan.odb`` of
+the fresh clone of dd4b109), where it fails, and on the floorplan of 1da8416
+(the top's floorplan stage on the development run's partition views), where it
+passes:
+
+.. code-block:: text
+
+   development run's floorplan (bad input)
+   rail end: ROW_725_3 west end at x 61.884, rail VSS at y 198.180: nearest via 5.376 um
+   rail ends in the band: 13488, 10374 over 1.000 um, worst 5.376 um
+   [ERROR FLW-0710] 10374 band rail ends lie over 1.0 um from a via
+
+   floorplan of 1da8416
+   rail ends in the band: 13488, 0 over 1.000 um, worst 0.780 um
+
+The drop itself can be judged only on a routed top; its figure comes from the
+whole run below.
+
 Benches on the RTL
 ------------------
 
