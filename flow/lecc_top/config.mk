@@ -80,18 +80,7 @@ export SRAM_MASTER = fakeregfile_128x64
 export CLOCK_ROOT_INSTANCES = u_clk_mux u_clk_div u_rst
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-# rows keep 18 sites from an SRAM's sides, so that with its width (8.36 um) both row ends beside it can
-# lie just past a whole M5 strap pair (macros.tcl); with 20 sites they cannot on a 5.4 um pitch
-export SRAM_ROWS_HALO_X = 0.972
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-# the core grid's M5 straps, VSS then VDD in each pitch, which the SRAMs' positions follow
-export TOP_M5_WIDTH = 0.12
-export TOP_M5_SPACING = 0.072
-export TOP_M5_PITCH = 5.4
-export TOP_M5_OFFSET = 0.3
-# after the grid: every row end in the band within this of an M2-M3 via of both rails (rail_ends.tcl)
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/rail_ends.tcl
-export RAIL_END_VIA_DISTANCE = 1.0
 export MAX_ROUTING_LAYER = M7
 
 # placement

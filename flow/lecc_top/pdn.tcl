@@ -7,8 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $::env(TOP_M5_WIDTH) -spacing $::env(TOP_M5_SPACING) \
-  -pitch $::env(TOP_M5_PITCH) -offset $::env(TOP_M5_OFFSET)
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -22,6 +21,5 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells lecc_chan
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
-  -halo [list $::env(SRAM_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(SRAM_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
