@@ -430,16 +430,17 @@ from the VSS strap at 67.2 um. An SRAM with its two 1.08 um row halos spans
 SRAM puts a whole VSS and VDD strap pair just inside the row ends on both of
 its sides.
 
-Commit 1da8416 keeps the rows 0.972 um (18 sites) from an SRAM's sides, so that
-the SRAM and its halos span 10.304 um, and moves each SRAM by at most 2.7 um
+Commit 1da8416 kept the rows 0.972 um (18 sites) from an SRAM's sides, so that
+the SRAM and its halos spanned 10.304 um, and moved each SRAM by at most 2.7 um
 onto the strap phase at which a whole strap pair stands 0.090 um inside the
 row ends west of it and 0.084 um inside those east of it
 (``flow/lecc_top/macros.tcl``). A check after the power grid
-(``flow/lecc_top/rail_ends.tcl``) stops the flow if any row end in the band,
+(``flow/lecc_top/rail_ends.tcl``) stopped the flow if any row end in the band,
 above the partitions' halo, lies more than 1 um from an M2-M3 via of either
 rail. The rows in the partitions' halo, between the partitions' tops and the
-band, are not checked: their ends follow the partitions, whose x is fixed by
-the tracks.
+band, were not checked: their ends follow the partitions, whose x is fixed by
+the tracks. Commit d6b583e takes the mend and the check out of the flow
+again (below); both stay in commit 1da8416.
 
 The check was run on the development run's floorplan (``2_floorplan.odb`` of
 the fresh clone of dd4b109), where it fails, and on the floorplan of 1da8416
@@ -456,8 +457,61 @@ passes:
    floorplan of 1da8416
    rail ends in the band: 13488, 0 over 1.000 um, worst 0.780 um
 
-The drop itself can be judged only on a routed top; its figure comes from the
-whole run below.
+The drop itself can be judged only on a routed top, and no top with this mend
+was routed.
+
+Whole run of 1da8416
+--------------------
+
+``make signoff`` started at 08:04 UTC on 2026-12-29 in a fresh clone of
+commit 1da8416 with an empty ``build/`` (``NUM_CORES`` unset, so 14 threads),
+as one command. CI's ``.ci/run`` on the same commit ran beside it from 09:07
+(nice 10) and passed (rc 0).
+
+* The partition's flow and views took 45 minutes on 14 threads (08:04 to
+  08:49; 63 minutes on 8 in the development run). Its sign-off gave
+  **SIGNOFF PASS**, 25 passed, with the figures of the run of 521c6d1 to the
+  digit: setup +22.5 ps, hold +6.2 ps, 9.47 mW, 25,986 cells after synthesis,
+  243,636 um of wire. The partition's hand-off was built beside the top.
+* The top's floorplan passed the row-end check (13,488 ends, worst 0.780 um),
+  and its placement ended at 08:58.
+* The clock tree took 58 minutes (08:59 to 09:57; 40 on 8 threads in the
+  development run, with 2,419 s of system time against 4,994 s of user time,
+  while CI and the partition's sign-off ran beside it).
+* Global route (09:57 to 10:21) stopped with ``GRT-0232`` (congestion too
+  high) after the repair on the global route's parasitics. Its first pass
+  had left 33 overflows (M2 4, M3 2, M4 9, M5 5, M6 11, M7 2), all at the
+  south corners of the logic column between ``u_retry3.u_ram2`` and
+  ``u_retry3.u_ram1`` (x = 218.9 to 221.2 and 243.4 um, y = 198.4 to
+  199.5 um). The run therefore made no detailed route, and the top's sign-off
+  ran on missing files and failed (``make signoff`` exit status 2 at 10:32).
+
+The cause is the floorplan of 1da8416. With every SRAM on one phase of the
+5.4 um pitch, the distance between any two SRAMs is a multiple of 5.4 um, so
+each logic column between a partition's SRAMs comes out 7.84 or 13.24 um wide
+instead of 11.22 um. Five of the sixteen columns became 7.84 um wide; the one
+beside the clock root's channel (``u_retry3``'s east column, 228.194 to
+236.034 um) overflowed. Global route on the placed top with two congestion
+iterations (``flow/lecc_top/congestion.tcl``) shows the band's overflow rise
+from 58 in the development run's top, which routed, to 107 in this one.
+
+Two development runs of the top, on the partition of this run, tried the mend
+on a 2.7 um M5 pitch, on which no SRAM moves more than 1.35 um and the columns
+come out 10.54 or 13.24 um wide, and the 2.7 um pitch alone with the SRAMs
+where 9006952 puts them (``NUM_CORES`` 10 and 4, 11:24 to 12:47 UTC). With
+twice the M5 straps, the M2 to M5 via stacks take about 4% of M3 and 2% of
+M4 (global route's resources 1,210,508 against 1,257,468 on M3). Both ended
+global route with overflow: 19 (M2 1, M4 17, M6 1; ``GRT-0232``) and 16 (M2 3,
+M4 8, M5 1, M6 4; ``GRT-0116``). Neither was routed further.
+
+Commit d6b583e therefore puts the top's floorplan back as 9006952 has it,
+which routed in the development run of 521c6d1's design. The drop on VSS
+there was 1.54% against 1.5%. Attempts 1 (the 5.4 um M7 pitch) and 2 (row
+ends at strap pairs, on either M5 pitch) of the grid mend are made; attempt 2
+could not be routed. A third attempt needs to feed the band's row ends without
+narrowing the logic columns or taking M3 and M4 tracks in the band, for
+example straps added in the band only, or hard blockages that keep cells off
+the ends far from a via.
 
 Benches on the RTL
 ------------------
@@ -475,16 +529,23 @@ Open
 ----
 
 * Release 1.5 is not signed off: no whole run of it from a clean checkout has
-  ended. The development run of its design gives the partition SIGNOFF PASS
-  and the top SIGNOFF FAIL on slew (2 pins) and on the static drop on VSS.
+  reached the top's sign-off. The whole run of 1da8416 gives the partition
+  SIGNOFF PASS and stops in the top's global route; the development run of
+  521c6d1's design gives the top SIGNOFF FAIL on slew (2 pins) and on the
+  static drop on VSS.
 * The top's static drop on VSS with 1.5 mW per SRAM: 1.54% against 1.5% in
-  the development run (attempt 1 of the grid mend, the 5.4 um M7 pitch);
-  attempt 2 at the band's row segment ends is not made.
+  the development run of 521c6d1's design, after attempt 1 of the grid mend
+  (the 5.4 um M7 pitch). Attempt 2 (row ends at strap pairs, commit 1da8416,
+  and on a 2.7 um M5 pitch) could not be routed and is taken out again; a
+  third attempt is not made.
 * The buffer at a partition's output pin in the top's repair (commit 9006952)
   has been probed on a placement estimate only.
 * The top's repair on the routed database finds no pin for some scan inputs
-  with escaped names (30 ``STA-0363`` warnings in the run's ``eco.log``), so
-  those loads stay on the slow net when it is buffered; sign-off passed them
-  in this run.
+  with escaped names (30 ``STA-0363`` warnings in the development run's
+  ``eco.log``), so those loads stay on the slow net when it is buffered.
 * The partition's global route is not repeatable from run to run at a fixed
-  thread count (the run of 521c6d1 above).
+  thread count (the run of 521c6d1 above); the whole run of 1da8416 gave the
+  same figures as that of 521c6d1.
+* The top's clock tree took 58 minutes on 14 threads in the whole run of
+  1da8416 against 40 on 8 in the development run, so the estimate of five
+  hours for a whole run is not confirmed.

@@ -22,17 +22,20 @@ before, with 790 feed points for each net (integration notes, section Power).
 The error log keeps the events that wait through a register reset and takes
 them lowest channel first (interface specification, section Error log).
 Release 1.5 is not signed off. Its whole run from a clean checkout of commit
-521c6d1 ended when its machine was shut down during the top's clock tree,
-after its partition had passed. A development run of the same design on 14
-threads (`runs/release_1_5.rst`, section Development run of 521c6d1's design)
-gives the partition **SIGNOFF PASS** (25 passed; setup +21.9 ps, hold +6.7 ps,
-IR 0.37%, 9.47 mW), and the top **SIGNOFF FAIL** on two checks: two port
-buffers behind `u_chan2`'s scan outputs at 336 and 360 ps of slew (limit
-320), which the top's repair on the routed database now buffers at the
-partition's pin (commit 9006952, not yet laid out), and a static drop on VSS
-of 1.54% against 1.5% with the SRAMs at 1.5 mW (VDD 1.19%; estimates, SRAM
-view), at a row segment between two SRAMs whose west end has no via to the
-M5 VSS strap above it; that mend is not made yet. The figures below are release 1.4's and release 1.3's. The
+1da8416 (`runs/release_1_5.rst`, section Whole run of 1da8416) gave the
+partition **SIGNOFF PASS** (25 passed; setup +22.5 ps, hold +6.2 ps, 9.47 mW)
+and stopped in the top's global route on congestion, because that commit's
+floorplan, which moved the SRAMs onto the M5 straps' phase to feed the band's
+row ends, narrowed five logic columns from 11.22 to 7.84 um; commit d6b583e
+puts the floorplan back. A development run of 521c6d1's design (section
+Development run of 521c6d1's design) gives the top **SIGNOFF FAIL** on two
+checks: two port buffers behind `u_chan2`'s scan outputs at 336 and 360 ps of
+slew (limit 320), which the top's repair on the routed database now buffers at
+the partition's pin (commit 9006952, not yet laid out), and a static drop on
+VSS of 1.54% against 1.5% with the SRAMs at 1.5 mW (VDD 1.19%; estimates,
+SRAM view), at a band row end with no via to the M5 VSS strap above it. Two
+attempts at the grid are made, and a third is open.
+The figures below are release 1.4's and release 1.3's. The
 counter-clear ECO's scripts, patch and configurations (`eco/`, `flow/eco/`,
 `flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree outside the
 build and CI, and run at commit 96d6c1b.
