@@ -1,5 +1,6 @@
-# Last repair on the routed top: hold at the fast corner and then slew, with the routed parasitics, then an
-# incremental route. It writes 6_1_fill.odb again, from which the flow's final report and GDS are made.
+# Last repair on the routed top: hold at the fast corner and then slew, with the routed parasitics, the
+# cells of highest power moved beside their rails' vias, then an incremental route. It writes 6_1_fill.odb
+# again, from which the flow's final report and GDS are made.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -177,6 +178,14 @@ foreach entry $before {
   lassign $entry inst status
   if {$status ne "NONE" && $status ne "UNPLACED"} { $inst setPlacementStatus $status }
 }
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+# the cells of highest power, each within reach of a via of both its rails (ir_moves.tcl), legalized in
+# place with every other cell held
+global_route -start_incremental
+source $::env(TOP_FLOW_DIR)/ir_moves.tcl
+lecc_ir_moves
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
