@@ -150,8 +150,8 @@ export LECC_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 # cells of this power (uW, slow corner, the timer's activities) or more move, in the last repair, to the
 # nearest free place within LECC_IR_RAIL_REACH um of a via of each of their rails, up to LECC_IR_ROW_SEARCH
 # rows away (ir_moves.tcl)
-export LECC_IR_POWER_UW = 20
-export LECC_IR_RAIL_REACH = 1.5
+export LECC_IR_POWER_UW = 5
+export LECC_IR_RAIL_REACH = 1.0
 export LECC_IR_ROW_SEARCH = 4
 # the slew stage on the final route (flow/slew_vt.tcl): its constraints, the margin inside the limit on
 # the flow's own extraction, and the hold slack under which a driver does not take a faster flavour

@@ -2,13 +2,14 @@
 # followpins), which the grid feeds only where an M5 strap of the rail's net crosses them, through an M2-M3
 # via every 5.4 um for each net. Beside the SRAMs the band's rows are segments of about 9 um between the
 # SRAMs' halos, with one or two strap pairs, and a strap that runs less than a via's width over a row end
-# gives it no via, so a cell at a row end can lie over 5 um of rail from the nearest via of one net. A
-# clock tree buffer there is the top's deepest drop on VSS.
+# gives it no via, so a cell at a row end can lie over 5 um of rail from the nearest via of one net. The
+# drop along such a rail is deepest at the cells of highest power, the clock tree's buffers.
 #
 # lecc_ir_moves moves each standard cell whose power (the slow corner's, from the timer's activities) is at
 # least LECC_IR_POWER_UW to the nearest free place, in its row or up to LECC_IR_ROW_SEARCH rows away,
 # where a via of each of its two rails lies within LECC_IR_RAIL_REACH um of its outline, and lists the
-# cells that it could not place so. The caller opens and closes an incremental global route around it.
+# moves and the cells that it could not place so in REPORTS_DIR/NAME.rpt. The caller opens and closes an
+# incremental global route around it.
 
 proc lecc_ir_um {dbu_value} {
   return [format %.3f [ord::dbu_to_microns $dbu_value]]
@@ -96,7 +97,7 @@ proc lecc_ir_windows {vias y h w reach lo hi} {
   return $result
 }
 
-proc lecc_ir_moves {} {
+proc lecc_ir_moves {name} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu $::env(LECC_IR_RAIL_REACH)]
   set threshold [expr {$::env(LECC_IR_POWER_UW) * 1e-6}]
@@ -134,7 +135,7 @@ proc lecc_ir_moves {} {
   set candidates [lsort -real -decreasing -index 1 $candidates]
   utl::info FLW 782 "[llength $candidates] cells at [set ::env(LECC_IR_POWER_UW)] uW or more"
 
-  set report [open $::env(REPORTS_DIR)/ir_moves.rpt w]
+  set report [open $::env(REPORTS_DIR)/$name.rpt w]
   puts $report "# cell power_uW distance_before_um distance_after_um x_before y_before x_after y_after"
   set moved 0
   set left {}
