@@ -31,15 +31,6 @@ report_check_types -max_slew -violators
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 remove_fillers
 
-# The cells of highest power, each within reach of a via of both its rails (ir_moves.tcl), ahead of the
-# repairs, which then time the moved clock cells; a second pass after the last round places the cells
-# that the repairs add.
-source $::env(TOP_FLOW_DIR)/ir_moves.tcl
-global_route -start_incremental
-lecc_ir_moves ir_moves
-check_placement -verbose
-global_route -end_incremental -allow_congestion
-
 # Clock slew on the routed parasitics, with the slew copies of the clock-tree stage (the partition's
 # clock_slew.tcl, at the same slow-corner target). Route 6 left 93.4 ps at the typical corner at
 # u_rst.u_sync_ctl.q/CLK, 42 um from its leaf buffer, on a leaf net under the target at the placement
@@ -190,9 +181,12 @@ foreach entry $before {
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-# the cells of highest power again, after the repairs
+# The cells of highest power, each within reach of a via of both its rails (ir_moves.tcl), after the last
+# round: a repair that follows the moves builds its trees from the incremental global route, which can
+# reach only some pins of a net at a moved cell (RSZ-0074).
 global_route -start_incremental
-lecc_ir_moves ir_moves_last
+source $::env(TOP_FLOW_DIR)/ir_moves.tcl
+lecc_ir_moves ir_moves
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 

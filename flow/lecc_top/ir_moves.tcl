@@ -28,7 +28,7 @@ proc lecc_ir_rail_vias {block} {
   set off_rail 0
   foreach name {VDD VSS} {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { utl::error FLW 780 "no supply net $name" }
+    if {$net eq "NULL"} { utl::error FLW 734 "no supply net $name" }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia]} continue
@@ -44,8 +44,8 @@ proc lecc_ir_rail_vias {block} {
       }
     }
   }
-  if {[dict size $vias] == 0} { utl::error FLW 781 "no M2-M3 via of either supply net on a row edge" }
-  utl::info FLW 785 "M2-M3 supply vias on [dict size $vias] row edges; $off_rail off the row edges"
+  if {[dict size $vias] == 0} { utl::error FLW 735 "no M2-M3 via of either supply net on a row edge" }
+  utl::info FLW 736 "M2-M3 supply vias on [dict size $vias] row edges; $off_rail off the row edges"
   return [dict map {y xs} $vias { lsort -integer -unique $xs }]
 }
 
@@ -126,14 +126,14 @@ proc lecc_ir_moves {name} {
     if {[$box getDY] != $height || [[$inst getMaster] getType] ne "CORE"} continue
     set sta_inst [sta::find_instance [$inst getName]]
     if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-      utl::error FLW 786 "[$inst getName]: not found by the timer"
+      utl::error FLW 737 "[$inst getName]: not found by the timer"
     }
     set power [lindex [sta::instance_power $sta_inst $corner] 3]
     if {$power < $threshold} continue
     lappend candidates [list $inst $power]
   }
   set candidates [lsort -real -decreasing -index 1 $candidates]
-  utl::info FLW 782 "[llength $candidates] cells at [set ::env(LECC_IR_POWER_UW)] uW or more"
+  utl::info FLW 738 "[llength $candidates] cells at [set ::env(LECC_IR_POWER_UW)] uW or more"
 
   set report [open $::env(REPORTS_DIR)/$name.rpt w]
   puts $report "# cell power_uW distance_before_um distance_after_um x_before y_before x_after y_after"
@@ -211,9 +211,9 @@ proc lecc_ir_moves {name} {
     incr moved
   }
   close $report
-  utl::info FLW 783 "$moved cells moved within [set ::env(LECC_IR_RAIL_REACH)] um of a via of each rail"
+  utl::info FLW 739 "$moved cells moved within [set ::env(LECC_IR_RAIL_REACH)] um of a via of each rail"
   foreach name $left {
-    utl::warn FLW 784 "$name: no free place within reach of both rails' vias, left as it is"
+    utl::warn FLW 729 "$name: no free place within reach of both rails' vias, left as it is"
   }
   return $moved
 }
