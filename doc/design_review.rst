@@ -99,9 +99,9 @@ has been run and does not yet pass.
      - The top's sign-off adds 1.5 mW to each SRAM as macro power and reads
        a run-time copy of the view with no power of its own. Power and IR
        figures that rest on it are marked as estimates.
-     - top sign-off power and IR drop of release 1.5, not yet run (release
-       1.3, on a copy scaled to 1.5 mW at full rate: 98.4 mW, drop 1.42%,
-       estimates)
+     - top sign-off power and IR drop of release 1.5: 125.92 mW, drop
+       0.89% (VDD) and 0.76% (VSS), estimates (whole run of f40a5c9 and
+       7ca1a73)
    * - DR-10
      - A corrected read error reached the log with no address, because the
        read path carries none.

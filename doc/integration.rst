@@ -264,7 +264,11 @@ set to zero (``scripts/scale_sram_power.py --target-mw 0``). Power and IR
 figures that rest on this single typical view are estimates.
 
 A partition's own drop from its pins is 0.37% (release 1.5, partition
-sign-off). The top's drop at these loads has no signed-off figure yet.
+sign-off). The top's drop at these loads is 0.89% on VDD and 0.76% on VSS
+(release 1.5, top sign-off; estimates). The top's last repair on the routed
+database moves each cell of 5 uW or more (slow corner) to within 1.0 um of an
+M2-M3 via of each of its rails, since the band's rows between the SRAMs are
+fed by one or two M5 strap pairs each.
 
 Hand-off views
 --------------

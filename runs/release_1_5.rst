@@ -513,6 +513,59 @@ narrowing the logic columns or taking M3 and M4 tracks in the band, for
 example straps added in the band only, or hard blockages that keep cells off
 the ends far from a via.
 
+Whole run of f40a5c9 and 7ca1a73
+--------------------------------
+
+``make signoff`` started at 00:46 UTC on 2026-12-30 in a fresh clone of
+commit f40a5c9 with an empty ``build/`` (``NUM_CORES`` unset, so 14
+threads). The clone's working tree was brought forward to commit caa0174
+during the top's global route and to commit 7ca1a73 after the top's last
+repair on the routed database (``eco.tcl``) had stopped; the three commits
+differ only in that stage (``flow/lecc_top/eco.tcl``,
+``flow/lecc_top/ir_moves.tcl`` and three settings in
+``flow/lecc_top/config.mk`` that only that stage reads) and in the documents.
+``make top-eco`` then ran that stage again from the routed database that the
+flow's ``finish`` had written (14 threads, 04:12 to 05:05), followed by the
+step ``make -j 2 -k signoff-top-only final-checks FINAL_HANDOFF_CHAN=0`` of
+``make signoff``. Every other stage and result is that of the clean run of
+f40a5c9.
+
+* Partition: flow and views 00:46 to 01:40. Sign-off **SIGNOFF PASS**, 25
+  passed: setup +21.9 ps (SS), hold +6.7 ps (FF), 9.47 mW, 0.37% drop,
+  243,804 um of wire (243,636 um in the run of 1da8416: the partition's global
+  route is not repeatable from run to run).
+* Top: floorplan 01:41, placement to 01:53, clock tree to 03:09 (76 minutes),
+  global route to 03:22 with no overflow, detailed route to 03:59 with no
+  violation.
+* The top's last repair of caa0174 moved 119 cells ahead of the repairs, and
+  the repair after it stopped with ``RSZ-0074`` on net ``_09682_`` (its
+  incremental global route reached 1 of its pins); 7ca1a73 moves the cells
+  once, after the last repair round. In that stage 278 cells draw 5 uW or
+  more (slow corner, the timer's activities); 118 lay over 1.0 um from a via
+  of one of their rails and moved, all of them clock cells, by up to 13.4 um
+  (mean 2.4 um), and none was left where it was (``ir_moves.rpt``). The
+  buffer ``clkbuf_0_clk_dfi_u_chan0_sinks_regs``, where the development run of
+  521c6d1's design read 1.54% on VSS, moved from 3.648 to 0.978 um of its
+  VSS via. The detailed route after the repair ended with no violation.
+* Top sign-off, static drop with each SRAM at 1.5 mW (estimates, SRAM view):
+  VSS 0.76% (5.35 mV at ``clkbuf_0_clk_dfi_u_chan0_sinks_regs``, 65.664,
+  206.28), VDD 0.89% (6.22 mV at ``clkbuf_3_3_0_clk_dfi_u_chan0_sinks_regs``,
+  44.064, 197.91), against 1.54% and 1.19% in the development run of
+  521c6d1's design.
+* Top sign-off (05:05 to 05:32): **SIGNOFF PASS**, 28 passed; setup
+  +84.9 ps, hold +4.5 ps, 125.92 mW with 111.77 mW of SRAM macro power
+  (estimate), clock slew 35.8 ps, 648,190 um of wire, no router violation,
+  DRC and LVS clean. In the development run of 521c6d1's design the top read
+  setup +81.1 ps and hold +5.6 ps.
+* The project's checks on the final databases and the hand-off (``make
+  final-checks``) were still running when this record was written; their
+  results are not part of it.
+
+The run's final top with its clock wiring (``scripts/layout_image.tcl`` at
+0.48 um a pixel, reduced to 16 colours by ImageMagick ``convert``):
+
+.. image:: release_1_5.png
+
 Benches on the RTL
 ------------------
 
@@ -528,24 +581,19 @@ netlists of the development run above only, where they pass.
 Open
 ----
 
-* Release 1.5 is not signed off: no whole run of it from a clean checkout has
-  reached the top's sign-off. The whole run of 1da8416 gives the partition
-  SIGNOFF PASS and stops in the top's global route; the development run of
-  521c6d1's design gives the top SIGNOFF FAIL on slew (2 pins) and on the
-  static drop on VSS.
-* The top's static drop on VSS with 1.5 mW per SRAM: 1.54% against 1.5% in
-  the development run of 521c6d1's design, after attempt 1 of the grid mend
-  (the 5.4 um M7 pitch). Attempt 2 (row ends at strap pairs, commit 1da8416,
-  and on a 2.7 um M5 pitch) could not be routed and is taken out again; a
-  third attempt is not made.
-* The buffer at a partition's output pin in the top's repair (commit 9006952)
-  has been probed on a placement estimate only.
+* Release 1.5's both levels give SIGNOFF PASS in the whole run of f40a5c9
+  and 7ca1a73 above, whose top's last repair and everything after it ran
+  again on 7ca1a73 in the same build; no run of 7ca1a73 from a clean
+  checkout has been made.
+* The project's checks on that run's final databases (``make final-checks``:
+  scan flush, four-state run, divider alignment, own checks, hand-off and its
+  read-back) have no result in this record.
+* The top's hold slack at sign-off is +4.5 ps, 1.1 ps under the development
+  run's; the supply-drop moves of clock cells (up to 13.4 um) come after the
+  repair's hold round, which does not see them.
 * The top's repair on the routed database finds no pin for some scan inputs
-  with escaped names (30 ``STA-0363`` warnings in the development run's
-  ``eco.log``), so those loads stay on the slow net when it is buffered.
+  with escaped names (``STA-0363`` warnings in ``eco.log``), so those loads
+  stay on the slow net when it is buffered.
 * The partition's global route is not repeatable from run to run at a fixed
-  thread count (the run of 521c6d1 above); the whole run of 1da8416 gave the
-  same figures as that of 521c6d1.
-* The top's clock tree took 58 minutes on 14 threads in the whole run of
-  1da8416 against 40 on 8 in the development run, so the estimate of five
-  hours for a whole run is not confirmed.
+  thread count (243,804 um of wire in this run, 243,636 um in the run of
+  1da8416).

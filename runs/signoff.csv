@@ -29,19 +29,19 @@ lecc_chan_counter_clear,timed_endpoints,34536
 lecc_chan_counter_clear,wire_length_um,243541
 lecc_top,bench_channel_gbps,136.53
 lecc_top,bench_read_latency_cycles,5
-lecc_top,cell_area_um2,3513.97
+lecc_top,cell_area_um2,3546.28
 lecc_top,core_area_um2,109847
 lecc_top,die_area_um2,112908
 lecc_top,excepted_endpoints,16
 lecc_top,exceptions,7
-lecc_top,hold_slack_ns,0.007247
+lecc_top,hold_slack_ns,0.00451
 lecc_top,max_delays_ns,0.9375
 lecc_top,period_ns,0.9375
-lecc_top,power_mw,98.4157
-lecc_top,setup_slack_ns,0.079322
-lecc_top,synth_cells,13289
-lecc_top,timed_endpoints,32224
-lecc_top,wire_length_um,631262
+lecc_top,power_mw,125.923
+lecc_top,setup_slack_ns,0.084871
+lecc_top,synth_cells,13143
+lecc_top,timed_endpoints,32236
+lecc_top,wire_length_um,648190
 lecc_top_counter_clear,bench_channel_gbps,136.53
 lecc_top_counter_clear,bench_read_latency_cycles,5
 lecc_top_counter_clear,cell_area_um2,3515.02

@@ -21,24 +21,22 @@ and the top's grid has an M7 strap of each net every 5.4 um, twice as many as
 before, with 790 feed points for each net (integration notes, section Power).
 The error log keeps the events that wait through a register reset and takes
 them lowest channel first (interface specification, section Error log).
-Release 1.5 is not signed off. Its whole run from a clean checkout of commit
-1da8416 (`runs/release_1_5.rst`, section Whole run of 1da8416) gave the
-partition **SIGNOFF PASS** (25 passed; setup +22.5 ps, hold +6.2 ps, 9.47 mW)
-and stopped in the top's global route on congestion, because that commit's
-floorplan, which moved the SRAMs onto the M5 straps' phase to feed the band's
-row ends, narrowed five logic columns from 11.22 to 7.84 um; commit d6b583e
-puts the floorplan back. A development run of 521c6d1's design (section
-Development run of 521c6d1's design) gives the top **SIGNOFF FAIL** on two
-checks: two port buffers behind `u_chan2`'s scan outputs at 336 and 360 ps of
-slew (limit 320), which the top's repair on the routed database now buffers at
-the partition's pin (commit 9006952, not yet laid out), and a static drop on
-VSS of 1.54% against 1.5% with the SRAMs at 1.5 mW (VDD 1.19%; estimates,
-SRAM view), at a band row end with no via to the M5 VSS strap above it. Two
-attempts at the grid are made, and a third is open.
-The figures below are release 1.4's and release 1.3's. The
-counter-clear ECO's scripts, patch and configurations (`eco/`, `flow/eco/`,
-`flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree outside the
-build and CI, and run at commit 96d6c1b.
+Release 1.5's whole run (`runs/release_1_5.rst`, section Whole run of
+f40a5c9 and 7ca1a73: `make signoff` from a clean checkout of f40a5c9, with the
+top's last repair on the routed database and every step after it run again on
+commit 7ca1a73 in the same build) gives **SIGNOFF PASS** at both levels: the
+partition 25 passed (setup +21.9 ps, hold +6.7 ps, 9.47 mW, drop 0.37%), the
+top 28 passed (setup +84.9 ps, hold +4.5 ps, 125.92 mW, static drop 0.89% on
+VDD and 0.76% on VSS with the SRAMs at 1.5 mW; power and drop are estimates,
+SRAM view). In that repair, each cell of 5 uW or more moves to within 1.0 um
+of a supply via of each of its rails (`flow/lecc_top/ir_moves.tcl`); 118
+clock cells moved, and the drop on VSS went from 1.54% to 0.76%. No run of
+7ca1a73 from a clean checkout has been made, and the project's checks on that
+run's final databases have no recorded result.
+The figures below are release 1.4's and release 1.3's, except the top's static
+drop. The counter-clear ECO's scripts, patch and configurations (`eco/`,
+`flow/eco/`, `flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree
+outside the build and CI, and run at commit 96d6c1b.
 
 Release 1.4, the counter-clear ECO, is signed off at both levels by one
 clean-checkout `make signoff` of commit fa36845 (13:40 to 20:06 UTC on
@@ -172,7 +170,7 @@ estimate.
 | top registers and SRAMs against the partitions' mean (DR-6) | within 50 ps | 33.6 ps slow, 32.5 ps fast; SRAMs up to 30.0 ps slow, 37.4 ps fast (estimates) | same run |
 | clk_dfi against the divided clocks at crossing flops | 100 ps | up to 57.4 ps (slow) | same run |
 | flat timing across the hierarchy | met | met: slow corner func setup +62.7 ps, hold +22.9 ps (func), +12.8 ps (shift); fast corner hold +0.5 ps in both modes (release 1.2: +1.4 ps) | same run |
-| static IR drop per rail, top | 1.5% | 1.42% (estimate, SRAM view) | release 1.3, `lecc_top` whole sign-off |
+| static IR drop per rail, top | 1.5% | 0.89% VDD, 0.76% VSS with each SRAM at 1.5 mW (estimates, SRAM view; release 1.3 on a copy scaled to 1.5 mW at full rate: 1.42%) | release 1.5, `lecc_top` sign-off in the whole run of f40a5c9 and 7ca1a73 |
 | scan flush, four-state reset run, divider alignment | pass | pass: 36 chains (65,915 flops); no unknown control output; divided clocks on their edges after reset and after shift | release 1.3, `make scan-flush`, `make xprop`, `make alignment` |
 | ECO, partition: changed registers, cells added, removed, moved | 4 registers; at most 40, 40, 0 | 4 (bit 0 of each counter); 17, 4, 0 | release 1.4, `lecc_chan_counter_clear` whole sign-off in the whole run of fa36845 (frozen) |
 | ECO, partition: nets rerouted | at most 100 (first target 40) | 81 | same run |
