@@ -558,8 +558,14 @@ f40a5c9.
   DRC and LVS clean. In the development run of 521c6d1's design the top read
   setup +81.1 ps and hold +5.6 ps.
 * The project's checks on the final databases and the hand-off (``make
-  final-checks``) were still running when this record was written; their
-  results are not part of it.
+  final-checks``, 05:05 to 06:10) ended with exit status 2: the scan flush,
+  the four-state reset run, the divider alignment and the hand-off's
+  read-back pass; the own checks pass 190 items and fail 13. Twelve of the
+  13 fall under the two rows of ``signoff/pending`` (clock slew up to
+  87.7 ps against 60 ps; 29 pins over the flat slew limit at the slow corner,
+  3 at the fast). The thirteenth is a miss: the top's registers lie 54.4 ps
+  from the partitions' mean arrival at the slow corner, against 50 ps (51.3 ps
+  in the development run of 521c6d1's design).
 
 The run's final top with its clock wiring (``scripts/layout_image.tcl`` at
 0.48 um a pixel, reduced to 16 colours by ImageMagick ``convert``):
@@ -585,9 +591,8 @@ Open
   and 7ca1a73 above, whose top's last repair and everything after it ran
   again on 7ca1a73 in the same build; no run of 7ca1a73 from a clean
   checkout has been made.
-* The project's checks on that run's final databases (``make final-checks``:
-  scan flush, four-state run, divider alignment, own checks, hand-off and its
-  read-back) have no result in this record.
+* Own check ``top_registers_from_partition_mean_slow``: 54.4 ps against
+  50 ps in that run, a miss that no pending row covers.
 * The top's hold slack at sign-off is +4.5 ps, 1.1 ps under the development
   run's; the supply-drop moves of clock cells (up to 13.4 um) come after the
   repair's hold round, which does not see them.

@@ -31,8 +31,11 @@ VDD and 0.76% on VSS with the SRAMs at 1.5 mW; power and drop are estimates,
 SRAM view). In that repair, each cell of 5 uW or more moves to within 1.0 um
 of a supply via of each of its rails (`flow/lecc_top/ir_moves.tcl`); 118
 clock cells moved, and the drop on VSS went from 1.54% to 0.76%. No run of
-7ca1a73 from a clean checkout has been made, and the project's checks on that
-run's final databases have no recorded result.
+7ca1a73 from a clean checkout has been made. The project's checks on that
+run's final databases pass the scan flush, the four-state run, the divider
+alignment and the hand-off read-back; the own checks fail 13 items, 12 of them
+under the pending rows for clock slew and flat slew and one a miss: the top's
+registers 54.4 ps from the partitions' mean arrival (slow corner) against 50.
 The figures below are release 1.4's and release 1.3's, except the top's static
 drop. The counter-clear ECO's scripts, patch and configurations (`eco/`,
 `flow/eco/`, `flow/eco.mk`, `signoff/*_counter_clear.toml`) stay in the tree
