@@ -10,6 +10,7 @@ TOP_RESULTS = $(BUILD)/flow-top/results/asap7/lecc_top/base
 	ci-early-chan ci-early-top chan-views-only clean \
 	feed-points signoff signoff-chan signoff-top scan-flush scan-flush-self-test xprop xprop-self-test \
 	own-checks own-checks-selftest top-views top-views-only alignment alignment-self-test top-eco chan-eco \
+	top-eco-steps chan-eco-steps stage-test \
 	signoff-chan-only top-route-only signoff-top-only final-checks handoff-last handoff-chan-only
 
 all: top-route
@@ -79,8 +80,15 @@ chan-route:
 	$(MAKE) chan-eco
 
 # hold on the routed parasitics, a new detailed route, slew on the final report's extraction of it (faster
-# flavours of drivers, no new route), then the final report and GDS again
+# flavours of drivers, no new route), then the final report and GDS again. The steps rewrite 6_1_fill.odb,
+# so flow/stage.sh skips them when their stamp matches the content of their inputs and outputs, and makes
+# 6_1_fill.odb and its extraction again from 5_route.odb before running them on a database that they have
+# written before: a whole run stopped in them or after them starts again without repairing twice.
+REFINISH = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 chan-eco:
+	flow/stage.sh $(CHAN_RESULTS) eco '$(CHAN) $(REFINISH)' '$(MAKE) chan-eco-steps' flow constraints
+
+chan-eco-steps:
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/lecc_chan/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(CHAN) do-6_report
 	$(CHAN) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
@@ -104,8 +112,12 @@ top-route: top-place
 	$(MAKE) top-eco
 
 # the last repair on the routed database, slew on the final report's extraction of the new route, then the
-# final report and GDS again
+# final report and GDS again, skipped or started again as chan-eco is; the partition's views are inputs
 top-eco:
+	flow/stage.sh $(TOP_RESULTS) eco '$(TOP) $(REFINISH)' '$(MAKE) top-eco-steps' flow constraints \
+	  $(CHAN_RESULTS)/lecc_chan.lef $(wildcard $(CHAN_RESULTS)/lecc_chan_*.lib $(CHAN_RESULTS)/lecc_chan_arrival_*.tcl)
+
+top-eco-steps:
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/lecc_top/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(TOP) do-6_report
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/slew_vt.tcl RUN_LOG_NAME_STEM=slew_vt
@@ -224,7 +236,11 @@ docs:
 # continuous integration: the checks, the benches and the flow run side by side
 ci: ci-checks ci-bench ci-flow
 
-ci-checks: tables test-model docs
+ci-checks: tables test-model docs stage-test
+
+# the restartable last repair stage (flow/stage.sh) on stand-in files
+stage-test:
+	tests/stage/test.sh
 
 ci-bench: bench-top bench-chan depths
 	$(MAKE) -j 1 mutants
