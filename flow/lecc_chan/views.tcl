@@ -24,12 +24,29 @@ if {$stem eq "6_final"} {
 read_sdc $::env(LECC_FUNC_SDC)
 report_clock_latency -include_internal_latency
 
-# mean register arrival of each clock, against which the top balances its own sinks
+# Mean register arrival of each clock, midway between early and late (the port budgets' measure), and the
+# mean late arrival with the number of registers, against which the top balances its own sinks as the
+# project's clock checks read them: the late arrival of the rising edge at each register
 set arrival [open $::env(RESULTS_DIR)/lecc_chan_arrival_$corner.tcl w]
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach clock {clk_dfi clk_ctl} {
   set mean [mean_clock_arrival $clock]
   puts $arrival "set chan_mean_arrival($clock) $mean"
   utl::info FLW 760 "$clock mean register arrival $mean ps at the $corner corner"
+  if {![dict exists $registers $clock]} { utl::error FLW 773 "$clock reaches no register" }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $registers $clock] {
+    set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+    set key [list $clock $corner rise]
+    if {![dict exists $late $key]} { utl::error FLW 774 "[get_full_name $pin]: no late rising arrival of $clock" }
+    set sum [expr {$sum + [dict get $late $key]}]
+    incr count
+  }
+  set late_mean [sta::time_sta_ui [expr {$sum / $count}]]
+  puts $arrival "set chan_late_arrival($clock) $late_mean"
+  puts $arrival "set chan_registers($clock) $count"
+  utl::info FLW 775 "$clock mean late register arrival $late_mean ps over $count registers at the $corner corner"
 }
 close $arrival
 

@@ -1,12 +1,16 @@
 # The tree builder builds each clock net alone (pre_cts.tcl gives it the list), so the top sinks' trees
-# are not balanced against each other or against the trunks. The top's own sinks must meet the partitions'
-# registers (DR-6), so each top branch gets delay stages at its root until its mean arrival at the slow
-# corner meets the partitions' mean register arrival: their clock pin arrival plus the mean that their
-# timing views give. clock_trunk.tcl gives each divider gate sink buffers: one per retry unit on the trunk
-# over its partition, and one at the gate for the rest. The whole tree behind each sink buffer is first
-# delayed until its latest branch meets the target, and then each earlier branch on its own. A branch is
-# the registers below a sink buffer or one SRAM clock gate; clk_reg, which the partitions do not take,
-# meets the clk_dfi target. A mean ends within LECC_BALANCE_TOLERANCE below the target.
+# are not balanced against each other or against the trunks. The top's own sinks must lie within 50 ps of
+# the partitions' mean register arrival (DR-6), so each top branch gets delay stages at its root until its
+# mean arrival meets that mean. Both are read as the project's clock checks read them: the late arrival of
+# the rising edge at the slow corner, counted from the clk_dfi pin, with a divided clock's source latency.
+# The partitions' mean is one target for the three clocks: the mean over every partition register of its
+# clock pin's late arrival plus the late mean that the partition's views give for its clock, weighted by
+# the views' register counts. (Arrivals midway between early and late, the port budgets' measure, put the
+# divided clocks' sinks some 20 to 40 ps later at the top than at the partitions' pins when read late.)
+# clock_trunk.tcl gives each divider gate sink buffers: one per retry unit on the trunk over its partition,
+# and one at the gate for the rest. The whole tree behind each sink buffer is first delayed until its
+# latest branch meets the target, and then each earlier branch on its own. A branch is the registers below
+# a sink buffer or one SRAM clock gate. A mean ends within LECC_BALANCE_TOLERANCE below the target.
 
 # hooks are sourced inside a procedure, so the arrival file is read at global level
 namespace eval :: [list source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.tcl]
@@ -15,11 +19,12 @@ namespace eval :: [list source $::env(CHAN_ABSTRACT_DIR)/lecc_chan_arrival_slow.
 proc lecc_pin_arrival {pin_name clock} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set arrival [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $arrival $clock slow]} {
-    utl::error FLW 742 "$pin_name: no slow-corner arrival of $clock, only '$arrival'"
+  set late [::clock_arrival::edges $vertex rise max]
+  set key [list $clock slow rise]
+  if {![dict exists $late $key]} {
+    utl::error FLW 742 "$pin_name: no late rising slow-corner arrival of $clock, only '$late'"
   }
-  return [expr {[dict get $arrival $clock slow] * 1e12}]
+  return [expr {[dict get $late $key] * 1e12}]
 }
 
 proc lecc_mean_arrival {pins clock} {
@@ -153,15 +158,24 @@ proc lecc_register_pins {net} {
   return $pins
 }
 
-foreach clock {clk_dfi clk_ctl clk_reg} {
-  if {$clock ne "clk_reg"} {
-    set pins {}
-    foreach partition $partitions { lappend pins $partition/$clock }
-    set ::lecc_target($clock) [expr {[lecc_mean_arrival $pins $clock] + $::chan_mean_arrival($clock)}]
-  } else {
-    set ::lecc_target($clock) $::lecc_target(clk_dfi)
+# the partitions' mean register arrival, late, over both of their clocks
+set sum 0.0
+set registers 0
+foreach clock {clk_dfi clk_ctl} {
+  foreach name [list chan_late_arrival($clock) chan_registers($clock)] {
+    if {![info exists ::$name]} { utl::error FLW 779 "the partition's arrival file has no $name" }
   }
-  set target $::lecc_target($clock)
+  set pins {}
+  foreach partition $partitions { lappend pins $partition/$clock }
+  set mean [expr {[lecc_mean_arrival $pins $clock] + $::chan_late_arrival($clock)}]
+  utl::info FLW 788 [format "%s: partitions' mean late register arrival %.1f ps over %d registers each" \
+    $clock $mean $::chan_registers($clock)]
+  set sum [expr {$sum + $::chan_registers($clock) * $mean}]
+  incr registers $::chan_registers($clock)
+}
+set target [expr {$sum / $registers}]
+
+foreach clock {clk_dfi clk_ctl clk_reg} {
 
   foreach sink_buffer [lecc_sink_buffers $clock] {
     set label [regsub {_sinks$} [$sink_buffer getName] { sinks}]
