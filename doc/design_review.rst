@@ -71,10 +71,10 @@ has been run and does not yet pass.
      - serious
      - The top's sinks are balanced to the partitions' mean register arrival,
        from their timing views, within 50 ps.
-     - top clock arrivals across the hierarchy (make own-checks), open: the
-       top's registers up to 165.8 ps and four partitions' SRAMs up to
-       64.5 ps from the partitions' mean at the slow corner (run record
-       lecc_top: route 3)
+     - top clock arrivals across the hierarchy (make own-checks): missed in
+       release 1.5's whole run of f40a5c9 and 7ca1a73, the top's registers
+       up to 54.4 ps from the partitions' mean at the slow corner, listed in
+       signoff/pending
    * - DR-7
      - A clean burst from a device that uses the standard's check matrix
        gives a non-zero syndrome under any other matrix, so good data is

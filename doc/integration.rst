@@ -589,19 +589,25 @@ The release has the following known limits:
   changed level and the top are then signed off again.
 * The partition's output buffers stand by their logic, not by their pins.
   The ``ctl_rd_grant`` buffer is 138 um from its pin, so the pin's transition
-  is 273 ps at the slow corner with 1.44 fF (characterized view). Release
-  1.3's ``write_timing_model`` view gives 16.6 ps there, so its top passes
-  sign-off while, read flat, the top's ``ctl_rd_grant`` output buffers and
-  gates on other partition outputs see up to 419 ps against the cells'
-  320 ps. Release 1.4's top buffers the nine nets that the characterized
-  views show over the limit. Read flat, seven top gates on ``ev_addr`` and
-  ``busy`` outputs remain over it, up to 340.5 ps. A load placed far from a
-  partition output should be buffered near the pin.
+  is 273 ps at the slow corner with 1.44 fF (characterized view, release
+  1.3). The top's sign-off reads the partition through its view and passes,
+  while flat timing finds pins over the cells' 320 ps: in release 1.5's whole
+  run of f40a5c9 and 7ca1a73, 29 pins at the slow corner and 3 at the fast,
+  among them the ``scan_mode`` input buffers below and top gates on partition
+  outputs (``signoff/pending``). A load placed far from a partition output
+  should be buffered near the pin.
 * The top's ``scan_mode`` net reaches the partitions' input buffers with up
-  to 791 ps of transition at the slow corner (``u_chan7``), read flat. The
-  input is held constant in functional and shift operation and changes only
-  between test sessions.
-* Clock slew at the partitions' clock gates is 73.7 ps (``clk_dfi``) and
-  92.9 ps (``clk_ctl``) at the slow corner, over the specification's 60 ps,
-  because the wire from each clock pin to its channel gate is driven from the
-  pin. Sign-off reads 41.4 ps at the typical corner.
+  to 791 ps of transition at the slow corner (``u_chan7``, release 1.3), read
+  flat. The input is held constant in functional and shift operation and
+  changes only between test sessions.
+* Clock slew at the partitions' clock gates is up to 87.7 ps at the slow
+  corner in release 1.5's whole run of f40a5c9 and 7ca1a73, over the
+  specification's 60 ps, because the wire from each clock pin to its channel
+  gate is driven from the pin. Sign-off reads clock slew at the typical corner
+  only, where it passes.
+* The top's registers lie up to 54.4 ps from the partitions' mean register
+  arrival at the slow corner in the same run, against the 50 ps of the
+  specification (Clocks, section Distribution): a register on a retry bus can
+  see up to 4.4 ps more skew against the partition registers than the budget
+  allows. Flat timing across the hierarchy, which counts it, is met in that
+  run.

@@ -1,17 +1,18 @@
 Alkanet-LECC release 1.4
 ========================
 
-Release 1.4 is the counter-clear ECO on release 1.3, signed off at both
-levels by one ``make signoff`` from a clean checkout of commit fa36845 (13:40
-to 20:06 UTC on 2026-12-27), which rebuilt release 1.3 from the RTL with its
-figures to the digit and then made and signed off the ECO on its databases:
-the partition with the ECO gives SIGNOFF PASS (27 passed; 28 under
-``--release``), the top with it SIGNOFF PASS (29 passed; 30 under
-``--release``). The later commits change only the priorities of the run's
-parts (commit 9bf4023, which the run had by hand) and the documents. The run
-is recorded in ``runs/eco_counter_clear.rst`` (section Whole run). Two items
-of the project's own checks fail, as on release 1.3's rebuild: clock slew and
-flat slew (``signoff/pending``; integration notes, known limits).
+Release 1.4 is the counter-clear ECO on release 1.3. One ``make signoff``
+from a clean checkout of commit fa36845 (13:40 to 20:06 UTC on 2026-12-27)
+rebuilt release 1.3 from the RTL with its figures to the digit and then made
+the ECO on its databases and ran each level's sign-off on it: the partition
+with the ECO gives SIGNOFF PASS (27 passed; 28 under ``--release``), the top
+with it SIGNOFF PASS (29 passed; 30 under ``--release``). The later commits
+change only the priorities of the run's parts (commit 9bf4023, which the run
+had by hand) and the documents. The run is recorded in
+``runs/eco_counter_clear.rst`` (section Whole run). The project's own checks
+fail two items on both releases' databases, clock slew and flat slew, which
+stand as misses in ``signoff/pending`` (integration notes, known limits), and
+``make signoff`` ended with exit status 2: release 1.4 is not signed off.
 
 Changes against release 1.3
 ---------------------------
@@ -55,15 +56,17 @@ Alkanet-LECC release 1.3
 
 Release 1.3 is commit 9516b5a. One ``make signoff`` from a clean checkout of
 commit b9742f5, brought forward to commit 9516b5a at the start of the top's
-clock-tree stage, built both levels from the RTL to GDS, signed them off, ran
-the project's checks and built and read back the hand-off views. The two
-commits differ only in the hand-off scripts and the documents, which no
+clock-tree stage, built both levels from the RTL to GDS, ran each level's
+sign-off and the project's checks, and built and read back the hand-off
+views. The two commits differ only in the hand-off scripts and the documents, which no
 earlier target reads. The run and its figures are recorded in
 ``runs/release_1_3.rst``; releases 1.2 (commit 5797a63), 1.1 (d314de6) and
 1.0 (0ea2738) in ``runs/release_1_2.rst``, ``runs/release_1_1.rst`` and
-``runs/release_1_0.rst``. **Both levels are signed off**: ``lecc_chan`` and
-``lecc_top`` give SIGNOFF PASS (25 and 28 passed), also under the release
-bars (``--release``, 26 and 29 passed), and ``signoff/pending`` is empty.
+``runs/release_1_0.rst``. ``lecc_chan`` and ``lecc_top`` give SIGNOFF PASS
+(25 and 28 passed), also under the release bars (``--release``, 26 and 29
+passed), and the project's checks of that commit passed. The flat slew check
+and the slow-corner clock slew check that came after it fail on release 1.3's
+databases (``signoff/pending``), so release 1.3 is not signed off.
 
 Changes against release 1.2
 ---------------------------
@@ -189,7 +192,8 @@ All from the release run, at the slow corner unless a corner is named.
    * - power, sign-off workload, typical
      -
      - 9.41 mW
-     - 98.4 mW (estimate)
+     - 98.4 mW (estimate; each SRAM at its view's power under the workload,
+       not at its stated 1.5 mW)
    * - insertion ``clk_dfi``, ``clk_ctl``, ``clk_reg``
      - 595, 714, 714 ps
      -
@@ -210,7 +214,8 @@ All from the release run, at the slow corner unless a corner is named.
 Open items
 ----------
 
-No sign-off item is open (``signoff/pending`` is empty). Other items:
+The misses of clock slew and flat slew in ``signoff/pending`` stand against
+this release. Other items:
 
 * The partition's ``clk_ctl`` insertion segment meets its 240 ps by 0.3 ps,
   and flat hold at the fast corner has 0.5 ps. The worst flat hold path

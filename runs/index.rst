@@ -344,8 +344,8 @@ Records:
 - ``lecc_top_route_5.rst``: the top's sinks hung on the trunk's leaves, by retry unit (route 5) and by stretch of the band (route 6), the repair on the routed database in rounds, and the whole sign-off of record.
 - ``lecc_clock_segments.rst``: the insertion delay of route 4 inside route 3 split into the specification's segments, and a proposed split.
 - ``release_1_0.rst``: release 1.0, one ``make signoff`` from a clean checkout at both levels, with the project's checks and the hand-off views.
-- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition signed off.
-- ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, both levels signed off.
-- ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, both levels signed off.
-- ``eco_counter_clear.rst``: release 1.4, the counter-clear ECO on release 1.3's routed databases: its estimate, test, the stages of both levels and their sign-off, the review of release 1.3, and one ``make signoff`` from a clean checkout that rebuilt release 1.3 and signed off both levels of the ECO.
-- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase``, the SRAMs at 1.5 mW and the error log's reset mend: the whole runs so far, none ended from a clean checkout; the partition signed off; the top's drop on the grid as it was and with the M7 pitch halved; a development run of the whole design whose top misses slew at two pins and the drop on VSS (1.54%).
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a clean checkout with the partition's repair on its routed database, the partition's sign-off passed.
+- ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, SIGNOFF PASS at both levels.
+- ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, SIGNOFF PASS at both levels.
+- ``eco_counter_clear.rst``: release 1.4, the counter-clear ECO on release 1.3's routed databases: its estimate, test, the stages of both levels and their sign-off, the review of release 1.3, and one ``make signoff`` from a clean checkout that rebuilt release 1.3 and gave SIGNOFF PASS at both levels of the ECO.
+- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase``, the SRAMs at 1.5 mW and the error log's reset mend: the whole runs so far, the partition's sign-off passing; the top's drop on the grid as it was and with the M7 pitch halved; a development run of the whole design whose top misses slew at two pins and the drop on VSS (1.54%); the whole run of f40a5c9 and 7ca1a73, SIGNOFF PASS at both levels with the supply-drop moves; a whole run of e1a0065 on a slower machine, stopped in the top's flow, with a probe of the top's clock arrivals.

@@ -553,10 +553,11 @@ f40a5c9.
   44.064, 197.91), against 1.54% and 1.19% in the development run of
   521c6d1's design.
 * Top sign-off (05:05 to 05:32): **SIGNOFF PASS**, 28 passed; setup
-  +84.9 ps, hold +4.5 ps, 125.92 mW with 111.77 mW of SRAM macro power
-  (estimate), clock slew 35.8 ps, 648,190 um of wire, no router violation,
-  DRC and LVS clean. In the development run of 521c6d1's design the top read
-  setup +81.1 ps and hold +5.6 ps.
+  +84.9 ps, hold +4.5 ps, 125.92 mW with 111.77 mW of macro power, the
+  eight partitions and the 24 SRAMs together (estimate), clock slew
+  35.8 ps, 648,190 um of wire, no router violation, DRC and LVS clean. In
+  the development run of 521c6d1's design the top read setup +81.1 ps and
+  hold +5.6 ps.
 * The project's checks on the final databases and the hand-off (``make
   final-checks``, 05:05 to 06:10) ended with exit status 2: the scan flush,
   the four-state reset run, the divider alignment and the hand-off's
@@ -571,6 +572,114 @@ The run's final top with its clock wiring (``scripts/layout_image.tcl`` at
 0.48 um a pixel, reduced to 16 colours by ImageMagick ``convert``):
 
 .. image:: release_1_5.png
+
+Whole run of e1a0065, stopped
+-----------------------------
+
+``make signoff`` started at 15:53 UTC on 2026-12-30 in a fresh clone of
+commit e1a0065 with an empty ``build/``, under ``env -i`` with an empty
+``HOME`` (``NUM_CORES`` unset, so 14 threads), on a machine of the same kind
+that ran the flow's stages 1.5 to 1.9 times slower than the machine of the run
+above. It was stopped at 20:02, during the top's global route, because the
+rest would not have ended in the time left; ``make signoff`` of e1a0065 could
+not be run again in its build, since its last repair stages then ran again on
+their own result (commit cce05bb mends that). No figure of this run is a
+sign-off of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Start
+     - End
+     - The run above
+   * - partition, synthesis to detailed route (29 min 54 s of it)
+     - 15:53
+     - 16:45
+     -
+   * - partition, last repair on the routed database, slew stage, views
+     - 16:48
+     - 17:31
+     -
+   * - partition, synthesis to views
+     - 15:53
+     - 17:31
+     - 54 min
+   * - top, synthesis to placement
+     - 17:32
+     - 17:50
+     - 12 min
+   * - top, clock tree (1 h 55 min 3 s)
+     - 17:51
+     - 19:46
+     - 76 min
+   * - top, global route, stopped
+     - 19:46
+     - 20:02
+     - 13 min
+
+The partition's sign-off, beside the top's flow, gave **SIGNOFF PASS**, 25
+passed, with the figures of the run above to the digit (setup +21.9 ps, hold
++6.7 ps, 9.47 mW, 243,804 um of wire): ``runs/signoff.csv`` as its
+``--record`` wrote it is unchanged.
+
+Probe of the top's clock arrivals. On the top's clock-tree database of this
+run (``4_1_cts.odb``, slow corner, the top's functional constraints,
+placement parasitics with the clock wires on M5, as the flow's balance reads
+them), a script run outside the repository read each sink's rising arrival
+from the clk_dfi pin, late and midway between early and late (the
+``clock_arrival`` procedures of the sign-off SDC helper, which the balance
+uses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Clock pin
+     - Midway (ps)
+     - Late (ps)
+     - Late less midway (ps)
+   * - ``u_chan0/clk_dfi`` (partition pin)
+     - 271.2
+     - 291.3
+     - 20.1
+   * - ``u_chan0/clk_ctl`` (partition pin)
+     - 250.9
+     - 292.2
+     - 41.3
+   * - top ``clk_dfi`` register ``u_retry3.event_addr[0]``
+     - 478.7
+     - 512.9
+     - 34.2
+   * - top ``clk_ctl`` register ``u_retry1.u_seq.accept_q``
+     - 470.1
+     - 524.8
+     - 54.7
+   * - top ``clk_reg`` register ``u_retry2.count_word[0]``
+     - 483.3
+     - 545.5
+     - 62.2
+
+The top's balance (``flow/lecc_top/clock_balance.tcl`` of e1a0065) brings
+each branch's midway mean to a target per clock (the partitions' pin
+arrival and their views' midway mean: 471.9 ps for clk_dfi, 463.0 ps for
+clk_ctl, and clk_dfi's for clk_reg). The check
+``top_registers_from_partition_mean`` reads the late arrival of every top
+register against the mean of every partition register, of both clocks. The
+balance of commit 59f8a4a, run on the same database with its stage insertion
+left out (the partition's late means from its views at the slow corner:
+216.3 ps over 5,928 clk_dfi registers and 230.4 ps over 1,997 clk_ctl
+registers, read on the partition of this run before its last repair), puts
+the partitions' late mean at 510.6 ps and reads the branches that the old
+balance built: clk_dfi branches 509.0 to 514.1 ps, clk_ctl branches 512.3 to
+529.5 ps, clk_reg branches 524.7 to 539.4 ps. Read late against the
+partitions' late mean, the top's registers on this tree lie from 16.2 ps
+before it to 35.1 ps after it (the latest ``u_retry2.count_word``, below
+clk_reg's sink buffer of ``u_chan3``; an estimate of the check before
+route). Release 1.5's whole run read 54.4 ps on its final layout. Since the
+balance only adds delay, a tree balanced on the late arrival gives the
+divided clocks' branches fewer stages; no tree has been built with it.
 
 Benches on the RTL
 ------------------
@@ -587,18 +696,25 @@ netlists of the development run above only, where they pass.
 Open
 ----
 
-* Release 1.5's both levels give SIGNOFF PASS in the whole run of f40a5c9
-  and 7ca1a73 above, whose top's last repair and everything after it ran
-  again on 7ca1a73 in the same build; no run of 7ca1a73 from a clean
-  checkout has been made.
+* No ``make signoff`` of release 1.5's current commit from a clean checkout
+  has ended. The whole run of e1a0065 above was stopped in the top's global
+  route; on that machine a whole run takes about nine hours (an estimate from
+  its parts), so it is to be stopped and run again in the same build, which
+  commit cce05bb makes possible.
 * Own check ``top_registers_from_partition_mean_slow``: 54.4 ps against
-  50 ps in that run, a miss that no pending row covers.
+  50 ps in the whole run of f40a5c9 and 7ca1a73, listed in
+  ``signoff/pending``. The balance on the late arrival (commit 59f8a4a) has
+  built no tree yet.
+* Flat slew (29 pins at the slow corner, 3 at the fast) and clock slew (up to
+  87.7 ps) in the same run, listed in ``signoff/pending``; that run's list of
+  pins over the flat slew limit and the pin of its worst clock slew were not
+  kept.
 * The top's hold slack at sign-off is +4.5 ps, 1.1 ps under the development
   run's; the supply-drop moves of clock cells (up to 13.4 um) come after the
   repair's hold round, which does not see them.
 * The top's repair on the routed database finds no pin for some scan inputs
   with escaped names (``STA-0363`` warnings in ``eco.log``), so those loads
   stay on the slow net when it is buffered.
-* The partition's global route is not repeatable from run to run at a fixed
-  thread count (243,804 um of wire in this run, 243,636 um in the run of
-  1da8416).
+* The partition's global route gave 243,804 um of wire in the runs of
+  f40a5c9 and e1a0065 and 243,636 um in the run of 1da8416, at 14 threads
+  each.
