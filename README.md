@@ -50,9 +50,10 @@ the current commit from a clean checkout has ended yet. A whole run may take
 about nine hours on a slower machine of this kind (an estimate: the
 partition's part of one took 1 h 40 min on 14 threads, against 54 minutes in
 the run above), so `make signoff` can be stopped and run again in the same
-build: the flow's finished stages are kept, and the last repair stages, which rewrite
-the routed database, are skipped when their inputs and outputs are unchanged
-and start again from the routed database otherwise (`flow/stage.sh`).
+build: the flow's finished stages are kept, and the last repair stages,
+which rewrite the routed database, are skipped when their inputs and outputs
+are unchanged and start again from the routed database otherwise
+(`flow/stage.sh`).
 
 ![lecc_top of release 1.5's whole run of f40a5c9 and 7ca1a73, with its clock wiring](runs/release_1_5.png)
 
@@ -69,9 +70,9 @@ of 5 uW or more to within 1.0 um of a supply via of each of its rails
 (`flow/lecc_top/ir_moves.tcl`; integration notes, section Power). The top's
 clock balance delays each branch of its own sinks until its late arrival at
 the slow corner meets the late mean of all partition registers
-(`flow/lecc_top/clock_balance.tcl`). The error
-log keeps the events that wait through a register reset and takes them lowest
-channel first (interface specification, section Error log).
+(`flow/lecc_top/clock_balance.tcl`). The error log keeps the events that
+wait through a register reset and takes them lowest channel first (interface
+specification, section Error log).
 
 Earlier releases are described in `doc/release_notes.rst` and recorded in
 `runs/`: release 1.4 (the counter-clear ECO on release 1.3's databases, run at
