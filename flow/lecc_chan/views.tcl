@@ -43,7 +43,8 @@ foreach clock {clk_dfi clk_ctl} {
     set sum [expr {$sum + [dict get $late $key]}]
     incr count
   }
-  set late_mean [sta::time_sta_ui [expr {$sum / $count}]]
+  # before the tree, as mean_clock_arrival does, 0: the clocks are ideal there
+  set late_mean [expr {$::clock_tree_built ? [sta::time_sta_ui [expr {$sum / $count}]] : 0.0}]
   puts $arrival "set chan_late_arrival($clock) $late_mean"
   puts $arrival "set chan_registers($clock) $count"
   utl::info FLW 775 "$clock mean late register arrival $late_mean ps over $count registers at the $corner corner"
