@@ -348,4 +348,4 @@ Records:
 - ``release_1_2.rst``: release 1.2, one ``make signoff`` from a clean checkout with a slew stage on the final route at both levels, SIGNOFF PASS at both levels.
 - ``release_1_3.rst``: release 1.3, one ``make signoff`` from a clean checkout with the hand-off views characterized from the routed levels, SIGNOFF PASS at both levels.
 - ``eco_counter_clear.rst``: release 1.4, the counter-clear ECO on release 1.3's routed databases: its estimate, test, the stages of both levels and their sign-off, the review of release 1.3, and one ``make signoff`` from a clean checkout that rebuilt release 1.3 and gave SIGNOFF PASS at both levels of the ECO.
-- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase``, the SRAMs at 1.5 mW and the error log's reset mend: the whole runs so far, the partition's sign-off passing; the top's drop on the grid as it was and with the M7 pitch halved; a development run of the whole design whose top misses slew at two pins and the drop on VSS (1.54%); the whole run of f40a5c9 and 7ca1a73, SIGNOFF PASS at both levels with the supply-drop moves; a whole run of e1a0065 on a slower machine, stopped in the top's flow, with a probe of the top's clock arrivals.
+- ``release_1_5.rst``: release 1.5 from the RTL with ``clk_phase``, the SRAMs at 1.5 mW and the error log's reset mend: the whole runs so far, the partition's sign-off passing; the top's drop on the grid as it was and with the M7 pitch halved; a development run of the whole design whose top misses slew at two pins and the drop on VSS (1.54%); the whole run of f40a5c9 and 7ca1a73, SIGNOFF PASS at both levels with the supply-drop moves; a whole run of e1a0065 on a slower machine, stopped in the top's flow, with a probe of the top's clock arrivals; the whole run of 813677e, whose top has the first tree balanced on the late arrival, stopped in the top's flow.

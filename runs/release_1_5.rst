@@ -681,6 +681,97 @@ route). Release 1.5's whole run read 54.4 ps on its final layout. Since the
 balance only adds delay, a tree balanced on the late arrival gives the
 divided clocks' branches fewer stages; no tree has been built with it.
 
+Whole run of 813677e, in progress
+---------------------------------
+
+``make signoff`` started at 21:36 UTC on 2026-12-30 in a fresh clone of
+commit 813677e with an empty ``build/``, under ``env -i`` with an empty
+``HOME`` (``NUM_CORES`` unset, so 14 threads), on a machine of the same kind
+as the run of e1a0065 and about as fast. The session's end stops it during
+the top's flow; the same ``make signoff`` is to be run again in the same
+build, which keeps the finished stages and starts the last repair stages
+again from the routed database (``flow/stage.sh``). Commits after 813677e change only the documents and run records.
+Until the run ends, no figure of it is a sign-off of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Start
+     - End
+     - Run of e1a0065
+   * - partition, synthesis to detailed route (29 min 55 s of it)
+     - 21:36
+     - 22:26
+     - 52 min
+   * - partition, last repair on the routed database, slew stage, views
+     - 22:26
+     - 23:08
+     - 43 min
+   * - partition sign-off, beside the top's flow
+     - 23:08
+     - 23:31
+     -
+   * - top, synthesis to placement
+     - 23:09
+     - 23:27
+     - 18 min
+   * - top, clock tree (1 h 44 min 38 s; 210% of one core, most of it in the
+       balance's branch-by-branch trials)
+     - 23:27
+     - 01:13
+     - 1 h 55 min
+   * - top, global route with its repair (18 min 26 s)
+     - 01:13
+     - 01:32
+     - stopped
+   * - top, detailed route (1 h 11 min 39 s, 0 violations)
+     - 01:33
+     - 02:45
+     -
+   * - top, fill, final report and GDS
+     - 02:45
+     - 02:54
+     -
+   * - top, last repair on the routed database, stopped by the session's end
+     - 02:54
+     -
+     -
+
+The partition's sign-off gives **SIGNOFF PASS**, 25 passed, with the
+figures of release 1.5's earlier runs to the digit (setup +21.9 ps, hold
++6.7 ps, 9.47 mW, 243,804 um of wire; ``--record`` leaves
+``runs/signoff.csv`` unchanged).
+
+The top's clock balance of commit 59f8a4a built its first tree here. From
+the partition's views (slow corner) it read the partitions' late register
+means as 507.5 ps over 5,928 clk_dfi registers and 521.1 ps over 1,997
+clk_ctl registers at the partition pins, and balanced every branch against
+their weighted mean, 510.9 ps (the tree step's ``FLW-0788`` and ``FLW-0741``
+lines). It ended the branches' late means at 503.8 to 524.5 ps: the clk_ctl
+branches of ``u_chan2``, ``u_chan3`` and ``u_chan6`` took six delay stages
+and end at 505.2 to 509.7 ps, the other five seven stages and 521.6 to
+524.5 ps, since the balance adds a stage while a mean stays more than its
+tolerance under the target, and a stage adds about 15 ps on these branches.
+
+Estimate of DR-6 before route. The probe script of the run of e1a0065,
+changed to read the late arrival against that one weighted mean (run outside
+the repository on the top's ``4_1_cts.odb``, slow corner, the top's
+functional constraints, placement parasitics with the clock wires on M5),
+reads the top's 2,583 registers from 16.5 ps before the partitions' late
+mean to 21.2 ps after it (clk_dfi -10.8 to +21.2 ps over 1,026 registers,
+clk_ctl -8.1 to +18.4 ps over 250, clk_reg -16.5 to +19.1 ps over 1,307;
+the latest ``u_retry5.chan_wlat[1]``). The same reading on e1a0065's tree,
+balanced midway, gave 35.1 ps. The check itself reads the final layout with
+extracted parasitics; release 1.5's whole run read 54.4 ps there, and this
+run's figure comes when its sign-off steps end.
+
+The top's global route ends with no overflow on any layer and 708,577 um of
+wire; after its repair the flow's estimates read setup -1.9 ps and hold
++8.6 ps (the development run of 521c6d1's design read +2.6 and +10.6 ps at
+this step, and +81.1 and +5.6 ps at sign-off).
+
 Benches on the RTL
 ------------------
 
@@ -697,14 +788,13 @@ Open
 ----
 
 * No ``make signoff`` of release 1.5's current commit from a clean checkout
-  has ended. The whole run of e1a0065 above was stopped in the top's global
-  route; on that machine a whole run takes about nine hours (an estimate from
-  its parts), so it is to be stopped and run again in the same build, which
-  commit cce05bb makes possible.
+  has ended. The whole run of 813677e above is stopped in the top's flow and
+  is to be run again in the same build.
 * Own check ``top_registers_from_partition_mean_slow``: 54.4 ps against
   50 ps in the whole run of f40a5c9 and 7ca1a73, listed in
-  ``signoff/pending``. The balance on the late arrival (commit 59f8a4a) has
-  built no tree yet.
+  ``signoff/pending``. The balance on the late arrival (commit 59f8a4a) built
+  its first tree in the run of 813677e, where an estimate before route reads
+  21.2 ps; the check on that run's final layout has not run yet.
 * Flat slew (29 pins at the slow corner, 3 at the fast) and clock slew (up to
   87.7 ps) in the same run, listed in ``signoff/pending``; that run's list of
   pins over the flat slew limit and the pin of its worst clock slew were not

@@ -41,19 +41,25 @@ fail 13, which fall under the three rows of `signoff/pending`:
   the slow corner against 50 ps (DR-6). The top's clock balance measured its
   branches midway between early and late arrival against a target per clock,
   where the check reads the late arrival against one mean of all partition
-  registers; the flow now balances on the check's own measure, which no whole
-  run has built yet.
+  registers; the flow now balances on the check's own measure, whose first
+  tree has not yet reached the check on a final layout.
 
 The scan flush, the four-state reset run, the divider alignment and the
-hand-off read-back pass on that run's final databases. No `make signoff` of
-the current commit from a clean checkout has ended yet. A whole run may take
-about nine hours on a slower machine of this kind (an estimate: the
-partition's part of one took 1 h 40 min on 14 threads, against 54 minutes in
-the run above), so `make signoff` can be stopped and run again in the same
-build: the flow's finished stages are kept, and the last repair stages,
-which rewrite the routed database, are skipped when their inputs and outputs
-are unchanged and start again from the routed database otherwise
-(`flow/stage.sh`).
+hand-off read-back pass on that run's final databases. No `make signoff` of the
+current commit from a clean checkout has ended yet. One of commit 813677e,
+whose design and flow the later commits leave unchanged, was stopped in the
+top's last repair on its routed database, after the top's detailed route had
+ended with no violation (`runs/release_1_5.rst`, section Whole run of 813677e,
+in progress); its partition gives SIGNOFF PASS with the figures above, and its
+top's first tree balanced on the late arrival reads the top's registers at most
+21.2 ps from the partitions' mean before route (an estimate of the check, which
+reads the final layout). A whole run may take about nine hours on a slower
+machine of this kind (an estimate: the partition's part of one took 1 h 40 min
+on 14 threads, against 54 minutes in the run above), so `make signoff` can be
+stopped and run again in the same build: the flow's finished stages are kept,
+and the last repair stages, which rewrite the routed database, are skipped when
+their inputs and outputs are unchanged and start again from the routed database
+otherwise (`flow/stage.sh`).
 
 ![lecc_top of release 1.5's whole run of f40a5c9 and 7ca1a73, with its clock wiring](runs/release_1_5.png)
 
